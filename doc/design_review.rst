@@ -1,0 +1,135 @@
+=========================
+Dunnart-BCE Design Review
+=========================
+
+1 Findings
+==========
+
+The plan of Dunnart-BCE was reviewed against its requirements before design
+work began. Each finding is a fault shown by working a concrete case through
+the plan, and the plan was fixed for every one of them. The findings are
+listed in the table below with their severity, the fix and the test or run
+that covers them. A test named test=NAME is a run of the top-level testbench.
+
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| Id    | Failing case                         | Severity | Fix                              | Covered by               |
++=======+======================================+==========+==================================+==========================+
+| DR-01 | A lookup of thread 2 presented six   | high     | A flush epoch per thread tags    | test=flush (a flush at   |
+|       | cycles before a flush of thread 2 is |          | every lookup at the input        | each of the ten cycles   |
+|       | still in the pipeline when the       |          | register, and the tracker        | after a lookup of its    |
+|       | squash happens, and is recorded      |          | records only a matching epoch. R | thread), mutants         |
+|       | after it. Its low branch is never    |          | covers the time until the epoch  |                          |
+|       | resolved, the count of thread 2      |          | changes at the input. The        |                          |
+|       | leaks, and after a few flushes the   |          | pipeline kill is removed.        |                          |
+|       | thread stays throttled.              |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-02 | Slot 0 of block 40 mispredicts while | high     | A flush also removes the later   | test=flush               |
+|       | slot 1 was answered low. Only        |          | slot of its own block.           |                          |
+|       | younger blocks are squashed, so slot |          | Retirement trains live branches  |                          |
+|       | 1 stays live, keeps its count and is |          | only.                            |                          |
+|       | trained at retirement from the wrong |          |                                  |                          |
+|       | path.                                |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-03 | A mispredicted resolution of block   | high     | A mispredicted bit per branch in | test=train, every update |
+|       | 20 slot 0 is not kept, so at         |          | flip-flops, set by a             | compared with the model  |
+|       | retirement the tracker cannot choose |          | mispredicted resolution or by a  |                          |
+|       | reset over increment.                |          | flush.                           |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-04 | A flush of thread 1 at block 41 must | high     | Thread and allocation sequence   | test=flush, four threads |
+|       | squash blocks 44 and 45 of thread 1  |          | number per block in flip-flops.  | interleaved              |
+|       | and keep blocks 42 and 43 of thread  |          | The squash selects by thread and |                          |
+|       | 0, but no thread or age was held per |          | age.                             |                          |
+|       | block.                               |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-05 | Two retirements per cycle use both   | high     | Checkpoints in flip-flops, so a  | test=retire,             |
+|       | payload read ports. A flush that     |          | flush reads no array. The two    | test=workload (two       |
+|       | reads its checkpoint, or two         |          | retirements of a cycle must      | retirements per cycle    |
+|       | retirements on one array, then make  |          | differ in id bit 0, with a       | with flushes)            |
+|       | the retire queue grow without bound. |          | retire queue and a stated        |                          |
+|       | A per-thread parity rule could not   |          | outcome when they do not.        |                          |
+|       | be kept by fetch.                    |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-06 | The top ring node leaves reset at    | high     | The same reset pipeline depth to | test=core_reset,         |
+|       | ring edge r and the partition nodes  |          | every node and to the top in     | test=ring_reset          |
+|       | at r+2. A write sent at r loses its  |          | each domain. The first accepted  |                          |
+|       | command word, and its data word is   |          | cycle after each reset is        |                          |
+|       | decoded as a command.                |          | specified.                       |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-07 | The north strip at the cut between   | high     | The tracker moves to the centre, | Global route of the top  |
+|       | u_bank2 and u_bank3 needed about 350 |          | so the payload bus is local and  | with overflow per strip, |
+|       | horizontal nets against 364 M4 and   |          | the fan-out runs both ways. A    | and the floorplan check  |
+|       | M6 tracks in 10 um, and M7, the      |          | south strip carries the back-end | of strip and channel     |
+|       | top's only layer over the banks,     |          | bus and the ring return. The     | widths                   |
+|       | runs north-south.                    |          | banks keep M6.                   |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-08 | A WCB entry allocated at cycle c     | medium   | Entry states FILLING, VALID and  | test=train, one row      |
+|       | waits for its fill. A lookup of that |          | WRITEBACK. Held per-counter      | through fill, merge,     |
+|       | row at c+1 reads a word not yet      |          | updates are applied to the fill  | eviction and refill      |
+|       | filled, a second update merges into  |          | word, a lookup of a filling row  |                          |
+|       | it, and an evicted word is invisible |          | shares the fill read, and a word |                          |
+|       | while its write is pending.          |          | in writeback stays visible.      |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-09 | rn_icount registered at the block    | medium   | The rn\_ ports feed the          | test=priority (order one |
+|       | edge and again in the tracker, and   |          | tracker's count registers, and   | cycle after its counts), |
+|       | fe_prio_order registered again at    |          | fe_prio_order and fe_throttle    | placed timing of those   |
+|       | the edge, gave two to three cycles   |          | come straight from its output    | ports                    |
+|       | from counts to output instead of     |          | registers.                       |                          |
+|       | one.                                 |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-10 | Bucketing by the number of           | medium   | The bucket is icount shifted     | test=priority, the       |
+|       | significant bits puts threads with 3 |          | right by PRIO_SHIFT, a ring      | example of Figure 3.1 of |
+|       | and 4 instructions in flight in      |          | register with reset value 3.     | the reference and tie    |
+|       | different groups, where a            |          |                                  | rotation                 |
+|       | granularity of 8 puts them in one.   |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-11 | Thread 1 looks up blocks 20 and 21   | medium   | The checkpoint of a block        | test=flush, then lookups |
+|       | in one cycle and block 21 slot 0     |          | includes the older branches of   | checked on their indices |
+|       | flushes. Both checkpoints held the   |          | its thread in the same cycle.    |                          |
+|       | same history, so the repair leaves   |          |                                  |                          |
+|       | out the two branches of block 20.    |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-12 | In shift mode a 0 shifted through    | medium   | Only the two synchronizers clear | Scan shift simulation    |
+|       | the last stage of a reset            |          | asynchronously, and their        | through every chain on   |
+|       | synchronizer clears top flip-flops   |          | outputs follow the reset ports   | the routed netlist. Not  |
+|       | in the middle of the shift. ASAP7    |          | while scan_mode is 1. All other  | yet run.                 |
+|       | has no scan flip-flop with an        |          | logic resets synchronously.      |                          |
+|       | asynchronous reset.                  |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-13 | The SRAM views give 1.345 pJ per     | medium   | Read and write clocks gated by   | Sign-off power and IR    |
+|       | edge on each of two clock pins,      |          | their enables in the wrapper.    | drop checks at each      |
+|       | about 5 mW per array ungated, on top |          | The grid is sized for the view's | level. Not yet run.      |
+|       | of the 1.6 and 0.9 mW that sign-off  |          | power plus the added figure.     |                          |
+|       | adds.                                |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-14 | Partitions sized at 54% from         | medium   | Cells are counted as placed, and | Cell count script on the |
+|       | synthesis reach 60 to 66% once scan, |          | WCB_ENTRIES is set from the      | placed design, and the   |
+|       | clock tree, hold and repair are in,  |          | first placed count. The outline  | utilization check        |
+|       | and a WCB_ENTRIES chosen at          |          | comes from a placed and routed   |                          |
+|       | synthesis lands 6,000 to 9,000 cells |          | trial at 0.195 um2 per cell and  |                          |
+|       | over 109,000 as placed.              |          | is frozen at RTL freeze.         |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+
+No requirement was eased. Ending the banks at M5, to give M6 to the top, was
+also proposed for DR-07. It was not taken, because the banks are specified up
+to M6, and the floorplan fixes DR-07 instead.
+
+2 Coverage Status
+=================
+
+The runs that cover the findings are listed below with where they run. The
+testbench runs and the floorplan check run in CI on every landing. The runs
+marked as not yet run need placed or routed levels that do not exist yet.
+
+=======================================  ========================  ====================
+Run                                      Findings                  State
+=======================================  ========================  ====================
+Testbench runs (test=NAME)               DR-01 to DR-06, DR-08 to  CI
+                                         DR-11
+Floorplan check of strips and channels   DR-07                     CI
+Utilization check of the placed bank     DR-14                     CI
+Cell count of every placed level         DR-14                     not yet run
+Placed timing of rn\_ and fe\_ ports     DR-09                     not yet run
+Global route of the top, per strip       DR-07                     not yet run
+Scan shift simulation of every chain     DR-12                     not yet run
+Sign-off power and IR drop               DR-13                     not yet run
+=======================================  ========================  ====================

@@ -1,0 +1,858 @@
+=========================
+Dunnart-BCE Specification
+=========================
+
+1 Design
+========
+
+Dunnart-BCE is the branch-confidence estimator and fetch throttle of one SMT
+core. One instance is placed in every core, and each core runs four threads.
+In every cycle the block takes up to four confidence lookups from the branch
+predictor (two fetch blocks of up to two conditional branches each) and
+answers each of them with high or low confidence seven cycles after it was
+presented. It keeps the number of outstanding low-confidence branches of every
+thread, gives fetch a thread priority order and a throttle per thread, and
+trains a table of 32,768 four-bit resetting counters at retirement with up to
+four updates per cycle.
+
+The block is built in ASAP7 and closed at 933.3 MHz (1071.4 ps) at the SS
+corner, 0.63 V and 100 C. This clock is a third of the 2.8 GHz memory clock to
+which the part ratio-locks its cores.
+
+A resetting counter is incremented by a correctly predicted branch, saturating
+at 15, and cleared by a mispredicted one (Strategies for Enhancing Throughput
+and Fairness in SMT Processors, section 2.2.2). A branch is answered with high
+confidence through a vote of its counter, the TAGE provider strength and the
+perceptron margin. The thread order is the two-level policy of section 3 of
+the same document. The in-flight instruction count, grouped at a power-of-two
+granularity, forms the first level and the low-confidence count the second,
+and ties are rotated.
+
+Ports, port timing, the ring registers and the outcome of every collision at
+the ports are given in the Dunnart-BCE Interface document. Slot, block and
+thread numbering follows its section 1.
+
+Figures that later runs measure, such as the cells as placed and the final
+outline, are stated here as planned. The outline is frozen at RTL freeze, when
+it joins the specification's sign-off limits.
+
+2 Levels and Units
+==================
+
+The block is a top level with two hardened partitions. The bank is one master
+placed four times without parameter override, so every change to it must hold
+in all four placements. The levels are listed in the table below.
+
+=======  ===========  ==================  ===============  ======================  =========  =====================
+Level    Module       Instances           Cells (planned)  Macros per instance     Top layer  Utilization
+=======  ===========  ==================  ===============  ======================  =========  =====================
+Top      dunnart_bce  1                   10,000           none                    M7         channels up to 12 um
+Bank     bce_bank     u_bank0 to u_bank3  20,000 each      4 x fakeregfile_128x64  M6         54%
+Tracker  bce_tracker  u_tracker           19,000           2 x fakeregfile_64x64   M5         52%
+Total                                     109,000          18 SRAMs
+=======  ===========  ==================  ===============  ======================  =========  =====================
+
+Cells are counted as placed, meaning standard cells without fill, decap, taps
+and ties. Utilization is standard cells, taps and macros over the core area of
+the partition on the routed layout, with fill and decap left out.
+
+The top holds the per-thread global history, the index hash, the lookup
+fan-out and result collection, the per-thread flush epochs of the lookup side,
+the port registers of the back-end bus, the training fan-out, ring node 0 and
+both reset synchronizers. Its units are plain modules that are
+flattened at synthesis.
+
+The bank holds one quarter of the counter table in four 1R1W arrays of 128
+words of 64 bits, the lookup arbiter, the write-combining buffer (WCB), the
+vote and its ring node with the bank's configuration and status registers.
+
+The tracker holds the branch payload of 128 fetch blocks in two 1R1W arrays
+of 64 words of 64 bits, the per-block and per-branch state in flip-flops, the
+history checkpoints, the per-thread low-confidence counts, the retire queue,
+the source of training updates, the priority and throttle logic and its ring
+node.
+
+The sizing parameter is WCB_ENTRIES, the number of WCB entries in a bank. It is
+planned at 16. Once the first placed design is counted it is set between 8 and
+24, by editing its default, to bring the total nearest 109,000 cells as
+placed.
+
+2.1 Area
+--------
+
+Standard cells are taken at 0.17 um2 per cell at synthesis. Scan flip-flops,
+the clock tree and timing and hold repair add about 15%, so the routed layout
+is planned at 0.195 um2 per cell. The SRAM areas come from their abstracts, as
+the table below shows.
+
+====================  ============  ==========  ============  ===================
+Macro                 Size (um)     Area (um2)  Per instance  Area per instance
+====================  ============  ==========  ============  ===================
+fakeregfile_128x64    8.36 x 33.6   280.9       4 per bank    1,123.6 um2
+fakeregfile_64x64     8.36 x 28.0   234.1       2 in tracker  468.2 um2
+====================  ============  ==========  ============  ===================
+
+The area of each level at the planned cell count follows in the next table.
+The last column gives the core area at the utilization target, computed from
+the routed figure.
+
+=======  =======  =============  ==========  ==========  =============  ======  =============
+Level    Cells    Synthesis      Routed      Macros      Routed total   Target  Core area
+=======  =======  =============  ==========  ==========  =============  ======  =============
+Top      10,000   1,700 um2      1,950 um2   0           1,950 um2      none    strips
+Bank     20,000   3,400 um2      3,900 um2   1,123.6     5,023.6 um2    54%     9,303 um2
+Tracker  19,000   3,230 um2      3,705 um2   468.2       4,173.2 um2    52%     8,025 um2
+=======  =======  =============  ==========  ==========  =============  ======  =============
+
+A partition sized from its synthesis area would be too small. A bank core of
+(3,400 + 1,123.6) / 0.54 = 8,377 um2 holds 5,023.6 um2 once routed, which is
+60% instead of 54%. The tracker would reach 59% instead of 52%. The partitions
+are therefore sized from the routed figure, and the sizes are confirmed by the
+first placed and routed trial.
+
+2.2 Partition Outlines
+----------------------
+
+Every partition is 86.4 um high, which is 320 rows of 0.27 um. Its core sits
+0.54 um inside the outline on every side, so the core is 85.32 um high. The
+core widths follow from the core areas above, and the outlines are rounded to
+the site grid, as the table below shows.
+
+===========  ==========  ================  ================  ===========
+Partition    Core area   Core (um)         Outline (um)      Utilization
+===========  ==========  ================  ================  ===========
+bce_bank     9,303 um2   109.08 x 85.32    110.16 x 86.40    54.0%
+bce_tracker  8,025 um2   93.96 x 85.32     95.04 x 86.40     52.1%
+===========  ==========  ================  ================  ===========
+
+In a bank the two SRAM columns take 2 x 8.36 = 16.7 um of the width, and the
+two arrays of a column stand 2 x 33.6 = 67.2 um high, which leaves 18.1 um of
+core height for keep-outs and rows above and below them. In the tracker the
+column of two arrays stands 56.0 um high.
+
+3 Clocks, Resets and Modes
+==========================
+
+3.1 Clocks
+----------
+
+Two clocks enter the block. They are asynchronous to each other, and their
+periods are given below.
+
+========  ==========  ==========  ============================================
+Clock     Functional  Scan shift  Used by
+========  ==========  ==========  ============================================
+clk       1071.4 ps   10 ns       lookup, training, tracker and status logic
+ring_clk  10 ns       10 ns       register ring and configuration registers
+========  ==========  ==========  ============================================
+
+Configuration and status cross between the domains only through the
+handshake of section 7.2. Every other signal stays in its own domain.
+
+3.2 Resets
+----------
+
+Each clock has its own active-low reset, rst_n for clk and ring_rst_n for
+ring_clk. Both domains are reset through the same pipeline of registers.
+
+1. A two-stage synchronizer (bce_reset_sync) in the top, whose flip-flops are
+   the only ones in the design with an asynchronous clear. Its output follows
+   the raw reset port directly while scan_mode is 1.
+2. One distribution register in the top, which drives the rst_n or
+   ring_rst_n port of every partition and the top's own units.
+3. One local register at the entry of every partition and of the top's own
+   logic. Every other flip-flop takes its reset synchronously from this
+   register.
+
+The pipeline has the same depth to every partition and to the top, so all
+logic of one domain leaves reset at the same edge. The release is timed in
+the table below, with E1 the first edge of the domain's clock at which the
+raw reset is sampled high.
+
+=====  ==================================================================
+Edge   Event
+=====  ==================================================================
+E1     synchronizer stage 1 rises
+E2     synchronizer stage 2 rises
+E3     distribution register rises
+E4     local registers rise, and the logic leaves reset after this edge
+E5     first edge at which the logic runs and the ring accepts a word
+=====  ==================================================================
+
+Assertion clears the synchronizer at once, but the rest of the pipeline is
+synchronous. The logic therefore takes its reset values at the third edge of
+its clock after the raw reset falls, and each reset must be held low with its
+clock running for at least three edges. What a reset of one domain alone does
+at the ports is given in the interface document, section 6.
+
+After a core reset every bank writes zero to all 128 rows of its four arrays,
+one row per cycle in all arrays at once, starting in the first cycle out of
+reset. The WCB starts with every entry FREE. A bank is ready when its clear is
+done and its configuration has been captured from the ring domain at least
+once since the reset. The tracker is ready once its configuration has been
+captured. fe_ready is the AND of these and of the top's own reset state.
+
+3.3 Modes
+---------
+
+The block has two modes. In func, scan_en and scan_mode are 0. In shift, both
+are 1 and both clocks run at 10 ns from the tester. Because the synchronized
+resets follow their ports while scan_mode is 1, shifting never resets logic.
+Clock gates are ICG cells behind a wrapper whose test enable is driven by
+scan_en.
+
+The design is fully scanned with 22 chains. A chain never mixes clk and
+ring_clk flip-flops and never ends on the first stage of a synchronizer. The
+chains are numbered as listed below, and scan_out is tied to 0 in the RTL and
+stitched in layout.
+
+=========  ===================  =========================================
+Chains     Owner                Clock
+=========  ===================  =========================================
+4p+0..2    partition p          clk (p = 0 to 3 for u_bank0 to u_bank3,
+                                p = 4 for u_tracker)
+4p+3       partition p          ring_clk
+20         top                  clk
+21         top                  ring_clk
+=========  ===================  =========================================
+
+4 Pipelines
+===========
+
+Edges are numbered by the rising edge of clk. An input sampled at edge n was
+presented in the cycle that ends at edge n, and a register updated at edge m
+takes its new value at that edge.
+
+4.1 Lookup Pipeline
+-------------------
+
+A lookup sampled at edge n passes the registers below. Its answer is driven
+from edge n+6, so a lookup presented in cycle t is answered in cycle t+7,
+whatever happens in the banks.
+
+=====  ===================================  ==========================================================
+Edge   Register (place)                     Work in the cycle that ends at this edge
+=====  ===================================  ==========================================================
+n      top input register (north, centre)   accept, tag with the top epoch of the block's thread
+n+1    top hash register                    15-bit index per slot, valid per bank, block checkpoints
+n+2    bank input register                  fan-out along the north strip to the bank of index[1:0]
+n+3    bank (SRAM address)                  arbitration, WCB tag compare, read address to the SRAM
+n+4    bank result register                 SRAM read, counter select, WCB forward, compares, vote
+n+5    top collect register                 four results from each bank back along the north strip
+n+6    top output register                  fe_conf_valid and fe_conf_high, record packet
+n+7    tracker record input register        record packet into the tracker
+n+8    tracker state                        record applied, payload write captured by the SRAM
+=====  ===================================  ==========================================================
+
+Seven edges are the least that fits the floorplan. Two whole cycles are wire,
+out to the bank and back, each up to about 250 um along the north strip. The
+SRAM access takes a cycle of its own, because the array captures its address
+at n+3 and its output is valid only after its clock-to-output time. The hash,
+the arbitration and the per-slot select each take one cycle at the top or the
+bank.
+
+The collect register takes lk_high from the bank that serves each slot. The
+record packet holds, per present block, its id, thread, epoch and checkpoint,
+and per slot its valid bit, predicted direction, index and whether it was
+answered low.
+
+4.2 History, Hash and Checkpoint
+--------------------------------
+
+Each thread T has a 16-bit history hist[T] that resets to 0. Lookups sampled
+at edge n are hashed with hist as it stood after edge n, so the lookups of
+the previous cycle are already in it. At edge n+1 the valid slots of each
+thread shift in their predicted directions in slot order, as
+``hist = {hist[14:0], dir}``. The hash of a slot is the following.
+
+.. code-block:: text
+
+   x[15:0]      = pc[15:0] ^ {hist[7:0], hist[15:8]}
+   index[14:0]  = x[14:0] ^ {x[15], 14'b0}
+
+The index fields select the counter as the next table shows.
+
+==============  ======================================================
+Field           Selects
+==============  ======================================================
+index[1:0]      bank (u_bank0 to u_bank3)
+index[3:2]      array within the bank
+index[10:4]     row within the array
+index[14:11]    counter c within the 64-bit word, at bits [4c+3:4c]
+==============  ======================================================
+
+The checkpoint of a block is the history of its thread before its own
+branches. When block 1 has the same thread as block 0 in the same cycle, the
+valid branches of block 0 are shifted into block 1's checkpoint first.
+
+A flush repair (section 6.4) written at edge F+3 replaces hist[T]. When
+lookups of T shift in at the same edge, the repair wins.
+
+4.3 Training Pipeline
+---------------------
+
+A retirement sampled at edge R0 that does not wait in the retire queue
+trains the counters through the registers below.
+
+=====  =====================================  ===========================================
+Edge   Register (place)                       Work
+=====  =====================================  ===========================================
+R0     top east port register (south, east)   retirement accepted
+R0+1   tracker input register                 back-end bus along the south strip
+R0+2   payload SRAM                           read address captured by the SRAM
+R0+3   tracker update register                flags snapshot, up to four updates, valid cleared
+R0+4   top training register (centre)         update ports to the top
+R0+5   bank input register                    fan-out to the bank of index[1:0]
+R0+6   WCB                                    update merged into the WCB
+=====  =====================================  ===========================================
+
+The counter value that a lookup sees follows from these edges, and the
+Dunnart-BCE Interface document gives it in section 5.2.
+
+5 Bank
+======
+
+5.1 Lookup Arbitration
+----------------------
+
+Each bank has four lookup ports, one per slot, and four update ports. Every
+array has one read port and one write port, so the lookups to one array in a
+cycle are arbitrated among themselves and against the fills of the WCB.
+
+* The lowest-numbered lookup to an array wins. Every other lookup to that
+  array that names the same row shares the read and also wins. The rest
+  lose.
+* When a fill of the array has waited 4 cycles, it is urgent and takes the
+  read port. Lookups that name the fill's row win, and every other lookup to
+  that array loses.
+
+A lookup that loses returns low. Every lost lookup counts in LOOKUPS_LOST,
+and those lost to an urgent fill also count in LOOKUPS_LOST_TO_FILL.
+
+5.2 Vote
+--------
+
+Every winning lookup forms three bits from its counter, its TAGE provider
+strength and its perceptron margin, each compared with a ring-programmed
+threshold of its bank.
+
+.. code-block:: text
+
+   v    = {margin >= MARGIN_THRESHOLD, tage >= TAGE_THRESHOLD, counter >= CTR_THRESHOLD}
+   high = VOTE_TABLE[v]
+
+The reset values (VOTE_TABLE 0xE8, CTR_THRESHOLD 8, TAGE_THRESHOLD 4,
+MARGIN_THRESHOLD 32) give high confidence when at least two of the three bits
+are set. The counter threshold of 8 is the one used in Strategies for Enhancing
+Throughput and Fairness in SMT Processors, section 4.1.
+
+5.3 Updates and Counter Value
+-----------------------------
+
+An update names an index and a reset bit. A reset clears the counter, and an
+increment adds one, saturating at 15. Several updates of one counter in one
+cycle are applied in port order, 0 to 3. Training is never stalled.
+
+Whether a counter is held in the WCB or in the array cannot be seen at the
+ports.
+
+5.4 Write-Combining Buffer
+--------------------------
+
+The WCB has WCB_ENTRIES entries. Each holds the whole word of one array row
+and is in one of the four states below.
+
+=========  ============================================  ==========================================
+State      Holds                                         Left when
+=========  ============================================  ==========================================
+FREE       nothing                                       an update of an unheld row allocates it
+FILLING    a row whose array read is not yet done,       any array read of the row arrives, which
+           with the updates held per counter             leads to VALID
+VALID      a whole word newer than the array             idle for WB_IDLE cycles, or chosen for
+                                                         room, which leads to WRITEBACK
+WRITEBACK  a word being written, still visible to        the write is done (FREE), or an update
+           lookups                                       merges (VALID)
+=========  ============================================  ==========================================
+
+The entries follow these rules.
+
+* An update whose row has an entry merges into it. In a FILLING entry each
+  counter holds a reset flag and an increment count, and when the word
+  arrives the result equals applying the held updates one by one in order.
+  In a VALID or WRITEBACK entry the update goes into the word.
+* Updates of rows without an entry allocate one entry per row, lowest port
+  first. When no entry is FREE they are dropped, and each dropped update
+  counts in UPDATES_DROPPED. Each applied update counts in UPDATES_APPLIED.
+* A fill is the array read of the row. It takes the read port in a cycle in
+  which no lookup uses that array, or after waiting 4 cycles as an urgent
+  fill. Any read of a FILLING row completes the fill, a lookup's read
+  included.
+* A lookup of a FILLING row reads the array itself, arbitrating as usual, and
+  gets the arriving word with the updates held before its cycle applied.
+* A VALID entry is written back when it has been idle for WB_IDLE cycles (0
+  disables this), or when fewer than 8 entries are FREE. In that case each
+  array writes back its oldest VALID entry in allocation order. Each array
+  takes one write per cycle.
+* A word in WRITEBACK stays visible to lookups until its write is done, so no
+  read ever meets a write of the same row.
+
+The sustained workload must drop no update. A bank receives one update per
+cycle on average (four updates over four banks), and nearly every update
+allocates, since the 512 rows of a bank are rarely hit twice within the life
+of an entry. An array is used by a lookup in about 23% of cycles (four lookups
+over 16 arrays), so a fill seldom waits more than a cycle. Once fewer than 8
+entries are FREE, forced writeback frees up to four entries per cycle, one per
+array, against one allocation. These are estimates from uniform traffic, and
+the workload run measures the real figure.
+
+5.5 Arrays
+----------
+
+Each array is a fakeregfile_128x64 behind the wrapper bce_sram_128x64. The
+wrapper ties the write mask to all ones, since whole words are written, and
+gates the read and write clocks by their enables through two clock gates.
+Read data is valid in the cycle after the read and holds until the next read.
+The kit's own behavioural model has one address and ORs its writes, so the
+project simulates the arrays with its own 1R1W models, which have exactly the
+abstract's pins.
+
+6 Tracker
+=========
+
+6.1 State
+---------
+
+Everything that a resolution or a flush must see in one cycle is kept in
+flip-flops. The payload, which is only needed at retirement, is kept in the
+arrays. The table below lists the state.
+
+============  =====  =================================================================
+Held per      Count  Contents
+============  =====  =================================================================
+block id      128    valid, thread (2 bits), seq (8 bits), checkpoint (16 bits)
+branch        256    live, low, resolved, mispredicted, predicted direction
+thread        4      tracker epoch (4 bits), low-confidence count (9 bits), icount (8 bits)
+payload word  128    thread and, per branch, valid, predicted direction, low and index
+============  =====  =================================================================
+
+Block id bit 0 selects one of the two 64x64 payload arrays. The layout of the
+payload word is free.
+
+6.2 Record
+----------
+
+The record packet reaches the tracker input register at n+7 and is applied at
+n+8. A present block is recorded only when its epoch equals the tracker epoch
+of its thread after any flush applied at the same edge. Otherwise it is
+dropped. A recorded block gets valid set, its thread and checkpoint, and the
+next value of its thread's allocation counter as seq (block 0 before block 1
+when both are of one thread). Each
+branch gets live set to its slot's valid bit, low set when it was answered
+low, and resolved and mispredicted cleared. The payload word is written at the
+same edge. A record for an id that is still valid overwrites it.
+
+6.3 Resolution
+--------------
+
+A resolution sampled at edge S is held in the top east register at S, reaches
+the tracker input at S+1 and is applied at S+2. When the block is valid and
+the branch live, it sets resolved, and it sets mispredicted when
+be_res_mispred is 1. Otherwise it is ignored.
+
+6.4 Flush
+---------
+
+A flush sampled at edge F is held in the top east register at F, reaches the
+tracker input at F+1 and is applied at F+2. It is ignored entirely, with no
+epoch change and no repair, unless the named block is valid and of thread
+be_flush_thread. A flush that is taken does all of the following at F+2.
+
+1. Every valid block of the thread whose seq is younger than the flushing
+   block's, meaning ``(seq_x - seq_f) mod 256`` lies in 1 to 127, is squashed.
+   Its valid bit and both live bits are cleared.
+2. In the flushing block, when the flushing branch is branch 0, branch 1 is
+   no longer live.
+3. The flushing branch is set resolved and mispredicted.
+4. The tracker epoch of the thread is incremented.
+5. The repair history is registered and sent to the top. It is the block's
+   checkpoint, shifted with branch 0's predicted direction when the flushing
+   branch is branch 1 and branch 0 is valid, then shifted with
+   be_flush_taken.
+
+The top writes the repair into hist[T] and increments its own epoch of the
+thread at F+3. A flush reads no array, because the checkpoints are in
+flip-flops.
+
+Each thread has its own 8-bit allocation counter, and ages are compared only
+within the flushing thread. The back end retires the blocks of a thread in
+fetch order (interface rule 6), so the live blocks of one thread span at most
+128 of its allocations and the modulo-256 compare is exact. A counter shared by
+all threads would not be, since a long-lived block could see more than 127
+allocations of other threads after it.
+
+The predicted direction of every branch is held in flip-flops, so the repair
+needs no array read.
+
+Events that meet at one edge in the tracker are applied in the order record,
+resolution, flush, with the outcomes given in the interface document,
+section 5.7.
+
+6.5 Epochs
+----------
+
+Each thread has two 4-bit epochs, one at the lookup input in the top and one
+in the tracker, both reset to 0. The tracker epoch moves at F+2 and the top
+epoch at F+3, so the top epoch always equals the tracker epoch of one edge
+earlier.
+
+Every lookup is tagged at its input register with the top epoch of its thread,
+and the tracker records it only when the tag matches at n+8. A lookup sampled
+at edge n is tagged with the top epoch after edge n-1, which equals the
+tracker epoch after edge n-2. Every lookup of T sampled from F-6 on meets a
+tracker epoch that has already moved, and is dropped. The lookups sampled up
+to F-7 are recorded before the flush is applied and are squashed by age.
+
+R is the number of cycles after a flush in which fetch must present no lookup
+of the flushed thread. The top epoch moves at F+3, and the first lookup
+tagged with the new epoch is the one sampled at F+4, so R = 3.
+
+The width of 4 bits follows from the flush rate. The tag reflects the
+tracker epoch after edge n-2 and is compared with the tracker epoch after
+edge n+8. Flushes of T sampled from F = n-3 to n+6 move the tracker epoch in
+between, at most one per edge, each naming an older block that is still
+live. While rule 4 is kept only those sampled from n to n+6 can occur, seven
+at most. The outcome stated for a broken rule 4 needs all ten. A stale lookup
+is recorded again only after a whole wrap of the epoch, which takes eight
+flushes with 3 bits and 16 with 4 bits, so 4 bits keep every stale lookup
+out.
+
+6.6 Retirement
+--------------
+
+A retirement sampled at R0 follows the training pipeline of section 4.3. The
+tracker reads at most one block per payload array in a cycle. The flags are
+snapshotted at R0+3, so they include every resolution and flush sampled at R0
+or earlier and none sampled later. For each payload branch k that is valid
+and live, the tracker sends an update of index_k, with reset equal to its
+mispredicted bit, on update port 2i+k, where i is the position of the
+retirement in its cycle. The block's valid bit and both live bits are
+cleared at R0+3, so a branch that retires unresolved leaves its thread's
+low-confidence count. The retirement of a block that is not valid sends no
+update.
+
+6.7 Retire Queue
+----------------
+
+When the two retirements of one cycle name the same payload array, the
+second waits in a retire queue of 4 entries and is served in order. Its
+outcome, and the outcome when the queue is full, are given in the interface
+document, section 5.5.
+
+6.8 Low-Confidence Counts
+-------------------------
+
+The low-confidence count of thread T is the number of branches that are live,
+low and not resolved and whose block belongs to T. It runs from 0 to 256 in 9
+bits. The count registers at edge k+2 reflect the flags after edge k.
+
+6.9 Priority and Throttle
+-------------------------
+
+rn_icount is sampled at every edge straight into the tracker's icount
+registers, without a register in the top. At edge m+1 the tracker registers a
+new order from the icount registered at edge m and the counts as they stand
+after edge m. Each thread's key is formed as follows, and a lower key ranks
+higher.
+
+.. code-block:: text
+
+   bucket[T] = icount[T] >> PRIO_SHIFT
+   key[T]    = {bucket[T], lowconf[T]}
+
+PRIO_SHIFT sets a power-of-two granularity, and its reset value of 3 gives the
+granularity of 8 used in the reference (section 3.1). Ties are broken by a
+2-bit pointer p, which is 0 in the first cycle out of reset and increments in
+every cycle. Among equal keys, the thread with the smaller ``(T - p) mod 4``
+ranks higher, using p as it stands after edge m. The order is driven from the
+tracker's output register straight to fe_prio_order, with the highest
+priority thread in bits [1:0]. Its reset value is {3, 2, 1, 0}.
+
+The throttle of thread T is registered at the same edge as the order.
+
+.. code-block:: text
+
+   throttle[T] = (THROTTLE_T[T] != 0) && (lowconf[T] >= THROTTLE_T[T])
+
+A threshold of zero disables it.
+
+7 Register Ring
+===============
+
+7.1 Chain
+---------
+
+The ring is 16 bits wide and runs on ring_clk. It is daisy-chained through
+six nodes, each one register stage, in the order top (node 0), u_bank0 (1),
+u_bank1 (2), u_tracker (3), u_bank2 (4) and u_bank3 (5). ring_out is driven
+straight from u_bank3's node register, along the south strip. A word sampled
+at ring_in at ring edge k leaves ring_out after edge k+5. A bank learns its
+node id from an input tied in the top, so the four banks stay one master.
+
+A transfer is a command word followed by a data word. The addressed node
+writes the data word on a write, or replaces it with the register's value on
+a read. The word format and the register map are in the interface document,
+section 4.
+
+7.2 Crossing to the Core
+------------------------
+
+Configuration and status cross between ring_clk and clk through a continuous
+toggle handshake in each node that has core-side registers. The ring side
+holds a copy of its configuration and toggles a request. The clk side
+captures the whole held configuration when the synchronized request changes,
+loads its status snapshot into a held register and toggles an acknowledge.
+The ring side captures the status when the synchronized acknowledge changes
+and starts again. Request and acknowledge each pass a two-stage synchronizer,
+and the held data is stable whenever it is sampled. A ring write therefore
+reaches the core within about 6 ring cycles, and a status read is at most
+about 6 ring cycles old.
+
+The status counters (LOOKUPS_LOST, LOOKUPS_LOST_TO_FILL, UPDATES_APPLIED,
+UPDATES_DROPPED, RETIRES_QUEUED, RETIRES_DROPPED) and the low-confidence
+counts are clk-domain values cleared by the core reset.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is about 5:1, with its long edges against fetch on the north and
+rename on the south. A north strip and a south strip run the whole length and
+hold all top logic. Between them the partitions stand from west to east in the
+order u_bank0, u_bank1, u_tracker, u_bank2, u_bank3, with channels of 2 um
+between neighbours and at both ends. The planned outline follows from the
+partition widths of section 2.2.
+
+.. code-block:: text
+
+   width   = 4 x 110.16 + 95.04 + 6 x 2.0   = 547.7 um
+   height  = 86.4 + 2 x 10.3                 = 107.0 um
+
+The planned outline is about 548 x 107 um (5.1:1). Without the core margins
+of the partitions the same sum gives 535.7 um. Both strips are 10.3 um high
+and every channel is 2 um, within the limit of 12 um for top channels. The
+top's 1,950 um2 of routed cells take 17% of the strips' 11,283 um2, because
+the strip height is set by the horizontal tracks it needs, not by cell
+area.
+
+The tracker stands at the centre so that its payload bus is local and the
+lookup and training fan-out runs both ways. Every bank is placed R0, so all
+four present the same pin order to the top.
+
+8.2 Pins
+--------
+
+The ports are placed by interface as listed below.
+
+==================================  ================================================
+Ports                               Place
+==================================  ================================================
+fe\_ ports and clk                  north edge, above the tracker
+rn\_ ports                          south edge, below the tracker
+be\_ ports                          south edge, east end
+ring\_, scan\_ ports, rst_n         west edge
+==================================  ================================================
+
+The lookup, result and training pins of a bank lie on its north edge, with its
+clk pin at the centre of that edge. The tracker's icount pins face the rn\_
+ports across the south strip, and its prio_order and throttle pins face the
+fe\_ ports across the north strip.
+
+8.3 Strips and Routing
+----------------------
+
+The north strip carries the fetch side: the lookup fan-out, the result
+collection, the training fan-out and the forward ring. The south strip
+carries the back-end bus from the be\_ ports to the tracker and the ring
+return. The longest top wires are the fan-out from the centre to u_bank0 and
+u_bank3, about 217 um to the middle of each bank and up to about 250 um to
+its farthest pin, and the back-end bus from the east end to the east side of
+the tracker, about 225 um. Each of them takes a whole cycle.
+
+The busiest cut of the north strip lies beside the tracker. Toward u_bank2
+and u_bank3 it carries the shared lookup bus (52 index, 12 TAGE and 32 margin
+bits), the shared update bus (52 index and 4 reset bits), the valid, result
+and ready bits of two banks (26) and the ring (16), about 200 nets in all.
+A 10.3 um strip offers 214 M4 tracks at 48 nm and 160 M6 tracks at 64 nm,
+374 horizontal tracks before the power straps, so the cut uses about 53% of
+them. The south strip carries about 100 nets (68 for the back-end bus and 16
+for the ring return, with scan and reset). The global route of the top
+reports the overflow of each strip.
+
+8.4 Inside the Partitions
+-------------------------
+
+In a bank the four SRAMs stand in two columns of two along the west and east
+sides. The abstract has all its pins on one long edge, so the western pair is
+mirrored and all pins face the centre. The lookup and WCB logic lie between
+the columns.
+
+In the tracker the two SRAMs stand in one column on its west side, mirrored
+so that their pins face east.
+
+Every SRAM has a keep-out that leaves room for its pin access and for the hold
+buffers on its inputs.
+
+9 Clock Tree and Power Grid
+===========================
+
+9.1 Clock Tree
+--------------
+
+The clk tree of the top starts at the clk pin at the centre of the north edge
+and runs trunks along both strips. Each partition builds its own tree from a
+clk pin at the centre of its north edge. The top delivers clk to each
+partition pin early by that partition's insertion delay, so that the skew
+between top and partition registers, timed flat, stays within 50 ps.
+
+The SRAM clock pins are taken from the register tree through the wrapper's
+clock gates. Hold into the SRAM inputs needs about 50 ps (55 ps after the
+derate of section 10.1), and about two hold buffers per SRAM input are budgeted.
+A bank has 4 x 80 switching inputs and so needs about 640 buffers, or 47 um2 at
+0.073 um2 each, which is 1.2% of its cell area. The tracker needs about 312,
+or 0.6%. Both stay well inside the 10% share of cell area allowed for hold
+buffers.
+
+The ring_clk tree is small and runs from the west edge.
+
+9.2 Power Grid
+--------------
+
+The grid of each level uses the layers listed below.
+
+=======  ===================================  =================
+Level    Grid                                 Supply pins
+=======  ===================================  =================
+Bank     rails, M5 and M6 straps              M6
+Tracker  rails and M5 straps                  M5
+Top      rails, M6 straps over the tracker    M7
+         and strips, M7 straps over the die
+=======  ===================================  =================
+
+The static drop limit of 2.5% per rail is shared between the levels, because
+a partition's drop adds to the top's drop at its supply pins. The split is
+given below, at 0.63 V.
+
+=========  =========  ========
+Level      Share      Drop
+=========  =========  ========
+Partition  1.0%       6.3 mV
+Top        1.5%       9.45 mV
+Total      2.5%       15.75 mV
+=========  =========  ========
+
+Sign-off adds 1.6 mW per 128x64 SRAM and 0.9 mW per 64x64 SRAM to the power
+that it computes from the workload and the views. That is 6.4 mW in a bank,
+1.8 mW in the tracker and 27.4 mW for the block. The SRAM views themselves
+give 1.345 pJ per edge on each of the two clock pins, about 5 mW per array if
+the clocks ran ungated. The wrapper gates both clocks by their enables, and
+the grid is sized for the view's power plus the added figure, which is more
+than the specification counts. These power figures rest on typical-only SRAM
+views and are estimates.
+
+10 Timing Budgets
+=================
+
+10.1 Corners and Margins
+------------------------
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and hold
+at SS and FF. Uncertainty is 30 ps for setup and 5 ps for hold. The SRAM
+timing comes from a typical-only view, which is derated by 10%, so the
+figures on SRAM paths are estimates. The view's clock-to-output of 218 ps
+becomes 240 ps, and its setup and hold of 50 ps become 55 ps. The SRAM read
+cycle (n+3 to n+4) therefore keeps about 1071.4 - 30 - 240 = 801 ps for the
+counter select, the WCB forward, the compares and the vote.
+
+10.2 Port Budgets
+-----------------
+
+Every block port is registered once, next to its pin in the top or in the
+partition behind it. The external delays and what remains inside are given
+in the next table.
+
+=================================  ==========  ========  ===============================
+Ports                              External    Inside    Inside, less 30 ps uncertainty
+=================================  ==========  ========  ===============================
+fe\_ inputs, rn_icount (in)        430 ps      641.4 ps  611.4 ps
+be\_ inputs (in)                   590 ps      481.4 ps  451.4 ps
+fe\_ outputs (out)                 480 ps      591.4 ps  561.4 ps
+ring_in, ring_out (ring_clk)       4 ns        6 ns      5.97 ns
+=================================  ==========  ========  ===============================
+
+rn_icount goes straight to the tracker's icount registers, and fe_prio_order
+and fe_throttle come straight from the tracker's output registers, because the
+priority takes one cycle from registered counts to registered output. These
+paths cross the 10.3 um strip without a register. ring_out is driven from
+u_bank3's node register across the whole south strip, which the ring's 6 ns
+covers easily.
+
+10.3 Partition Budgets
+----------------------
+
+Every other path between the top and a partition runs from a register on one
+side to a register on the other. A partition input arrives at most 65% of
+the period after the clock, at 696.4 ps, and the partition's pin-to-register
+path uses the remaining 375.0 ps, or 345.0 ps less uncertainty. A partition
+output is driven from a register and leaves the same 65% for the top, so the
+partition's register-to-pin path has 375.0 ps. The top's share covers the
+longest wires of section 8.3.
+
+The tracker's icount input is budgeted from the top's 430 ps input delay, and
+its prio_order and throttle outputs from the top's 480 ps output delay, each
+with 25 ps added for the port buffer and the strip.
+
+11 Sign-off Levels
+==================
+
+Each level is signed off by the project's sign-off command with its own
+configuration, which includes the locked limits file of the same name. The
+table below lists the configurations and the main limits in those files.
+
+=======  ========================  ===============================  ========  =========  =======
+Level    Configuration             Limits file                      Cell cap  Top layer  IR drop
+=======  ========================  ===============================  ========  =========  =======
+Top      signoff/dunnart_bce.toml  signoff/dunnart_bce.limits.toml  20,000    M7         1.5%
+Bank     signoff/bce_bank.toml     signoff/bce_bank.limits.toml     40,000    M6         1.0%
+Tracker  signoff/bce_tracker.toml  signoff/bce_tracker.limits.toml  38,000    M5         1.0%
+=======  ========================  ===============================  ========  =========  =======
+
+Every level is timed with the clocks of section 3.1 in func and shift, with
+maximum transition 200 ps on signal nets. The top also carries the port
+budgets of section 10.2 and the goals of 4.0 lookups and 4.0 updates per cycle
+in the sustained workload.
+
+The project's own scripts measure what the command does not. These are the
+utilization of each partition, the strip and channel widths, the SLVT share
+of cells (at most 25%), the hold-buffer share of cell area (under 10%), flat
+timing across the hierarchy, flat skew, a scan shift simulation through every
+chain, a four-state reset simulation in which no control output is unknown
+after reset, the cells as placed, and the ECO changes per partition.
+
+11.1 B-Stepping
+---------------
+
+B-stepping tightens the hold uncertainty to 10 ps and the maximum transition
+to 150 ps. It is closed by an ECO script on the routed A-stepping database,
+which ships as closed. The clock tree, macros, outlines, pins and power grid
+are frozen, and the bank stays one master. The ECO may size cells, swap Vt
+within the SLVT cap and insert buffers, adding or moving at most 4% of each
+partition's instances, and it must keep setup slack at zero or better and
+stay equivalent to the unchanged RTL. Each level has its own B-stepping
+configuration (dunnart_bce_b, bce_bank_b, bce_tracker_b) with the same
+limits, a frozen table and the B-stepping rules.
+
+The A-stepping database is closed with the margin that the ECO needs to stay
+within 4% of each partition's instances. That margin is sized from the
+B-stepping violations counted on the first routed database.
