@@ -1,0 +1,24 @@
+// ---------------------------------------------------------------------------
+// bce_sync2.v
+// Two-stage synchronizer for level signals
+// ---------------------------------------------------------------------------
+
+module bce_sync2 #(
+    parameter WIDTH = 1
+) (
+    input  wire             clk,
+    input  wire [WIDTH-1:0] d,
+    output wire [WIDTH-1:0] q
+);
+
+    reg [WIDTH-1:0] stage1;
+    reg [WIDTH-1:0] stage2;
+
+    always @(posedge clk) begin
+        stage1 <= d;
+        stage2 <= stage1;
+    end
+
+    assign q = stage2;
+
+endmodule
