@@ -1,0 +1,79 @@
+// ---------------------------------------------------------------------------
+// bce_tracker_blocks.v
+// Per-block valid, thread and sequence with squash
+// ---------------------------------------------------------------------------
+
+module bce_tracker_blocks (
+    input  wire          clk,
+    input  wire          reset_n,
+
+    input  wire [127:0]  block_write,
+    input  wire [127:0]  block_source,
+    input  wire [3:0]    record_thread,
+    input  wire [15:0]   record_seq,
+
+    input  wire          flush_apply,
+    input  wire [1:0]    flush_thread,
+    input  wire [7:0]    flush_seq,
+
+    input  wire [127:0]  retire_clear,
+
+    output reg  [127:0]  block_valid,
+    output reg  [255:0]  block_thread,
+    output reg  [1023:0] block_seq,
+    output reg  [127:0]  block_squash
+);
+
+    reg [1:0]   squash_new;
+    reg [127:0] squash_old;
+    reg [127:0] valid_next;
+
+    integer b;
+    integer x;
+
+    // (seq - reference) mod 256 in 1..127
+    function younger;
+        input [7:0] seq;
+        input [7:0] reference;
+        reg   [7:0] distance;
+        begin
+            distance = seq - reference;
+            younger  = (distance != 8'd0) && !distance[7];
+        end
+    endfunction
+
+    // ---- Squash --------------------------------------------------------------
+
+    // A block recorded at the flush edge is judged with its new thread and seq
+    always @(*) begin
+        for (b = 0; b < 2; b = b + 1) begin
+            squash_new[b] = flush_apply && (record_thread[2*b +: 2] == flush_thread) && younger(record_seq[8*b +: 8], flush_seq);
+        end
+
+        for (x = 0; x < 128; x = x + 1) begin
+            squash_old[x] = flush_apply && block_valid[x] && (block_thread[2*x +: 2] == flush_thread) && younger(block_seq[8*x +: 8], flush_seq);
+            block_squash[x] = block_write[x] ? squash_new[block_source[x]] : squash_old[x];
+            valid_next[x] = block_write[x] ? !squash_new[block_source[x]] : (block_valid[x] && !squash_old[x] && !retire_clear[x]);
+        end
+    end
+
+    // ---- State ---------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            block_valid <= 128'd0;
+        end else begin
+            block_valid <= valid_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (x = 0; x < 128; x = x + 1) begin
+            if (block_write[x]) begin
+                block_thread[2*x +: 2] <= record_thread[2*block_source[x] +: 2];
+                block_seq[8*x +: 8]    <= record_seq[8*block_source[x] +: 8];
+            end
+        end
+    end
+
+endmodule
