@@ -1,0 +1,84 @@
+# ---------------------------------------------------------------------------
+# bce_bank.tcl
+# Layout settings of the counter bank
+# ---------------------------------------------------------------------------
+
+# ---- Design ---------------------------------------------------------------
+
+set top_module         bce_bank
+set sdc_file           constraints/bce_bank.sdc
+set macro_cells        {fakeregfile_128x64}
+set partition_cells    {}
+
+# ---- Floorplan ------------------------------------------------------------
+
+source flow/settings/outline.tcl
+set die_width          $bank_width
+set die_height         $partition_height
+set core_margins       {0.540 0.540}
+set site               asap7sc7p5t
+
+# Cells, taps and macros over the core. The outline is sized for 54% once
+# routed, so the placed layout, before the tree and hold buffers, sits lower.
+set utilization_target 54
+set utilization_band   {44 58}
+
+# ---- Macros ---------------------------------------------------------------
+
+# Arrays in name order fill the west column from the south, then the east
+# one. The west column is mirrored, so all pins face the logic between.
+set macro_columns {
+    west MY 2
+    east R0 2
+}
+set macro_halo         2.0
+
+# ---- Pins -----------------------------------------------------------------
+
+# Lookup, result and training ports take the middle of the north edge, over
+# the logic between the columns; the ring enters west and leaves east.
+set west_end           [expr {0.18 * $die_width}]
+set east_end           [expr {0.82 * $die_width}]
+set pin_groups [list \
+    top [list 2.0 $west_end]                       {ring_in* ring_node* ring_clk ring_rst_n rst_n scan_*} \
+    top [list $west_end $east_end]                 {lk_* up_* ready} \
+    top [list $east_end [expr {$die_width - 2.0}]] {ring_out*} \
+]
+set clock_port         clk
+set pin_layers         {M4 M5}
+
+# ---- Power grid -----------------------------------------------------------
+
+set grid_rails         {M1 M2}
+set grid_rail_width    0.018
+# layer, width, spacing, pitch, offset
+set grid_straps {
+    M5 0.120 0.072 2.160 0.300
+    M6 0.288 0.096 4.320 0.500
+}
+set grid_connects      {M1 M2 M2 M5 M5 M6}
+set grid_pin_layer     M6
+set macro_connects     {fakeregfile_128x64 {M4 M5}}
+set cut_pitches        {}
+
+# ---- Placement ------------------------------------------------------------
+
+set routing_layers     {M2 M6}
+set clock_layers       {M4 M6}
+set clock_wire_layer   M5
+set place_density      0.62
+set tap_distance       25
+
+# ---- Scan -----------------------------------------------------------------
+
+# clock port, then the scan port bits of its chains
+set scan_chains {
+    clk      {0 1 2}
+    ring_clk {3}
+}
+set scan_band          4.32
+
+# ---- Global route ---------------------------------------------------------
+
+set route_adjustment   0.25
+set congestion_regions [list core 0 $die_height]

@@ -1,0 +1,41 @@
+# ---------------------------------------------------------------------------
+# views.tcl
+# Abstract and timing view of a placed partition
+# ---------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+set corner   $::env(CORNER)
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+# ---- Design at one corner -------------------------------------------------
+
+# One corner a session: with several loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top.
+read_views_liberty $corner
+read_db $build_dir/2_place.odb
+
+# The port driver would be counted into every arc of the view, so the
+# constraints are read without set_driving_cell.
+set channel [open $sdc_file]
+set lines [split [read $channel] "\n"]
+close $channel
+set channel [open $view_dir/view_$corner.sdc w]
+foreach line $lines {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+        puts $channel $line
+    }
+}
+close $channel
+read_constraints $view_dir/view_$corner.sdc
+
+set_wire_values
+estimate_parasitics -placement
+
+# ---- Views ----------------------------------------------------------------
+
+write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
