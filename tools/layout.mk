@@ -1,0 +1,83 @@
+# ---------------------------------------------------------------------------
+# layout.mk
+# Layout stages of every level, run by laypnr
+# ---------------------------------------------------------------------------
+
+LAYPNR       ?= laypnr -exit -no_splash -threads 4
+OPENROAD     ?= openroad -exit -no_splash -threads 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_BUILD ?= build
+
+LAYOUT_PARTITIONS := bce_bank bce_tracker
+LAYOUT_LEVELS     := $(LAYOUT_PARTITIONS) dunnart_bce
+LAYOUT_SCRIPTS    := flow/setup.tcl flow/scan.tcl flow/settings/outline.tcl
+LAYOUT_ENV         = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(LAYOUT_BUILD)
+
+# The slow corner goes last, because it also writes the abstract
+LAYOUT_CORNERS    := fast typical slow
+PARTITION_VIEWS   := $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/$(p).lef)
+
+# Targets named by level are pattern rules, which make skips for phony targets
+.PHONY: check-floorplan-bad congestion pictures layout-ci
+
+# ---- Stages ---------------------------------------------------------------
+
+$(LAYOUT_BUILD)/%/1_floorplan.odb: $(LAYOUT_BUILD)/%/synth.v constraints/%.sdc flow/settings/%.tcl \
+                                  flow/floorplan.tcl $(LAYOUT_SCRIPTS)
+	$(LAYOUT_ENV) LEVEL=$* $(LAYPNR) -log $(LAYOUT_BUILD)/$*/1_floorplan.log flow/floorplan.tcl
+
+$(LAYOUT_BUILD)/dunnart_bce/1_floorplan.odb: $(PARTITION_VIEWS)
+
+# Global placement and scan stitching alone, for CI
+$(LAYOUT_BUILD)/%/2_1_global.odb: $(LAYOUT_BUILD)/%/1_floorplan.odb flow/settings/%.tcl flow/place.tcl $(LAYOUT_SCRIPTS)
+	$(LAYOUT_ENV) LEVEL=$* STOP_AFTER_GLOBAL=1 $(LAYPNR) -log $(LAYOUT_BUILD)/$*/2_1_global.log flow/place.tcl
+
+$(LAYOUT_BUILD)/%/2_place.odb: $(LAYOUT_BUILD)/%/1_floorplan.odb flow/settings/%.tcl flow/place.tcl $(LAYOUT_SCRIPTS)
+	$(LAYOUT_ENV) LEVEL=$* $(LAYPNR) -log $(LAYOUT_BUILD)/$*/2_place.log flow/place.tcl
+
+# One session a corner
+define partition_views
+$(LAYOUT_BUILD)/$(1)/views/$(1).lef: $(LAYOUT_BUILD)/$(1)/2_place.odb flow/views.tcl $(LAYOUT_SCRIPTS)
+	for corner in $(LAYOUT_CORNERS); do \
+	    $(LAYOUT_ENV) LEVEL=$(1) CORNER=$$$$corner $(LAYPNR) -log $(LAYOUT_BUILD)/$(1)/views_$$$$corner.log flow/views.tcl || exit 1; \
+	done
+
+views-$(1): $(LAYOUT_BUILD)/$(1)/views/$(1).lef ;
+endef
+$(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call partition_views,$(p))))
+
+$(LAYOUT_BUILD)/dunnart_bce/reports/3_congestion.rpt: $(LAYOUT_BUILD)/dunnart_bce/2_place.odb flow/congestion.tcl
+	$(LAYOUT_ENV) LEVEL=dunnart_bce $(LAYPNR) -log $(LAYOUT_BUILD)/dunnart_bce/3_congestion.log flow/congestion.tcl
+
+floorplan-%: $(LAYOUT_BUILD)/%/1_floorplan.odb ;
+global-%:    $(LAYOUT_BUILD)/%/2_1_global.odb ;
+place-%:     $(LAYOUT_BUILD)/%/2_place.odb ;
+congestion:  $(LAYOUT_BUILD)/dunnart_bce/reports/3_congestion.rpt ;
+
+# ---- Pictures -------------------------------------------------------------
+
+doc/layout/%.png: $(LAYOUT_BUILD)/%/2_place.odb flow/pictures.tcl
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LEVEL=$* STAGE=2_place PICTURE_DIR=doc/layout \
+	    $(OPENROAD) -log $(LAYOUT_BUILD)/$*/pictures.log flow/pictures.tcl
+
+pictures: $(foreach l,$(LAYOUT_LEVELS),doc/layout/$(l).png)
+
+# ---- Floorplan and scan check ---------------------------------------------
+
+CHECK_DEF ?= 2_place.def
+
+check-floorplan-%: $(LAYOUT_BUILD)/%/2_place.odb flow/settings/%.tcl scripts/check_floorplan.tcl
+	$(LAYOUT_ENV) LEVEL=$* DEF=$(LAYOUT_BUILD)/$*/$(CHECK_DEF) \
+	    $(OPENROAD) -log $(LAYOUT_BUILD)/$*/check_floorplan.log scripts/check_floorplan.tcl
+
+# The check must fail on settings that put the lookup ports on the south edge
+check-floorplan-bad: $(LAYOUT_BUILD)/bce_bank/2_place.odb scripts/check_floorplan.tcl \
+                     tests/cases/check_floorplan/bank_pin_side.tcl
+	! $(LAYOUT_ENV) LEVEL=bce_bank DEF=$(LAYOUT_BUILD)/bce_bank/2_place.def \
+	    SETTINGS=tests/cases/check_floorplan/bank_pin_side.tcl \
+	    $(OPENROAD) -log $(LAYOUT_BUILD)/bce_bank/check_floorplan_bad.log scripts/check_floorplan.tcl
+	grep -q "^FAIL  pin side" $(LAYOUT_BUILD)/bce_bank/check_floorplan_bad.log
+
+# ---- CI -------------------------------------------------------------------
+
+layout-ci: place-bce_bank check-floorplan-bce_bank check-floorplan-bad
