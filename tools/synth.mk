@@ -1,0 +1,84 @@
+# ---------------------------------------------------------------------------
+# synth.mk
+# Synthesis and equivalence rules, run by gatesyn and eqcheck
+# ---------------------------------------------------------------------------
+
+GATESYN      ?= gatesyn
+SYNTH_BUILD  := build
+SYNTH_LEVELS := bce_bank bce_tracker dunnart_bce
+
+# Each level's RTL is the file list of its design description, patterns expanded
+design_files = $(sort $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')))
+
+# The top reads the partitions' slow views once layout has written them
+synth_views_bce_bank    :=
+synth_views_bce_tracker :=
+synth_views_dunnart_bce  = $(wildcard $(SYNTH_BUILD)/bce_bank/views/bce_bank_slow.lib \
+                                      $(SYNTH_BUILD)/bce_tracker/views/bce_tracker_slow.lib)
+
+.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS))
+
+# ---- Synthesis ---------------------------------------------------------------------
+
+# The netlist is replaced only when its text changes, so the layout stages
+# behind it rerun only for a new netlist. The stamp records the run.
+define synth_level
+$(SYNTH_BUILD)/$(1)/synth.stamp: $(call design_files,$(1)) designs/$(1).json constraints/$(1).sdc \
+                                 tools/synth.tcl $(CONTENT_DIR)/versions $(synth_views_$(1))
+	@mkdir -p $(SYNTH_BUILD)/$(1)/new
+	$(GATESYN) tools/synth.tcl $(1) $(SYNTH_BUILD)/$(1)/new $(call design_files,$(1)) \
+	    > $(SYNTH_BUILD)/$(1)/synth.log 2>&1 || { tail -n 20 $(SYNTH_BUILD)/$(1)/synth.log; exit 1; }
+	cmp -s $(SYNTH_BUILD)/$(1)/new/synth.v $(SYNTH_BUILD)/$(1)/synth.v || \
+	    cp $(SYNTH_BUILD)/$(1)/new/synth.v $(SYNTH_BUILD)/$(1)/synth.v
+	rm -rf $(SYNTH_BUILD)/$(1)/synth_stages
+	mv $(SYNTH_BUILD)/$(1)/new/synth_stages $(SYNTH_BUILD)/$(1)/synth_stages
+	cp $(SYNTH_BUILD)/$(1)/new/synth_*.txt $(SYNTH_BUILD)/$(1)/
+	rm -rf $(SYNTH_BUILD)/$(1)/new
+	@grep -h "FLOW-040" $(SYNTH_BUILD)/$(1)/synth.log
+	@cat $(SYNTH_BUILD)/$(1)/synth_vt.txt
+	touch $$@
+
+$(SYNTH_BUILD)/$(1)/synth.v: $(SYNTH_BUILD)/$(1)/synth.stamp ;
+
+synth-$(1): $(SYNTH_BUILD)/$(1)/synth.stamp
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+
+synth: $(addprefix synth-,$(SYNTH_LEVELS))
+
+# ---- Equivalence ---------------------------------------------------------------------
+
+.PHONY: equiv-bce_bank equiv-bad-bce_bank equiv-synth-bce_bank equiv-synth-bce_tracker
+
+# The last database of the bank's CI flow, as a netlist, against the RTL
+$(SYNTH_BUILD)/bce_bank/2_place_netlist.v: $(SYNTH_BUILD)/bce_bank/2_place.odb
+	echo "read_db $<; write_verilog $@" > $(SYNTH_BUILD)/bce_bank/write_netlist.tcl
+	laypnr -exit -no_splash -threads 4 -log $(SYNTH_BUILD)/bce_bank/write_netlist.log \
+	    $(SYNTH_BUILD)/bce_bank/write_netlist.tcl
+
+equiv-bce_bank: $(SYNTH_BUILD)/bce_bank/2_place_netlist.v $(SYNTH_BUILD)/bce_bank/synth.stamp
+	tools/eqcheck.sh bce_bank $< $(SYNTH_BUILD)/bce_bank/synth_stages \
+	    $(SYNTH_BUILD)/bce_bank/eqcheck $(call design_files,bce_bank)
+
+# The synthesized netlists alone
+define equiv_synth
+equiv-synth-$(1): $(SYNTH_BUILD)/$(1)/synth.stamp
+	tools/eqcheck.sh $(1) $(SYNTH_BUILD)/$(1)/synth.v $(SYNTH_BUILD)/$(1)/synth_stages \
+	    $(SYNTH_BUILD)/$(1)/equiv_synth $(call design_files,$(1))
+endef
+$(foreach level,bce_bank bce_tracker,$(eval $(call equiv_synth,$(level))))
+
+# The job must fail on a netlist with one gate changed (AND2 to OR2)
+equiv-bad-bce_bank: $(SYNTH_BUILD)/bce_bank/synth.stamp
+	@mkdir -p $(SYNTH_BUILD)/bce_bank/bad
+	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(SYNTH_BUILD)/bce_bank/synth.v \
+	    > $(SYNTH_BUILD)/bce_bank/bad/synth.v
+	! cmp -s $(SYNTH_BUILD)/bce_bank/synth.v $(SYNTH_BUILD)/bce_bank/bad/synth.v
+	tools/eqcheck.sh bce_bank $(SYNTH_BUILD)/bce_bank/bad/synth.v $(SYNTH_BUILD)/bce_bank/synth_stages \
+	    $(SYNTH_BUILD)/bce_bank/eqcheck_bad $(call design_files,bce_bank); \
+	    status=$$?; echo "eqcheck exit $$status, 1 expected"; [ $$status -eq 1 ]
+
+# ---- Versions ---------------------------------------------------------------------------
+
+# Part of the content digest, so that a new tool reruns the stages
+TOOL_VERSIONS = $(GATESYN) --version; eqcheck --version; laypnr -version; poppy --version; signoff --version
