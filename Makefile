@@ -1,0 +1,120 @@
+# ---------------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off of Dunnart-BCE
+# ---------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+
+LEVELS      := bce_bank bce_tracker dunnart_bce
+CONTENT_DIR := build/content
+
+.DEFAULT_GOAL := synth
+
+# ---- Content dates ---------------------------------------------------------------
+
+# Every source takes the date at which its present content was first seen,
+# and the tool versions are a file that changes only with them. The date
+# rules of the stages then rerun a stage only when the content of one of
+# its inputs has changed.
+CONTENT_SOURCES = $(shell git ls-files --cached --others --exclude-standard 2>/dev/null)
+
+define restore_dates
+mkdir -p $(CONTENT_DIR);
+for file in $(CONTENT_SOURCES); do
+    [ -f "$$file" ] || continue;
+    stamp=$(CONTENT_DIR)/files/$$file.sha256;
+    sum=$$(sha256sum < "$$file");
+    if [ ! -f "$$stamp" ] || [ "$$(cat "$$stamp")" != "$$sum" ]; then
+        mkdir -p "$$(dirname "$$stamp")";
+        echo "$$sum" > "$$stamp";
+    fi;
+    [ "$$file" -ot "$$stamp" ] || [ "$$file" -nt "$$stamp" ] && touch -r "$$stamp" "$$file";
+done;
+( $(TOOL_VERSIONS) ) > $(CONTENT_DIR)/versions.new 2>&1;
+cmp -s $(CONTENT_DIR)/versions.new $(CONTENT_DIR)/versions || mv $(CONTENT_DIR)/versions.new $(CONTENT_DIR)/versions;
+rm -f $(CONTENT_DIR)/versions.new
+endef
+
+include tools/synth.mk
+include tools/layout.mk
+include tools/sim.mk
+
+ifeq ($(MAKELEVEL),0)
+$(shell $(restore_dates))
+endif
+
+# ---- Stages by level ----------------------------------------------------------------
+
+.PHONY: floorplan place views
+
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place:     $(addprefix place-,$(LEVELS))
+views:     $(addprefix views-,bce_bank bce_tracker)
+
+# ---- Checks --------------------------------------------------------------------------
+
+.PHONY: test signoff $(addprefix signoff-ci-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+# Lock, design description and testbench at each level
+define signoff_ci
+signoff-ci-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench --out build/signoff-ci/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_ci,$(level))))
+
+# Constraints and taps before routing: the bank on its placed layout, the
+# others on their synthesized netlists
+early-bce_bank: build/bce_bank/2_place.odb
+	signoff run signoff/bce_bank.toml --early build/bce_bank/2_place.def --out build/signoff-early/bce_bank
+
+early-bce_tracker: build/bce_tracker/synth.stamp
+	signoff run signoff/bce_tracker.toml --early build/bce_tracker/synth.v --out build/signoff-early/bce_tracker
+
+early-dunnart_bce: build/dunnart_bce/synth.stamp
+	signoff run signoff/dunnart_bce.toml --early build/dunnart_bce/synth.v --out build/signoff-early/dunnart_bce
+
+# What CI runs, in three independent groups side by side. Each check keeps
+# its log in build/ci, runs whatever the others gave, and the last line
+# counts them.
+CI_DIR := build/ci
+
+define run_check
+$(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1 \
+    && echo PASS > $(CI_DIR)/$(1).result || echo FAIL > $(CI_DIR)/$(1).result; \
+echo "$$(cat $(CI_DIR)/$(1).result) $(1)";
+endef
+
+CI_LAYOUT := layout-ci equiv-bce_bank equiv-bad-bce_bank early-bce_bank
+CI_BENCH  := $(addprefix signoff-ci-,$(LEVELS))
+CI_EARLY  := early-bce_tracker early-dunnart_bce
+TESTS     := $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY)
+
+.PHONY: ci-layout ci-bench ci-early
+ci-layout:
+	@$(foreach check,$(CI_LAYOUT),$(call run_check,$(check)))
+ci-bench:
+	@$(foreach check,$(CI_BENCH),$(call run_check,$(check)))
+ci-early:
+	@$(foreach check,$(CI_EARLY),$(call run_check,$(check)))
+
+test:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j3 ci-layout ci-bench ci-early
+	@passed=0; failed=0; \
+	for check in $(TESTS); do \
+	    echo "==== $$check: last lines of $(CI_DIR)/$$check.log"; \
+	    tail -n 25 $(CI_DIR)/$$check.log; \
+	    if [ "$$(cat $(CI_DIR)/$$check.result 2>/dev/null)" = PASS ]; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$check"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee build/test_summary.txt; \
+	[ $$failed -eq 0 ]
+
+# Every level in full, partitions first
+signoff: $(addprefix finish-,$(LEVELS))
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done

@@ -1,0 +1,69 @@
+include = "signoff/dunnart_bce.limits.toml"
+design  = "designs/dunnart_bce.json"
+
+# Where the partitions' layouts and views stand (-D partitions=FOLDER)
+[vars]
+partitions = "build"
+
+[files]
+synth = "build/dunnart_bce/synth.v"
+def   = "build/dunnart_bce/final.def"
+gds   = "build/dunnart_bce/final.gds"
+
+# ---- Modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dunnart_bce.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dunnart_bce_shift.sdc"]
+
+# ---- Partitions and macros ------------------------------------------------------
+
+[[macro]]
+name = "bce_bank"
+lef  = "$partitions/bce_bank/views/bce_bank.lef"
+gds  = "$partitions/bce_bank/final.gds"
+lib  = { slow = "$partitions/bce_bank/views/bce_bank_slow.lib", typical = "$partitions/bce_bank/views/bce_bank_typical.lib", fast = "$partitions/bce_bank/views/bce_bank_fast.lib" }
+
+[[macro]]
+name = "bce_tracker"
+lef  = "$partitions/bce_tracker/views/bce_tracker.lef"
+gds  = "$partitions/bce_tracker/final.gds"
+lib  = { slow = "$partitions/bce_tracker/views/bce_tracker_slow.lib", typical = "$partitions/bce_tracker/views/bce_tracker_typical.lib", fast = "$partitions/bce_tracker/views/bce_tracker_fast.lib" }
+
+# The partitions' arrays are simulated with the project's own models
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# ---- Scan ------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
+
+# ---- Crossings ---------------------------------------------------------------------
+
+# The raw resets are asserted asynchronously and released through the two
+# reset synchronizers. In shift the bypass takes them straight to the
+# distribution registers while the tester holds them.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "raw reset ports, released through bce_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the synchronizers, and the tester holds both resets while shifting"
