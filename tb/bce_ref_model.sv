@@ -240,7 +240,7 @@ package bce_ref_model_pkg;
     bit [1:0]    mispredicted [BLOCKS];
     payload_t    payload [BLOCKS];
     bit [3:0]    tracker_epoch [THREADS];
-    bit [7:0]    allocation;
+    bit [7:0]    allocation [4];
     core_inputs_t be_delay [2];
     bit [1:0]    be_accepted;
     retire_t     retire_queue [$];
@@ -346,7 +346,7 @@ package bce_ref_model_pkg;
         resolved[i]         = '0;
         mispredicted[i]     = '0;
       end
-      allocation = '0;
+      foreach (allocation[t]) allocation[t] = '0;
       for (int d = 0; d < 2; d++) be_delay[d] = '0;
       be_accepted = '0;
       retire_queue.delete();
@@ -462,6 +462,7 @@ package bce_ref_model_pkg;
               new_updates[2*i + k].reset = mispredicted[id][k];
             end
             if (live[id][k] && low[id][k] && !resolved[id][k]) unresolved_low_retired++;
+            live[id][k] = 0;
           end
           block_valid[id] = 0;
         end
@@ -659,8 +660,8 @@ package bce_ref_model_pkg;
         recorded[b]          = 1;
         block_valid[id]      = 1;
         block_thread[id]     = g.thread[b];
-        block_seq[id]        = allocation;
-        allocation           = allocation + 8'd1;
+        block_seq[id]        = allocation[g.thread[b]];
+        allocation[g.thread[b]] = allocation[g.thread[b]] + 8'd1;
         block_checkpoint[id] = g.checkpoint[b];
         for (int k = 0; k < 2; k++) begin
           branch_valid[id][k] = g.valid[2*b + k];
