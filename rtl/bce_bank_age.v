@@ -1,0 +1,56 @@
+// ---------------------------------------------------------------------------
+// bce_bank_age.v
+// Allocation order of write buffer entries
+// ---------------------------------------------------------------------------
+
+module bce_bank_age #(
+    parameter ENTRIES = 16
+) (
+    input  wire                         clk,
+    input  wire                         rst_n,
+    input  wire [ENTRIES-1:0]           allocate,
+    output wire [ENTRIES*ENTRIES-1:0]   older
+);
+
+    reg [ENTRIES-1:0] allocated;
+
+    // The order follows allocation one cycle late, which keeps the pair bits
+    // off the allocation path. For that cycle a new entry may rank wrongly,
+    // but every pair still has exactly one older side, so an array never
+    // gets two oldest entries.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            allocated <= {ENTRIES{1'b0}};
+        end else begin
+            allocated <= allocate;
+        end
+    end
+
+    genvar i;
+    genvar j;
+
+    // One bit per pair i < j, set while i was allocated before j. Entries
+    // allocated in the same cycle count the lower index as older. The bits
+    // need no reset, because they are read only for entries in use.
+    generate
+        for (i = 0; i < ENTRIES; i = i + 1) begin : g_row
+            assign older[ENTRIES*i + i] = 1'b0;
+
+            for (j = i + 1; j < ENTRIES; j = j + 1) begin : g_pair
+                reg earlier;
+
+                always @(posedge clk) begin
+                    if (allocated[j]) begin
+                        earlier <= 1'b1;
+                    end else if (allocated[i]) begin
+                        earlier <= 1'b0;
+                    end
+                end
+
+                assign older[ENTRIES*i + j] = earlier;
+                assign older[ENTRIES*j + i] = !earlier;
+            end
+        end
+    endgenerate
+
+endmodule
