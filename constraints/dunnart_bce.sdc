@@ -95,6 +95,8 @@ set_input_delay  {*}$on_clk -max 430.0 $scan_controls
 set_input_delay  {*}$on_clk -min 0.0   $scan_controls
 
 # West edge: scan chains. Chains 4p+3 and 21 hold ring_clk registers, the others clk.
+# The layout flow places a register of the chain's clock beside every scan
+# pin, so these budgets are met by a short path in functional mode too.
 set scan_clk_inputs   {}
 set scan_clk_outputs  {}
 set scan_ring_inputs  {}
@@ -118,12 +120,3 @@ set_input_delay  {*}$on_ring -min 0.0   [get_ports $scan_ring_inputs]
 set_output_delay {*}$on_ring -max 480.0 [get_ports $scan_ring_outputs]
 set_output_delay {*}$on_ring -min 0.0   [get_ports $scan_ring_outputs]
 
-# ---- Scan ports in functional mode ------------------------------------------------
-
-# Chain data on scan_in and scan_out is driven and sampled only while
-# shifting at 10 ns, and their paths cross the die to the partitions. In
-# this mode the clk chains get nine clk periods, which the shift period covers.
-set_multicycle_path 9 -setup -from [get_ports $scan_clk_inputs]
-set_multicycle_path 8 -hold  -from [get_ports $scan_clk_inputs]
-set_multicycle_path 9 -setup -to   [get_ports $scan_clk_outputs]
-set_multicycle_path 8 -hold  -to   [get_ports $scan_clk_outputs]
