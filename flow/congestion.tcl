@@ -10,7 +10,9 @@ read_db $build_dir/2_place.odb
 read_constraints $sdc_file
 set_wire_values
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -allow_congestion -verbose \
     -congestion_report_file $report_dir/3_congestion_markers.rpt

@@ -55,7 +55,7 @@ if {[info exists partition_row]} {
         error "partitions in the netlist ($macros) differ from the row ($partition_row)"
     }
     set x $core_llx
-    set y [expr {$core_lly + $strip_height}]
+    set y $strip_height
     foreach name $partition_row {
         place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
         set x [expr {$x + [lindex [macro_size $name] 0] + $channel_width}]
@@ -159,6 +159,26 @@ foreach {cells pairs} $macro_connects {
     connect_layers $grid $pairs
 }
 pdngen
+
+# ---- Pin access ----------------------------------------------------------
+
+# The register files' pins lie on M4 along one edge, between the arrays' own
+# M4 supply stripes. Reached from M5 by a via, they break M4 spacing to
+# those stripes, so M5 is blocked over the pin edge and the router comes in
+# on M4 alone. The grid is built first, so that its straps ignore the
+# blockage, which the route stage removes again.
+if {[info exists macro_pin_blockage]} {
+    lassign $macro_pin_blockage layer_name reach
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set reach [expr {round($reach * $dbu)}]
+    foreach name $macros {
+        set inst [$block findInst $name]
+        set box  [$inst getBBox]
+        set edge [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
+        odb::dbObstruction_create $block $layer \
+            [expr {$edge - $reach}] [$box yMin] [expr {$edge + $reach}] [$box yMax]
+    }
+}
 
 # ---- Checks ---------------------------------------------------------------
 

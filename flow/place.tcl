@@ -14,9 +14,7 @@ read_constraints $sdc_file
 set_wire_values
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
-# Repair adds no flops without a scan twin, no clock gates and no latches.
-# It also uses no SLVT cells, to keep their share of the cells under 25%.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_SL}
+set_dont_use $dont_use_cells
 
 # ---- Global placement -----------------------------------------------------
 
@@ -25,6 +23,11 @@ global_placement -timing_driven -density $place_density
 # ---- Scan chains ----------------------------------------------------------
 
 stitch_scan_chains $scan_chains $scan_band $report_dir/2_place_scan.rpt
+if {[info exists scan_port_clocks]} {
+    set registers [register_scan_ports $scan_port_clocks $scan_port_register]
+    puts "scan: $registers port registers"
+    global_connect
+}
 check_constrained place
 check_supplies place -floorplanning
 
@@ -36,6 +39,9 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
 }
 
 # ---- Repair ---------------------------------------------------------------
+
+# Every switching port gets a buffer of its own
+buffer_ports
 
 estimate_parasitics -placement
 repair_design

@@ -208,28 +208,34 @@ proc connect_chain {chain index} {
     $out connect $previous
 }
 
+# Removes the tie cell that held the port low, with any buffers or
+# inverters that synthesis put between them, once nothing reads their nets
 proc remove_dead_ties {net} {
     if {[llength [$net getBTerms]] > 0} {
         return
     }
-    set loads 0
     set drivers {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             lappend drivers [$iterm getInst]
         } else {
-            incr loads
+            return
         }
     }
-    if {$loads == 0} {
-        foreach driver $drivers {
-            if {[string match TIE* [[$driver getMaster] getName]]} {
-                odb::dbInst_destroy $driver
+    foreach driver $drivers {
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} {
+            odb::dbInst_destroy $driver
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            if {$input ne "NULL"} {
+                remove_dead_ties $input
             }
         }
-        if {[llength [$net getITerms]] == 0} {
-            odb::dbNet_destroy $net
-        }
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
     }
 }
 
@@ -261,4 +267,66 @@ proc stitch_scan_chains {chains band_height report} {
         }
     }
     close $channel
+}
+
+# ---- Scan port registers --------------------------------------------------
+
+# Moves every cell pin of a net onto a new net and leaves the ports behind
+proc split_from_ports {net name} {
+    set moved [odb::dbNet_create [ord::get_db_block] $name]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $moved
+    }
+    return $moved
+}
+
+proc place_near_port {inst port} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    lassign [port_location $port] x y
+    set x [expr {max($x, [$core xMin])}]
+    set x [expr {min($x, [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {max($y, [$core yMin])}]
+    set y [expr {min($y, [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Each chain gets a plain register of its own clock next to its scan_in and
+# its scan_out pin. Chain ends lie up to the far end of the die, and the
+# SDFH scan input stays timed with scan_en held low, so without these
+# registers functional-mode paths would cross the die to and from the pins.
+proc register_scan_ports {port_clocks master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set count  0
+    foreach {clock indexes} $port_clocks {
+        set clock_net [port_net $clock]
+        foreach index $indexes {
+            set in_port  "scan_in\[$index\]"
+            set out_port "scan_out\[$index\]"
+
+            set in_net [port_net $in_port]
+            set loads  [split_from_ports $in_net "scan_in_registered_$index"]
+            set flop   [odb::dbInst_create $block $master "scan_in_register_$index"]
+            [$flop findITerm D]   connect $in_net
+            [$flop findITerm CLK] connect $clock_net
+            [$flop findITerm QN]  connect $loads
+            place_near_port $flop $in_port
+
+            set out_net [[$block findBTerm $out_port] getNet]
+            if {$out_net eq "NULL"} {
+                error "$out_port is not connected"
+            }
+            set chain_end [split_from_ports $out_net "scan_out_unregistered_$index"]
+            set flop [odb::dbInst_create $block $master "scan_out_register_$index"]
+            [$flop findITerm D]   connect $chain_end
+            [$flop findITerm CLK] connect $clock_net
+            [$flop findITerm QN]  connect $out_net
+            place_near_port $flop $out_port
+            incr count 2
+        }
+    }
+    return $count
 }

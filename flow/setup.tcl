@@ -34,21 +34,32 @@ proc read_views_lef {} {
 }
 
 # The first file read sets the units (ps, fF), so standard cells go first.
-# The register files have a typical view only, which serves every corner.
-proc read_views_liberty {corner} {
+# One library stands in the kit under two file names, so the name that the
+# platform uses, the earlier, is read alone. The register files have a
+# typical view only, which serves every corner.
+proc read_views_liberty {corner {scene ""}} {
     global lib_dir build_root corner_tags macro_cells partition_cells
     set tag [dict get $corner_tags $corner]
+    set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
     foreach vt {RVT LVT SLVT} {
         foreach group {INVBUF SIMPLE AO OA SEQ} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+            read_liberty {*}$options [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
         }
     }
     foreach cell $macro_cells {
-        read_liberty $lib_dir/$cell.lib
+        read_liberty {*}$options $lib_dir/$cell.lib
     }
     foreach cell $partition_cells {
-        read_liberty $build_root/$cell/views/${cell}_$corner.lib
+        read_liberty {*}$options $build_root/$cell/views/${cell}_$corner.lib
     }
+}
+
+# Setup is repaired at the slow corner and hold at the fast one, so the
+# stages from the clock tree on time both in one session
+proc read_views_corners {} {
+    define_corners slow fast
+    read_views_liberty slow slow
+    read_views_liberty fast fast
 }
 
 # ---- Constraints ----------------------------------------------------------
@@ -64,6 +75,19 @@ proc read_constraints {file} {
     set misses [regexp -all -line {^\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)} $text]
     if {$misses > 0} {
         error "$file: $misses constraints match nothing, see $::report_dir/read_sdc.log"
+    }
+}
+
+# Repair adds no flops without a scan twin, no clock gates and no latches.
+# It also uses no SLVT cells, to keep their share of the cells under 25%.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_SL}
+
+# Widest first, decap ahead of plain fill. Each threshold voltage has its
+# own implant, and a gap takes fill of its neighbours' flavour.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
 
@@ -100,4 +124,74 @@ proc check_supplies {stage args} {
     foreach net {VDD VSS} {
         check_power_grid -net $net {*}$args -error_file $::report_dir/${stage}_grid_$net.rpt
     }
+}
+
+# ---- Stage summary --------------------------------------------------------
+
+# Cells exclude fill, decap, taps and ties. Hold buffers are the cells that
+# hold repair named.
+proc write_summary {stage} {
+    global level die_width die_height report_dir
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cells 0
+    set slvt 0
+    set cell_area 0.0
+    set hold_area 0.0
+    set tap_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[string match TAPCELL* $name]} {
+            set tap_area [expr {$tap_area + $area}]
+        } elseif {![regexp {^(FILLER|DECAP|TIE)} $name]} {
+            incr cells
+            incr slvt [string match *_SL $name]
+            set cell_area [expr {$cell_area + $area}]
+            if {[string match hold* [$inst getName]]} {
+                set hold_area [expr {$hold_area + $area}]
+            }
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+    set lines [list \
+        level           $level \
+        stage           $stage \
+        die_um          [format "%.3f x %.3f" $die_width $die_height] \
+        cells           $cells \
+        slvt_share_pct  [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]] \
+        cell_area_um2   [format %.1f $cell_area] \
+        hold_area_pct   [format %.1f [expr {100.0 * $hold_area / max($cell_area, 1e-9)}]] \
+        tap_area_um2    [format %.1f $tap_area] \
+        macro_area_um2  [format %.1f $macro_area] \
+        utilization_pct [format %.1f [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]] \
+        setup_wns_ps    [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+        setup_tns_ps    [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+        hold_wns_ps     [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+    ]
+    set channel [open $report_dir/${stage}_summary.rpt w]
+    foreach {key value} $lines {
+        puts $channel [format "%-22s %s" $key $value]
+    }
+    close $channel
+    puts [read [set channel [open $report_dir/${stage}_summary.rpt]]][close $channel]
+}
+
+proc write_timing_reports {stage} {
+    global report_dir
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {fanout capacitance slew} -digits 1 > $report_dir/${stage}_setup.rpt
+    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+        -fields {fanout capacitance slew} -digits 1 > $report_dir/${stage}_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.rpt
+
+    # Partition clock pins count with the tree inside the partition's view
+    report_clock_skew -include_internal_latency -digits 1 > $report_dir/${stage}_skew.rpt
+    report_clock_skew -hold -include_internal_latency -digits 1 >> $report_dir/${stage}_skew.rpt
 }

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # views.tcl
-# Abstract and timing view of a placed partition
+# Abstract and timing view of a routed partition
 # ---------------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -14,7 +14,8 @@ file mkdir $view_dir
 # One corner a session: with several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
 read_views_liberty $corner
-read_db $build_dir/2_place.odb
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
 
 # The port driver would be counted into every arc of the view, so the
 # constraints are read without set_driving_cell.
@@ -29,9 +30,9 @@ foreach line $lines {
 }
 close $channel
 read_constraints $view_dir/view_$corner.sdc
+set_propagated_clock [all_clocks]
 
-set_wire_values
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # ---- Views ----------------------------------------------------------------
 

@@ -81,9 +81,9 @@ set core_area [expr {[um [expr {$core_urx - $core_llx}]] * [um [expr {$core_ury 
 set utilization [expr {100.0 * $area / $core_area}]
 lassign $utilization_band low high
 if {$utilization < $low || $utilization > $high} {
-    fail [format "utilization %.1f%% outside %s..%s%%" $utilization $low $high]
+    fail [format "utilization %.1f%% outside %.1f..%.1f%%" $utilization $low $high]
 } else {
-    pass [format "utilization %.1f%% within %s..%s%%" $utilization $low $high]
+    pass [format "utilization %.1f%% within %.1f..%.1f%%" $utilization $low $high]
 }
 
 # ---- Strips and channels --------------------------------------------------
@@ -360,8 +360,15 @@ proc clock_source {iterm} {
     return ""
 }
 
-# Loads of a net that continue a chain: scan inputs, or buffers and
-# inverters that lead on to them
+# A plain register at a scan pin of the top, D to QN, in any drive strength
+# that repair gave it
+proc is_port_register {inst} {
+    expr {[info exists ::scan_port_register] && [string match scan_*_register_* [$inst getName]]
+          && [regexp {^DFFHQNx[0-9]+_} [[$inst getMaster] getName]]}
+}
+
+# Loads of a net that continue a chain: scan inputs, or buffers, inverters
+# and port registers that lead on to them
 proc chain_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -372,6 +379,11 @@ proc chain_loads {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend loads [list flop $inst]
+        } elseif {[is_port_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+            set output [$inst findITerm QN]
+            if {[$output getNet] ne "NULL" && [llength [chain_loads [$output getNet]]] > 0} {
+                lappend loads [list buffer [$output getNet]]
+            }
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
             set output [$inst findITerm Y]
             if {[$output getNet] ne "NULL" && [llength [chain_loads [$output getNet]]] > 0} {
@@ -382,8 +394,9 @@ proc chain_loads {net} {
     return $loads
 }
 
-# Ports and cell pins that a net reaches forward through buffers and inverters
-proc reach {net} {
+# Ports and cell pins that a net reaches forward through buffers and
+# inverters, and through the top's scan port registers unless told not to
+proc reach {net {through_registers 1}} {
     set found {}
     set queue [list $net]
     while {[llength $queue] > 0} {
@@ -398,11 +411,14 @@ proc reach {net} {
             }
             set inst [$iterm getInst]
             lappend found [$inst getName]/[[$iterm getMTerm] getName]
+            set output NULL
             if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend queue $output
-                }
+            } elseif {$through_registers && [is_port_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                set output [[$inst findITerm QN] getNet]
+            }
+            if {$output ne "NULL"} {
+                lappend queue $output
             }
         }
     }
@@ -523,6 +539,61 @@ if {[info exists scan_partitions]} {
             }
         }
         incr position
+    }
+}
+
+# Each chain passes a register of its own clock next to each of its scan
+# pins, and that register serves nothing else
+if {[info exists scan_port_clocks]} {
+    set registers 0
+    foreach {domain indexes} $scan_port_clocks {
+        foreach index $indexes {
+            foreach side {in out} {
+                set port "scan_${side}\[$index\]"
+                set inst [$block findInst "scan_${side}_register_$index"]
+                if {$inst eq "NULL"} {
+                    chain_fault "$port has no port register"
+                    continue
+                }
+
+                # Port and register meet through buffers alone
+                if {$side eq "in"} {
+                    set net [[$block findBTerm $port] getNet]
+                    set expected [list [$inst getName]/D]
+                } else {
+                    set net [[$inst findITerm QN] getNet]
+                    set expected [list $port]
+                }
+                set reached {}
+                if {$net ne "NULL"} {
+                    foreach name [reach $net 0] {
+                        if {$side eq "in" && $name eq $port} {
+                            continue
+                        }
+                        if {![regexp {^(.*)/(A)$} $name -> buffer] || ![regexp {^(BUF|INV|HB)} [[[$block findInst $buffer] getMaster] getName]]} {
+                            lappend reached $name
+                        }
+                    }
+                }
+                if {$reached ne $expected} {
+                    chain_fault "[$inst getName] does not meet $port alone"
+                }
+                set clock [clock_source [$inst findITerm CLK]]
+                if {$clock ne $domain} {
+                    chain_fault "[$inst getName] is clocked from '$clock', its chain from $domain"
+                }
+                set box [$inst getBBox]
+                lassign [list [[[$block findBTerm $port] getBBox] xMin] [[[$block findBTerm $port] getBBox] yMin]] px py
+                set gap [um [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]]
+                if {$gap > $scan_port_reach} {
+                    chain_fault [format "%s lies %.1f um from %s" [$inst getName] $gap $port]
+                }
+                incr registers
+            }
+        }
+    }
+    if {$chain_faults == 0} {
+        pass "scan: $registers port registers, each within $scan_port_reach um of its pin"
     }
 }
 

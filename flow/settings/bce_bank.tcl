@@ -19,9 +19,14 @@ set core_margins       {0.540 0.540}
 set site               asap7sc7p5t
 
 # Cells, taps and macros over the core. The outline is sized for 54% once
-# routed, so the placed layout, before the tree and hold buffers, sits lower.
+# routed. From placement to routing the trial on this outline grew by 0.2%
+# in area (tree, hold buffers and repair), so the placed layout should sit
+# near 53.9%. The band leaves 4 points for netlist changes before the
+# outline is set again.
 set utilization_target 54
-set utilization_band   {44 58}
+set placed_growth      1.002
+set placed_expected    [expr {$utilization_target / $placed_growth}]
+set utilization_band   [list [expr {$placed_expected - 4}] [expr {$placed_expected + 4}]]
 
 # ---- Macros ---------------------------------------------------------------
 
@@ -32,6 +37,9 @@ set macro_columns {
     east R0 2
 }
 set macro_halo         2.0
+
+# layer and reach on each side of the pin edge, in um
+set macro_pin_blockage {M5 0.20}
 
 # ---- Pins -----------------------------------------------------------------
 
@@ -78,7 +86,29 @@ set scan_chains {
 }
 set scan_band          4.32
 
+# ---- Clock tree -----------------------------------------------------------
+
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 30
+
+# Hold is repaired to 15 ps beyond the 5 ps uncertainty. Extraction after
+# detailed routing takes about 6 ps of it, and the rest covers the B-stepping
+# uncertainty of 10 ps and the few ps that flat timing loses.
+set setup_margin           0
+set hold_margin            15
+set hold_buffer_percent    10
+
 # ---- Global route ---------------------------------------------------------
 
-set route_adjustment   0.25
+# Share of each layer's tracks held back from global routing. M2 carries
+# most pin access, so it keeps the most in hand.
+set route_adjustments {
+    M2 0.50
+    M3 0.30
+    M4 0.25
+    M5 0.25
+    M6 0.25
+}
 set congestion_regions [list core 0 $die_height]

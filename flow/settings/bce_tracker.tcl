@@ -18,9 +18,12 @@ set die_height         $partition_height
 set core_margins       {0.540 0.540}
 set site               asap7sc7p5t
 
-# Cells, taps and macros over the core, sized for 52% once routed
+# Cells, taps and macros over the core, sized for 52% once routed. The
+# trial on this outline grew by 1.6% in area from placement to routing.
 set utilization_target 52
-set utilization_band   {42 56}
+set placed_growth      1.016
+set placed_expected    [expr {$utilization_target / $placed_growth}]
+set utilization_band   [list [expr {$placed_expected - 4}] [expr {$placed_expected + 4}]]
 
 # ---- Macros ---------------------------------------------------------------
 
@@ -29,6 +32,9 @@ set macro_columns {
     west MY 2
 }
 set macro_halo         2.0
+
+# layer and reach on each side of the pin edge, in um
+set macro_pin_blockage {M5 0.20}
 
 # ---- Pins -----------------------------------------------------------------
 
@@ -77,7 +83,28 @@ set scan_chains {
 }
 set scan_band          4.32
 
+# ---- Clock tree -----------------------------------------------------------
+
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 30
+
+# Hold is repaired to 15 ps beyond the 5 ps uncertainty. Extraction after
+# detailed routing takes about 6 ps of it, and the rest covers the B-stepping
+# uncertainty of 10 ps and the few ps that flat timing loses.
+set setup_margin           0
+set hold_margin            15
+set hold_buffer_percent    10
+
 # ---- Global route ---------------------------------------------------------
 
-set route_adjustment   0.25
+# Share of each layer's tracks held back from global routing. M2 carries
+# most pin access, so it keeps the most in hand.
+set route_adjustments {
+    M2 0.50
+    M3 0.30
+    M4 0.25
+    M5 0.25
+}
 set congestion_regions [list core 0 $die_height]

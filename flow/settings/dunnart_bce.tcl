@@ -18,13 +18,15 @@ source flow/settings/outline.tcl
 set partition_row      {u_bank0 u_bank1 u_tracker u_bank2 u_bank3}
 set site               asap7sc7p5t
 
-# No margin in y, so each strip reaches the die edge and its full height
-# counts against the 12 um limit
-set core_margins       {0.432 0.000}
+# Each strip is measured from the partitions to the die edge, and its full
+# height counts against the 12 um limit. One row of it stays empty at the
+# die edge, so that the pins there keep clear of the outermost rail's vias
+# and of the ends of the M5 straps.
+set core_margins       [list $top_margin_x 0.270]
 lassign $core_margins margin_x margin_y
 set row_width          [expr {4 * $bank_width + $tracker_width + 4 * $channel_width}]
 set die_width          [expr {$row_width + 2 * $margin_x}]
-set die_height         [expr {$partition_height + 2 * $strip_height + 2 * $margin_y}]
+set die_height         [expr {$partition_height + 2 * $strip_height}]
 
 # The partitions fill the core, so the top is held to its strip and channel
 # widths rather than to a utilization
@@ -37,8 +39,8 @@ set macro_halo         1.0
 
 # ---- Pins -----------------------------------------------------------------
 
-set south_strip        [list [expr {$margin_y + 0.5}] [expr {$margin_y + $strip_height - 0.5}]]
-set north_strip        [list [expr {$die_height - $margin_y - $strip_height + 0.5}] [expr {$die_height - $margin_y - 0.5}]]
+set south_strip        [list 0.5 [expr {$strip_height - 0.5}]]
+set north_strip        [list [expr {$die_height - $strip_height + 0.5}] [expr {$die_height - 0.5}]]
 
 # edge, stretch along it in um or the partition it faces, ports
 set pin_groups [list \
@@ -94,12 +96,48 @@ set scan_chains {
 }
 set scan_band          4.32
 
+# Every chain passes a plain register at its scan_in and its scan_out pin
+# on the west edge, clocked like the chain
+set scan_port_clocks {
+    clk      {0 1 2 4 5 6 8 9 10 12 13 14 16 17 18 20}
+    ring_clk {3 7 11 15 19 21}
+}
+set scan_port_register DFFHQNx1_ASAP7_75t_R
+set scan_port_reach    20.0
+
+# ---- Clock tree -----------------------------------------------------------
+
+# Trunks run along the strips. The partitions' views carry their own
+# insertion delay, so the tree reaches each partition's clk pin that much
+# ahead of the top's registers.
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 40
+
+# Every top input is registered at a minimum delay of 0 from the mean clock
+# arrival, so each input register needs its hold time and its distance from
+# the mean in delay cells. Hold repair may add up to 30% of the top's
+# instances, which stays under 10% of its cell area.
+set setup_margin           0
+set hold_margin            10
+set hold_buffer_percent    30
+
 # ---- Global route ---------------------------------------------------------
 
-set route_adjustment   0.25
+# The strips are narrow and crossed by the partitions' pins, so the lower
+# layers keep more in hand
+set route_adjustments {
+    M2 0.50
+    M3 0.30
+    M4 0.25
+    M5 0.25
+    M6 0.25
+    M7 0.25
+}
 
 # name, lower and upper edge in um; overflow is reported for each
-set partition_bottom   [expr {$margin_y + $strip_height}]
+set partition_bottom   $strip_height
 set partition_top      [expr {$partition_bottom + $partition_height}]
 set congestion_regions [list \
     south_strip 0                 $partition_bottom \

@@ -3,13 +3,61 @@
 # Outlines of the partitions and the top
 # ---------------------------------------------------------------------------
 
-# Partition widths stay on a 0.432 um grid, which holds both the sites
-# (0.054) and the M5 pin tracks (0.048), so partitions placed side by side
-# keep their pins on the top's tracks. Heights are whole rows of 0.27 um.
-set bank_width       137.376
-set tracker_width    114.912
-set partition_height 110.160
+# ---- Inputs ---------------------------------------------------------------
 
-# Top: one row of partitions between a north and a south strip
-set channel_width      2.160
-set strip_height      11.880
+# Standard cells of each partition's synthesized netlist, and the routed
+# cell area per synthesized cell that the first routed trial gave (tree,
+# hold buffers, scan and repair included)
+set bank_cells           35709
+set tracker_cells        31688
+set bank_cell_area       0.152
+set tracker_cell_area    0.169
+
+# Register files: 4 x 8.360 x 33.600 um in a bank, 2 x 8.360 x 28.000 um in
+# the tracker
+set bank_macro_area      1123.584
+set tracker_macro_area    468.160
+
+# Cells, taps and macros over the core, on the routed layout. Taps take
+# about 0.33% of the core.
+set bank_utilization     0.54
+set tracker_utilization  0.52
+set tap_share            0.0033
+
+# Top: one row of partitions between a north and a south strip, each
+# measured from the partitions to the die edge
+set channel_width        2.160
+set strip_height        11.880
+set top_margin_x         0.432
+set outline_ratio        5.0
+
+# Partition core margin on every side: 2 rows, 10 sites
+set partition_margin     0.540
+
+# ---- Partition cores ------------------------------------------------------
+
+set bank_core    [expr {($bank_cells * $bank_cell_area + $bank_macro_area) / ($bank_utilization - $tap_share)}]
+set tracker_core [expr {($tracker_cells * $tracker_cell_area + $tracker_macro_area) / ($tracker_utilization - $tap_share)}]
+
+# ---- Height from the 5:1 outline ------------------------------------------
+
+# With core height h, the top is S/h + C wide and h + D high, where S is the
+# core area of the row and C and D the margins, channels and strips.
+# ratio * (h + D) = S/h + C is a quadratic in h.
+set edges        [expr {2 * $partition_margin}]
+set row_area     [expr {4 * $bank_core + $tracker_core}]
+set fixed_width  [expr {5 * $edges + 4 * $channel_width + 2 * $top_margin_x}]
+set fixed_height [expr {$edges + 2 * $strip_height}]
+set b            [expr {$outline_ratio * $fixed_height - $fixed_width}]
+set core_height  [expr {(-$b + sqrt($b * $b + 4 * $outline_ratio * $row_area)) / (2 * $outline_ratio)}]
+
+# Heights are whole rows of 0.27 um. Widths stay on a 0.432 um grid, which
+# holds both the sites (0.054) and the M5 pin tracks (0.048), so partitions
+# placed side by side keep their pins on the top's tracks.
+proc round_up {value step} {
+    expr {round(ceil($value / $step - 1e-9) * $step * 1000) / 1000.0}
+}
+set partition_height [round_up [expr {$core_height + $edges}] 0.27]
+set core_height      [expr {$partition_height - $edges}]
+set bank_width       [round_up [expr {$bank_core / $core_height + $edges}] 0.432]
+set tracker_width    [round_up [expr {$tracker_core / $core_height + $edges}] 0.432]
