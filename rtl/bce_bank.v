@@ -62,6 +62,8 @@ module bce_bank #(
 
     wire [3:0]   update_applied;
     wire [3:0]   update_dropped;
+    wire [3:0]   leader;
+    wire [4*WCB_ENTRIES-1:0] leader_entry;
 
     wire [WCB_ENTRIES-1:0]             entry_free;
     wire [WCB_ENTRIES-1:0]             entry_filling;
@@ -73,15 +75,16 @@ module bce_bank #(
     wire [3:0]   fill_request;
     wire [3:0]   fill_urgent;
     wire [27:0]  fill_row;
+    wire [3:0]   new_request;
+    wire [27:0]  new_row;
     wire [WCB_ENTRIES-1:0] fill_complete;
-    wire [WCB_ENTRIES-1:0] fill_arriving;
-    wire [255:0] fill_data;
     wire [WCB_ENTRIES-1:0] writeback_select;
-    wire [4*WCB_ENTRIES-1:0] array_source;
+    wire [3:0]   writeback_array;
 
     wire [3:0]   read_enable;
     wire [27:0]  read_row;
     wire [3:0]   read_fill;
+    wire [3:0]   read_new;
     wire [15:0]  read_port;
     wire [255:0] read_data;
 
@@ -155,12 +158,15 @@ module bce_bank #(
         .fill_request        (fill_request),
         .fill_urgent         (fill_urgent),
         .fill_row            (fill_row),
+        .new_request         (new_request),
+        .new_row             (new_row),
         .lookup_win          (lookup_win),
         .lookup_lost         (lookup_lost),
         .lookup_lost_to_fill (lookup_lost_to_fill),
         .read_enable         (read_enable),
         .read_row            (read_row),
         .read_fill           (read_fill),
+        .read_new            (read_new),
         .read_port           (read_port)
     );
 
@@ -184,6 +190,8 @@ module bce_bank #(
         .update_reset     (update_reset),
         .update_applied   (update_applied),
         .update_dropped   (update_dropped),
+        .leader           (leader),
+        .leader_entry     (leader_entry),
         .entry_free       (entry_free),
         .entry_filling    (entry_filling),
         .entry_valid      (entry_valid),
@@ -191,11 +199,9 @@ module bce_bank #(
         .entry_expired    (entry_expired),
         .entry_older      (entry_older),
         .fill_complete    (fill_complete),
-        .fill_arriving    (fill_arriving),
-        .fill_data        (fill_data),
         .read_data        (read_data),
         .writeback_select (writeback_select),
-        .array_source     (array_source),
+        .writeback_array  (writeback_array),
         .writeback_enable (writeback_enable),
         .writeback_row    (writeback_row),
         .writeback_data   (writeback_data)
@@ -214,18 +220,21 @@ module bce_bank #(
         .entry_tag        (entry_tag),
         .entry_expired    (entry_expired),
         .entry_older      (entry_older),
+        .update_index     (update_index),
+        .leader           (leader),
+        .leader_entry     (leader_entry),
         .read_fill        (read_fill),
+        .read_new         (read_new),
         .read_port        (read_port),
         .lookup_hit       (lookup_hit),
-        .read_data        (read_data),
         .fill_request     (fill_request),
         .fill_urgent      (fill_urgent),
         .fill_row         (fill_row),
+        .new_request      (new_request),
+        .new_row          (new_row),
         .fill_complete    (fill_complete),
-        .fill_arriving    (fill_arriving),
-        .fill_data        (fill_data),
         .writeback_select (writeback_select),
-        .array_source     (array_source)
+        .writeback_array  (writeback_array)
     );
 
     // ---- Vote ----------------------------------------------------------------

@@ -30,8 +30,9 @@ module bce_bank_age #(
     genvar j;
 
     // One bit per pair i < j, set while i was allocated before j. Entries
-    // allocated in the same cycle count the lower index as older. The bits
-    // need no reset, because they are read only for entries in use.
+    // allocated in the same cycle count the lower index as older. Reset
+    // gives a total order (higher index older), so that the oldest entry is
+    // defined also in the cycle after an entry's first allocation.
     generate
         for (i = 0; i < ENTRIES; i = i + 1) begin : g_row
             assign older[ENTRIES*i + i] = 1'b0;
@@ -40,7 +41,9 @@ module bce_bank_age #(
                 reg earlier;
 
                 always @(posedge clk) begin
-                    if (allocated[j]) begin
+                    if (!rst_n) begin
+                        earlier <= 1'b0;
+                    end else if (allocated[j]) begin
                         earlier <= 1'b1;
                     end else if (allocated[i]) begin
                         earlier <= 1'b0;

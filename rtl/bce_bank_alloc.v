@@ -15,12 +15,12 @@ module bce_bank_alloc #(
     output wire [4*ENTRIES-1:0] update_target,
     output wire [4*ENTRIES-1:0] leader_entry,
     output wire [ENTRIES-1:0]   allocate,
+    output wire [3:0]           leader,
     output wire [3:0]           update_applied,
     output wire [3:0]           update_dropped
 );
 
     reg  [3:0] same_word [0:3];
-    wire [3:0] leader;
 
     genvar port;
     genvar other;

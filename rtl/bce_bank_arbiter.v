@@ -10,6 +10,8 @@ module bce_bank_arbiter (
     input  wire [3:0]  fill_request,
     input  wire [3:0]  fill_urgent,
     input  wire [27:0] fill_row,
+    input  wire [3:0]  new_request,
+    input  wire [27:0] new_row,
 
     output wire [3:0]  lookup_win,
     output wire [3:0]  lookup_lost,
@@ -18,6 +20,7 @@ module bce_bank_arbiter (
     output wire [3:0]  read_enable,
     output wire [27:0] read_row,
     output wire [3:0]  read_fill,
+    output wire [3:0]  read_new,
     output wire [15:0] read_port
 );
 
@@ -91,9 +94,12 @@ module bce_bank_arbiter (
 
             wire used = (lead != 4'd0);
 
+            // A row allocated in this cycle is read only when nothing else
+            // wants the port
             assign read_fill[array]        = fill_urgent[array] || (fill_request[array] && !used);
-            assign read_enable[array]      = used || fill_request[array];
-            assign read_row[7*array +: 7]  = read_fill[array] ? fill_row[7*array +: 7] : lead_row;
+            assign read_new[array]         = new_request[array] && !fill_request[array] && !used;
+            assign read_enable[array]      = used || fill_request[array] || new_request[array];
+            assign read_row[7*array +: 7]  = read_fill[array] ? fill_row[7*array +: 7] : (used ? lead_row : new_row[7*array +: 7]);
             assign read_port[4*array +: 4] = read_fill[array] ? 4'd0 : lead;
         end
     endgenerate

@@ -16,37 +16,39 @@ module bce_bank_fill #(
     input  wire [ENTRIES-1:0]           entry_expired,
     input  wire [ENTRIES*ENTRIES-1:0]   entry_older,
 
+    input  wire [51:0]                  update_index,
+    input  wire [3:0]                   leader,
+    input  wire [4*ENTRIES-1:0]         leader_entry,
+
     input  wire [3:0]                   read_fill,
+    input  wire [3:0]                   read_new,
     input  wire [15:0]                  read_port,
     input  wire [4*ENTRIES-1:0]         lookup_hit,
-    input  wire [255:0]                 read_data,
 
     output wire [3:0]                   fill_request,
     output wire [3:0]                   fill_urgent,
     output wire [27:0]                  fill_row,
+    output wire [3:0]                   new_request,
+    output wire [27:0]                  new_row,
     output wire [ENTRIES-1:0]           fill_complete,
-    output wire [ENTRIES-1:0]           fill_arriving,
-    output reg  [255:0]                 fill_data,
     output wire [ENTRIES-1:0]           writeback_select,
-    output reg  [4*ENTRIES-1:0]         array_source
+    output wire [3:0]                   writeback_array
 );
 
     localparam [5:0] FREE_LOW = 6'd8;
 
-    reg  [ENTRIES-1:0] issued;
-    reg  [ENTRIES-1:0] arrived;
-    reg  [3:0]         issued_array;
-    reg  [2:0]         wait_count [0:3];
-    reg                pressure;
+    reg  [ENTRIES-1:0]         issued;
+    reg  [3*ENTRIES-1:0]       wait_count;
+    reg  [5:0]                 free_count;
 
     wire [ENTRIES*ENTRIES-1:0] older_same;
+    wire [ENTRIES-1:0]         candidate;
+    wire [ENTRIES-1:0]         waited;
     wire [ENTRIES-1:0]         head;
     wire [4*ENTRIES-1:0]       issue_by_array;
+    wire [4*ENTRIES-1:0]       new_by_array;
+    wire [ENTRIES-1:0]         issue_waiting;
     wire [ENTRIES-1:0]         issue;
-    wire [3:0]                 issue_array;
-    reg  [5:0]                 free_count;
-    wire [3:0]                 waiting;
-    wire [3:0]                 served;
 
     genvar i;
     genvar j;
@@ -64,9 +66,9 @@ module bce_bank_fill #(
 
     // ---- Fill heads ----------------------------------------------------------
 
-    // An entry whose read is in flight waits for its word and is not asked
-    // for again
-    wire [ENTRIES-1:0] candidate = entry_filling & ~issued & ~arrived;
+    // An entry whose read was issued in the previous cycle completes at the
+    // next edge, so it is not asked for again
+    assign candidate = entry_filling & ~issued;
 
     bce_bank_oldest #(
         .ENTRIES (ENTRIES)
@@ -98,97 +100,95 @@ module bce_bank_fill #(
                 end
             end
 
-            // The read of this array completes the head when the fill takes
-            // the port, else whatever filling row the winning lookups name
-            wire [ENTRIES-1:0] issue_entry = read_fill[array] ? head_entry : (port_entry & entry_filling);
+            // The read of this array serves the head when the fill takes the
+            // port, else whatever filling row the winning lookups name. The
+            // head is the oldest entry and has waited longest, so a waited
+            // entry anywhere in the array makes the head urgent (in the cycle
+            // after an allocation the order lags and another entry may lead).
+            assign issue_by_array[ENTRIES*array +: ENTRIES] = read_fill[array] ? head_entry : (port_entry & candidate);
 
-            assign issue_by_array[ENTRIES*array +: ENTRIES] = issue_entry;
-            assign fill_request[array]     = (head_entry != {ENTRIES{1'b0}});
-            assign fill_row[7*array +: 7]  = head_row;
-            assign fill_urgent[array]      = wait_count[array][2] && fill_request[array];
-            assign issue_array[array]      = (issue_entry != {ENTRIES{1'b0}});
-            assign waiting[array]          = ((candidate & in_array) != {ENTRIES{1'b0}});
-            assign served[array]           = read_fill[array] || ((port_entry & entry_filling) != {ENTRIES{1'b0}});
+            assign fill_request[array]    = (head_entry != {ENTRIES{1'b0}});
+            assign fill_row[7*array +: 7] = head_row;
+            assign fill_urgent[array]     = ((candidate & waited & in_array) != {ENTRIES{1'b0}});
         end
     endgenerate
 
-    assign issue = issue_by_array[0 +: ENTRIES] | issue_by_array[ENTRIES +: ENTRIES] | issue_by_array[2*ENTRIES +: ENTRIES] | issue_by_array[3*ENTRIES +: ENTRIES];
+    // ---- Reads of new entries ------------------------------------------------
+
+    // The lowest port that allocates in an array offers its row for reading
+    // in the same cycle, which the arbiter grants when the port is idle. The
+    // offer does not wait for the free entry search, to keep that search off
+    // the read address. A leader that gets no entry has no placed leader
+    // after it in port order, so its read only goes unused.
+    generate
+        for (array = 0; array < 4; array = array + 1) begin : g_new
+            reg [3:0]         new_port;
+            reg [6:0]         row;
+            reg [ENTRIES-1:0] entry;
+
+            always @(*) begin : p_new
+                integer k;
+                new_port = 4'd0;
+                row      = 7'd0;
+                entry    = {ENTRIES{1'b0}};
+                for (k = 3; k >= 0; k = k - 1) begin
+                    if (leader[k] && (update_index[13*k +: 2] == array)) begin
+                        new_port = 4'b0001 << k;
+                        row      = update_index[13*k+2 +: 7];
+                    end
+                end
+                for (k = 0; k < 4; k = k + 1) begin
+                    entry = entry | ({ENTRIES{new_port[k]}} & leader_entry[ENTRIES*k +: ENTRIES]);
+                end
+            end
+
+            assign new_request[array]                     = (new_port != 4'd0);
+            assign new_row[7*array +: 7]                  = row;
+            assign new_by_array[ENTRIES*array +: ENTRIES] = {ENTRIES{read_new[array]}} & entry;
+        end
+    endgenerate
+
+    assign issue_waiting = issue_by_array[0 +: ENTRIES] | issue_by_array[ENTRIES +: ENTRIES] | issue_by_array[2*ENTRIES +: ENTRIES] | issue_by_array[3*ENTRIES +: ENTRIES];
+
+    assign issue = issue_waiting | new_by_array[0 +: ENTRIES] | new_by_array[ENTRIES +: ENTRIES] | new_by_array[2*ENTRIES +: ENTRIES] | new_by_array[3*ENTRIES +: ENTRIES];
 
     // ---- Fill waits ----------------------------------------------------------
 
-    // Counts the cycles in which an array with fills to do read no filling
-    // row. At 4 its head fill becomes urgent and takes the port.
+    // Each filling entry counts the cycles in which its read was not issued,
+    // up to 4. An entry read in its allocation cycle was free then, so the
+    // count needs only the reads of waiting entries.
     generate
-        for (array = 0; array < 4; array = array + 1) begin : g_wait
+        for (i = 0; i < ENTRIES; i = i + 1) begin : g_wait
+            wire [2:0] count = wait_count[3*i +: 3];
+
+            assign waited[i] = count[2];
+
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    wait_count[array] <= 3'd0;
-                end else if (!waiting[array] || served[array]) begin
-                    wait_count[array] <= 3'd0;
-                end else if (!wait_count[array][2]) begin
-                    wait_count[array] <= wait_count[array] + 3'd1;
+                    wait_count[3*i +: 3] <= 3'd0;
+                end else if (!candidate[i] || issue_waiting[i]) begin
+                    wait_count[3*i +: 3] <= 3'd0;
+                end else if (!count[2]) begin
+                    wait_count[3*i +: 3] <= count + 3'd1;
                 end
             end
         end
     endgenerate
 
-    // ---- Fill returns --------------------------------------------------------
+    // ---- Fill completion -----------------------------------------------------
 
+    // The word arrives in the cycle after the read and completes the fill at
+    // that edge. A second read of a row that completed meanwhile finds it no
+    // longer filling and is ignored.
     always @(posedge clk) begin
         if (!rst_n) begin
-            issued       <= {ENTRIES{1'b0}};
-            arrived      <= {ENTRIES{1'b0}};
-            issued_array <= 4'd0;
+            issued <= {ENTRIES{1'b0}};
         end else begin
-            issued       <= issue;
-            arrived      <= issued;
-            issued_array <= issue_array;
+            issued <= issue;
         end
     end
 
-    // The arriving word is registered, and the fill completes one edge later
-    generate
-        for (array = 0; array < 4; array = array + 1) begin : g_data
-            always @(posedge clk) begin
-                if (issued_array[array]) begin
-                    fill_data[64*array +: 64] <= read_data[64*array +: 64];
-                end
-            end
-        end
-    endgenerate
-
-    // A second read of a row that completed meanwhile finds it no longer
-    // filling and is dropped here
-    assign fill_complete = arrived & entry_filling;
-
-    // Entries whose fill completes at the next edge
-    assign fill_arriving = issued & entry_filling & ~fill_complete;
-
-    // ---- Array side entry reads ----------------------------------------------
-
-    // Each array reads one entry in the next cycle, the one it writes back or
-    // the one whose fill word arrives. The choice is registered to keep the
-    // fill completion short.
-    generate
-        for (array = 0; array < 4; array = array + 1) begin : g_source
-            reg [ENTRIES-1:0] source;
-
-            always @(*) begin : p_source
-                integer e;
-                for (e = 0; e < ENTRIES; e = e + 1) begin
-                    source[e] = (writeback_select[e] || issued[e]) && (entry_tag[9*e +: 2] == array);
-                end
-            end
-
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    array_source[ENTRIES*array +: ENTRIES] <= {ENTRIES{1'b0}};
-                end else begin
-                    array_source[ENTRIES*array +: ENTRIES] <= source;
-                end
-            end
-        end
-    endgenerate
+    assign fill_complete = issued & entry_filling;
 
     // ---- Writeback -----------------------------------------------------------
 
@@ -200,27 +200,9 @@ module bce_bank_fill #(
         end
     end
 
-    // Pressure lags the free count by one cycle
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            pressure <= 1'b0;
-        end else begin
-            pressure <= (free_count < FREE_LOW);
-        end
-    end
+    wire pressure = (free_count < FREE_LOW);
 
-    // An array whose fill word arrives next cycle writes nothing back then,
-    // because the completion uses the same entry read as the write
-    reg [ENTRIES-1:0] array_arriving;
-
-    always @(*) begin : p_arriving
-        integer e;
-        for (e = 0; e < ENTRIES; e = e + 1) begin
-            array_arriving[e] = issued_array[entry_tag[9*e +: 2]];
-        end
-    end
-
-    wire [ENTRIES-1:0] writeback_eligible = entry_valid & ~array_arriving & (entry_expired | {ENTRIES{pressure}});
+    wire [ENTRIES-1:0] writeback_eligible = entry_valid & (entry_expired | {ENTRIES{pressure}});
 
     bce_bank_oldest #(
         .ENTRIES (ENTRIES)
@@ -229,5 +211,23 @@ module bce_bank_fill #(
         .older    (older_same),
         .select   (writeback_select)
     );
+
+    // The age bits always hold a total order, so an array with an eligible
+    // entry selects exactly one. Its write enable is therefore taken from
+    // the eligible entries, ahead of the selection, to suit the clock gate.
+    generate
+        for (array = 0; array < 4; array = array + 1) begin : g_write
+            reg [ENTRIES-1:0] in_array;
+
+            always @(*) begin : p_in_array
+                integer e;
+                for (e = 0; e < ENTRIES; e = e + 1) begin
+                    in_array[e] = (entry_tag[9*e +: 2] == array);
+                end
+            end
+
+            assign writeback_array[array] = ((writeback_eligible & in_array) != {ENTRIES{1'b0}});
+        end
+    endgenerate
 
 endmodule

@@ -23,6 +23,8 @@ module bce_bank_wcb #(
     input  wire [3:0]                   update_reset,
     output wire [3:0]                   update_applied,
     output wire [3:0]                   update_dropped,
+    output wire [3:0]                   leader,
+    output wire [4*ENTRIES-1:0]         leader_entry,
 
     output wire [ENTRIES-1:0]           entry_free,
     output wire [ENTRIES-1:0]           entry_filling,
@@ -32,50 +34,37 @@ module bce_bank_wcb #(
     output wire [ENTRIES*ENTRIES-1:0]   entry_older,
 
     input  wire [ENTRIES-1:0]           fill_complete,
-    input  wire [ENTRIES-1:0]           fill_arriving,
-    input  wire [255:0]                 fill_data,
     input  wire [255:0]                 read_data,
     input  wire [ENTRIES-1:0]           writeback_select,
-    input  wire [4*ENTRIES-1:0]         array_source,
+    input  wire [3:0]                   writeback_array,
 
     output wire [3:0]                   writeback_enable,
     output wire [27:0]                  writeback_row,
     output wire [255:0]                 writeback_data
 );
 
-    localparam [1:0] FREE      = 2'd0;
-    localparam [1:0] FILLING   = 2'd1;
-    localparam [1:0] VALID     = 2'd2;
-    localparam [1:0] WRITEBACK = 2'd3;
+    localparam [1:0] FREE    = 2'd0;
+    localparam [1:0] FILLING = 2'd1;
+    localparam [1:0] VALID   = 2'd2;
 
     reg  [2*ENTRIES-1:0]  entry_state;
     reg  [64*ENTRIES-1:0] entry_data;
     reg  [16*ENTRIES-1:0] entry_flag;
     reg  [8*ENTRIES-1:0]  entry_idle;
 
-    wire [ENTRIES-1:0]    entry_writeback;
-
     wire [4*ENTRIES-1:0]  update_hit;
     wire [3:0]            update_hit_any;
-    wire [3:0]            update_flag;
-    wire [15:0]           update_value;
     wire [4*ENTRIES-1:0]  update_target;
-    wire [4*ENTRIES-1:0]  leader_entry;
     wire [ENTRIES-1:0]    allocate;
-    wire [3:0]            update_complete;
-    wire [3:0]            update_arriving;
 
     wire [3:0]            write;
     wire [4*ENTRIES-1:0]  write_entry;
     wire [51:0]           write_index;
     wire [3:0]            write_reset;
-    wire [15:0]           write_value;
-    wire [15:0]           write_held;
-    wire [3:0]            write_flag;
+    wire [11:0]           write_increment;
     wire [63:0]           write_counter;
     wire [15:0]           read_value;
     wire [3:0]            read_flag;
-    wire [255:0]          array_completed;
 
     genvar entry;
     genvar port;
@@ -87,7 +76,6 @@ module bce_bank_wcb #(
             assign entry_free[entry]      = (entry_state[2*entry +: 2] == FREE);
             assign entry_filling[entry]   = (entry_state[2*entry +: 2] == FILLING);
             assign entry_valid[entry]     = (entry_state[2*entry +: 2] == VALID);
-            assign entry_writeback[entry] = (entry_state[2*entry +: 2] == WRITEBACK);
             assign entry_expired[entry]   = (entry_idle[8*entry +: 8] == 8'd0) && (wb_idle != 8'd0);
         end
     endgenerate
@@ -113,27 +101,28 @@ module bce_bank_wcb #(
                 .value         (read_value[4*port +: 4])
             );
 
-            // A counter that the write stage changes at the next edge is
-            // taken from there, as the merge has already happened
+            // An update of the previous cycle is still on its way into the
+            // entry, so its operation is applied here to what the entry holds
             reg [3:0] forward_hit;
-            reg [3:0] forward_value;
-            reg       forward_flag;
+            reg       forward_reset;
+            reg [2:0] forward_increment;
 
             always @(*) begin : p_forward
                 integer j;
-                forward_value = 4'd0;
-                forward_flag  = 1'b0;
+                forward_reset     = 1'b0;
+                forward_increment = 3'd0;
                 for (j = 0; j < 4; j = j + 1) begin
-                    forward_hit[j] = write[j] && (write_index[13*j +: 13] == lookup_index[13*port +: 13]);
-                    forward_value  = forward_value | ({4{forward_hit[j]}} & write_held[4*j +: 4]);
-                    forward_flag   = forward_flag | (forward_hit[j] && write_flag[j]);
+                    forward_hit[j]    = write[j] && (write_index[13*j +: 13] == lookup_index[13*port +: 13]);
+                    forward_reset     = forward_reset | (forward_hit[j] && write_reset[j]);
+                    forward_increment = forward_increment | ({3{forward_hit[j]}} & write_increment[3*j +: 3]);
                 end
             end
 
-            wire forwarded = (forward_hit != 4'd0);
+            wire [4:0] forward_sum       = {1'b0, read_value[4*port +: 4]} + {2'b00, forward_increment};
+            wire [3:0] forward_saturated = forward_sum[4] ? 4'd15 : forward_sum[3:0];
 
-            assign lookup_value[4*port +: 4] = forwarded ? forward_value : read_value[4*port +: 4];
-            assign lookup_flag[port]         = forwarded ? forward_flag : read_flag[port];
+            assign lookup_value[4*port +: 4] = forward_reset ? {1'b0, forward_increment} : forward_saturated;
+            assign lookup_flag[port]         = read_flag[port] || forward_reset;
         end
     endgenerate
 
@@ -141,27 +130,11 @@ module bce_bank_wcb #(
 
     generate
         for (port = 0; port < 4; port = port + 1) begin : g_update
-            wire filling_unused;
+            for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_compare
+                assign update_hit[ENTRIES*port + entry] = update_valid[port] && !entry_free[entry] && (entry_tag[9*entry +: 9] == update_index[13*port +: 9]);
+            end
 
-            bce_bank_wcb_port #(
-                .ENTRIES (ENTRIES)
-            ) u_port (
-                .valid         (update_valid[port]),
-                .index         (update_index[13*port +: 13]),
-                .entry_free    (entry_free),
-                .entry_filling (entry_filling),
-                .entry_tag     (entry_tag),
-                .entry_data    (entry_data),
-                .entry_flag    (entry_flag),
-                .hit           (update_hit[ENTRIES*port +: ENTRIES]),
-                .hit_any       (update_hit_any[port]),
-                .filling       (filling_unused),
-                .flag          (update_flag[port]),
-                .value         (update_value[4*port +: 4])
-            );
-
-            assign update_complete[port] = ((update_hit[ENTRIES*port +: ENTRIES] & fill_complete) != {ENTRIES{1'b0}});
-            assign update_arriving[port] = ((update_hit[ENTRIES*port +: ENTRIES] & fill_arriving) != {ENTRIES{1'b0}});
+            assign update_hit_any[port] = (update_hit[ENTRIES*port +: ENTRIES] != {ENTRIES{1'b0}});
 
             for (nibble = 0; nibble < 16; nibble = nibble + 1) begin : g_counter
                 assign write_counter[16*port + nibble] = write[port] && (write_index[13*port+9 +: 4] == nibble);
@@ -180,6 +153,7 @@ module bce_bank_wcb #(
         .update_target  (update_target),
         .leader_entry   (leader_entry),
         .allocate       (allocate),
+        .leader         (leader),
         .update_applied (update_applied),
         .update_dropped (update_dropped)
     );
@@ -193,21 +167,12 @@ module bce_bank_wcb #(
         .update_applied  (update_applied),
         .update_index    (update_index),
         .update_reset    (update_reset),
-        .update_new      (~update_hit_any),
         .update_target   (update_target),
-        .update_complete (update_complete),
-        .update_arriving (update_arriving),
-        .update_flag     (update_flag),
-        .update_value    (update_value),
-        .fill_data       (fill_data),
-        .read_data       (read_data),
         .write           (write),
         .write_entry     (write_entry),
         .write_index     (write_index),
         .write_reset     (write_reset),
-        .write_value     (write_value),
-        .write_held      (write_held),
-        .write_flag      (write_flag)
+        .write_increment (write_increment)
     );
 
     bce_bank_age #(
@@ -229,12 +194,13 @@ module bce_bank_wcb #(
 
             for (port = 0; port < 4; port = port + 1) begin : g_hit
                 assign hit[port]     = update_hit[ENTRIES*port + entry];
-                assign writing[port] = write_entry[ENTRIES*port + entry];
+                assign writing[port] = write[port] && write_entry[ENTRIES*port + entry];
             end
 
-            // Updates in either merge stage keep the entry in use. A new entry
-            // is filling, so its own allocation need not count here.
-            wire written = (hit != 4'd0) || ((writing & write) != 4'd0);
+            // An update at either stage keeps the entry in use, also in the
+            // cycle of its writeback. A new entry is filling, so its own
+            // allocation need not count here.
+            wire written = (hit != 4'd0) || (writing != 4'd0);
 
             always @(*) begin : p_new_tag
                 integer k;
@@ -261,13 +227,10 @@ module bce_bank_wcb #(
                                 entry_state[2*entry +: 2] <= VALID;
                             end
                         end
-                        VALID: begin
-                            if (writeback_select[entry]) begin
-                                entry_state[2*entry +: 2] <= WRITEBACK;
-                            end
-                        end
                         default: begin
-                            entry_state[2*entry +: 2] <= written ? VALID : FREE;
+                            if (writeback_select[entry] && !written) begin
+                                entry_state[2*entry +: 2] <= FREE;
+                            end
                         end
                     endcase
                 end
@@ -282,7 +245,9 @@ module bce_bank_wcb #(
             // ---- Idle time ---------------------------------------------------
 
             always @(posedge clk) begin
-                if (written || fill_complete[entry]) begin
+                if (!rst_n) begin
+                    entry_idle[8*entry +: 8] <= 8'd0;
+                end else if (written || fill_complete[entry]) begin
                     entry_idle[8*entry +: 8] <= wb_idle;
                 end else if (entry_idle[8*entry +: 8] != 8'd0) begin
                     entry_idle[8*entry +: 8] <= entry_idle[8*entry +: 8] - 8'd1;
@@ -292,82 +257,73 @@ module bce_bank_wcb #(
             // ---- Counters ----------------------------------------------------
 
             wire [1:0]  entry_array = entry_tag[9*entry +: 2];
-            wire [63:0] completed   = array_completed[64*entry_array +: 64];
+            wire [63:0] fill_word   = read_data[64*entry_array +: 64];
 
+            // While filling, a counter holds the increments since its last
+            // reset and the flag records that reset. When the word arrives a
+            // counter without the flag adds the arriving value, together with
+            // any update written at the same edge. A free entry holds zeros.
             for (nibble = 0; nibble < 16; nibble = nibble + 1) begin : g_nibble
-                wire [3:0] held      = entry_data[64*entry + 4*nibble +: 4];
-                wire       flag      = entry_flag[16*entry + nibble];
+                wire [3:0] held = entry_data[64*entry + 4*nibble +: 4];
+                wire       flag = entry_flag[16*entry + nibble];
 
-                // A free entry holds zeros, so that an allocated entry starts
-                // with no held increments and no flags
-                wire [3:0] base      = entry_free[entry] ? 4'd0 : (fill_complete[entry] ? completed[4*nibble +: 4] : held);
-                wire       base_flag = !entry_free[entry] && flag;
-
-                reg        written_here;
                 reg        write_resets;
-                reg  [3:0] write_word;
+                reg  [2:0] write_count;
 
                 always @(*) begin : p_write
                     integer k;
-                    written_here = 1'b0;
                     write_resets = 1'b0;
-                    write_word   = 4'd0;
+                    write_count  = 3'd0;
                     for (k = 0; k < 4; k = k + 1) begin
                         if (writing[k] && write_counter[16*k + nibble]) begin
-                            written_here = 1'b1;
                             write_resets = write_resets | write_reset[k];
-                            write_word   = write_word | write_value[4*k +: 4];
+                            write_count  = write_count | write_increment[3*k +: 3];
                         end
                     end
                 end
 
+                wire [3:0] fill_term = (fill_complete[entry] && !flag) ? fill_word[4*nibble +: 4] : 4'd0;
+                wire [5:0] sum       = ({2'b00, held} + {2'b00, fill_term}) + {3'b000, write_count};
+                wire [3:0] saturated = (sum > 6'd15) ? 4'd15 : sum[3:0];
+
                 always @(posedge clk) begin
-                    entry_data[64*entry + 4*nibble +: 4] <= written_here ? write_word : base;
-                    entry_flag[16*entry + nibble]        <= base_flag || (written_here && write_resets);
+                    if (entry_free[entry]) begin
+                        entry_data[64*entry + 4*nibble +: 4] <= 4'd0;
+                        entry_flag[16*entry + nibble]        <= 1'b0;
+                    end else begin
+                        entry_data[64*entry + 4*nibble +: 4] <= write_resets ? {1'b0, write_count} : saturated;
+                        entry_flag[16*entry + nibble]        <= flag || write_resets;
+                    end
                 end
             end
         end
     endgenerate
 
-    // ---- Writeback and fill completion ---------------------------------------
+    // ---- Writeback -----------------------------------------------------------
 
-    // Each array reads the entry that it writes back or the entry whose fill
-    // word has arrived, never both in one cycle
+    // The word is written in the cycle its entry is selected, so WRITEBACK
+    // is that cycle alone and needs no state of its own. Each array selects
+    // at most one entry.
     generate
-        for (array = 0; array < 4; array = array + 1) begin : g_array_side
-            wire [ENTRIES-1:0] source = array_source[ENTRIES*array +: ENTRIES];
-            reg  [ENTRIES-1:0] writing;
-            reg  [6:0]         row;
-            reg  [63:0]        data;
-            reg  [15:0]        flags;
+        for (array = 0; array < 4; array = array + 1) begin : g_writeback
+            reg [ENTRIES-1:0] writing;
+            reg [6:0]         row;
+            reg [63:0]        data;
 
             always @(*) begin : p_source
                 integer e;
-                row   = 7'd0;
-                data  = 64'd0;
-                flags = 16'd0;
+                row  = 7'd0;
+                data = 64'd0;
                 for (e = 0; e < ENTRIES; e = e + 1) begin
-                    writing[e] = entry_writeback[e] && (entry_tag[9*e +: 2] == array);
+                    writing[e] = writeback_select[e] && (entry_tag[9*e +: 2] == array);
                     row        = row | ({7{writing[e]}} & entry_tag[9*e+2 +: 7]);
-                    data       = data | ({64{source[e]}} & entry_data[64*e +: 64]);
-                    flags      = flags | ({16{source[e]}} & entry_flag[16*e +: 16]);
+                    data       = data | ({64{writing[e]}} & entry_data[64*e +: 64]);
                 end
             end
 
-            assign writeback_enable[array]        = (writing != {ENTRIES{1'b0}});
+            assign writeback_enable[array]        = writeback_array[array];
             assign writeback_row[7*array +: 7]    = row;
             assign writeback_data[64*array +: 64] = data;
-
-            // While filling, a counter holds the increments since its last
-            // reset and the flag records that reset. When the word arrives a
-            // counter without the flag adds the arriving value.
-            for (nibble = 0; nibble < 16; nibble = nibble + 1) begin : g_complete
-                wire [3:0] held  = data[4*nibble +: 4];
-                wire [4:0] sum   = {1'b0, held} + {1'b0, fill_data[64*array + 4*nibble +: 4]};
-                wire [3:0] added = sum[4] ? 4'd15 : sum[3:0];
-
-                assign array_completed[64*array + 4*nibble +: 4] = flags[nibble] ? held : added;
-            end
         end
     endgenerate
 
