@@ -57,10 +57,19 @@ views:     $(addprefix views-,bce_bank bce_tracker)
 
 .PHONY: test signoff $(addprefix signoff-ci-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
-# Lock, design description and testbench at each level
+# Lock, design description, testbench and coverage at each level; the
+# mutants are drawn over all modules at the top, whose design holds every
+# partition's RTL too
+CI_CHECKS_bce_bank    := lock,design,bench,coverage
+CI_CHECKS_bce_tracker := lock,design,bench,coverage
+CI_CHECKS_dunnart_bce := lock,design,bench,coverage,mutants,goals
+CI_CORES_bce_bank     := 2
+CI_CORES_bce_tracker  := 2
+CI_CORES_dunnart_bce  := 8
+
 define signoff_ci
 signoff-ci-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench --out build/signoff-ci/$(1)
+	signoff run signoff/$(1).toml --only $$(CI_CHECKS_$(1)) -j $$(CI_CORES_$(1)) --out build/signoff-ci/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_ci,$(level))))
 
@@ -87,21 +96,24 @@ echo "$$(cat $(CI_DIR)/$(1).result) $(1)";
 endef
 
 CI_LAYOUT := layout-ci equiv-bce_bank equiv-bad-bce_bank early-bce_bank
-CI_BENCH  := $(addprefix signoff-ci-,$(LEVELS))
+CI_BENCH  := signoff-ci-bce_bank signoff-ci-bce_tracker
+CI_TOP    := signoff-ci-dunnart_bce
 CI_EARLY  := early-bce_tracker early-dunnart_bce
-TESTS     := $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY)
+TESTS     := $(CI_TOP) $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY)
 
-.PHONY: ci-layout ci-bench ci-early
+.PHONY: ci-layout ci-bench ci-top ci-early
 ci-layout:
 	@$(foreach check,$(CI_LAYOUT),$(call run_check,$(check)))
 ci-bench:
 	@$(foreach check,$(CI_BENCH),$(call run_check,$(check)))
+ci-top:
+	@$(foreach check,$(CI_TOP),$(call run_check,$(check)))
 ci-early:
 	@$(foreach check,$(CI_EARLY),$(call run_check,$(check)))
 
 test:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory -j3 ci-layout ci-bench ci-early
+	@$(MAKE) --no-print-directory -j4 ci-top ci-layout ci-bench ci-early
 	@passed=0; failed=0; \
 	for check in $(TESTS); do \
 	    echo "==== $$check: last lines of $(CI_DIR)/$$check.log"; \
