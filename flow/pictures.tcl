@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # pictures.tcl
-# Layout pictures of a placed level
+# Layout picture of a routed level
 # ---------------------------------------------------------------------------
 
 set level        $::env(LEVEL)
@@ -25,22 +25,16 @@ foreach cell $partition_cells {
 }
 read_def $build_root/$level/$stage.def
 
-# ---- Pictures -------------------------------------------------------------
+# ---- Picture --------------------------------------------------------------
 
+# Placed cells and macros, without the grid and wires. The viewer leaves
+# out cells that come out smaller than a few pixels, so the picture is drawn
+# at 5 pixels a micron and scaled down afterwards.
 file mkdir $picture_dir
-set width [expr {$die_width > 200 ? 3200 : 800}]
+set width [expr {round(5 * $die_width)}]
 
-# Placed cells and macros, without the grid and pins
 set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -width $width {*}$hidden $picture_dir/$level.png
-
-# Power grid over the macros. Display options persist from one picture to
-# the next, so every layer is set.
-set shown {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    lappend shown -display_option [list Layers/$layer [expr {$layer ni {M1 M2 M3 M4}}]]
-}
-save_image -width $width {*}$shown $picture_dir/${level}_grid.png

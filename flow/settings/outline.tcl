@@ -6,12 +6,12 @@
 # ---- Inputs ---------------------------------------------------------------
 
 # Standard cells of each partition's synthesized netlist, and the routed
-# cell area per synthesized cell that the first routed trial gave (tree,
-# hold buffers, scan and repair included)
-set bank_cells           35709
-set tracker_cells        31688
-set bank_cell_area       0.152
-set tracker_cell_area    0.169
+# cell area per synthesized cell that the last routed trial gave (scan,
+# port buffers, tree, hold buffers and repair included)
+set bank_cells           28388
+set tracker_cells        31690
+set bank_cell_area       0.1536
+set tracker_cell_area    0.1703
 
 # Register files: 4 x 8.360 x 33.600 um in a bank, 2 x 8.360 x 28.000 um in
 # the tracker
