@@ -99,9 +99,13 @@ congestion:  $(LAYOUT_BUILD)/dunnart_bce/reports/3_congestion.rpt ;
 
 # ---- Pictures -------------------------------------------------------------
 
+# Scaled to a committed size of well under 300 KB
+picture_width = $(if $(filter dunnart_bce,$(1)),1600,600)
+
 doc/layout/%.png: $(LAYOUT_BUILD)/%/4_route.odb flow/pictures.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LEVEL=$* STAGE=4_route PICTURE_DIR=doc/layout \
 	    $(OPENROAD) -log $(LAYOUT_BUILD)/$*/pictures.log flow/pictures.tcl
+	convert $@ -resize $(call picture_width,$*)x -colors 32 $@
 
 pictures: $(foreach l,$(LAYOUT_LEVELS),doc/layout/$(l).png)
 
