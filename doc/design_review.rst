@@ -97,16 +97,16 @@ that covers them. A test named test=NAME is a run of the top-level testbench.
 +-------+--------------------------------------+----------+----------------------------------+--------------------------+
 | DR-13 | The SRAM views give 1.345 pJ per     | medium   | Read and write clocks gated by   | Sign-off power and IR    |
 |       | edge on each of two clock pins,      |          | their enables in the wrapper.    | drop checks at each      |
-|       | about 5 mW per array ungated, on top |          | The grid is sized for the view's | level. Not yet run.      |
+|       | about 5 mW per array ungated, on top |          | The grid is sized for the view's | level. No figures yet.   |
 |       | of the 1.6 and 0.9 mW that sign-off  |          | power plus the added figure.     |                          |
 |       | adds.                                |          |                                  |                          |
 +-------+--------------------------------------+----------+----------------------------------+--------------------------+
 | DR-14 | Partitions sized at 54% from         | medium   | Cells are counted as placed, and | Cell count script on the |
 |       | synthesis reach 60 to 66% once scan, |          | WCB_ENTRIES is set from the      | placed design, and the   |
 |       | clock tree, hold and repair are in,  |          | first placed count. The outline  | utilization check        |
-|       | and a WCB_ENTRIES chosen at          |          | comes from a placed and routed   |                          |
-|       | synthesis lands 6,000 to 9,000 cells |          | trial at 0.195 um2 per cell and  |                          |
-|       | over 109,000 as placed.              |          | is frozen at RTL freeze.         |                          |
+|       | and a WCB_ENTRIES chosen at          |          | comes from the routed area per   |                          |
+|       | synthesis lands 6,000 to 9,000 cells |          | cell of a routed trial and is    |                          |
+|       | over 109,000 as placed.              |          | frozen at RTL freeze.            |                          |
 +-------+--------------------------------------+----------+----------------------------------+--------------------------+
 
 No requirement was eased. Ending the banks at M5, to give M6 to the top, was
@@ -116,20 +116,38 @@ to M6, and the floorplan fixes DR-07 instead.
 2 Coverage Status
 =================
 
-The runs that cover the findings are listed below with where they run. The
-testbench runs and the floorplan check run in CI on every landing. The runs
-marked as not yet run need placed or routed levels that do not exist yet.
+The runs that cover the findings are listed below with their present state.
+The testbench, coverage and mutant runs and the floorplan check of the
+placed bank are made in CI on every landing, and the other runs outside it.
+Every test keeps the name given in the findings.
 
-=======================================  ========================  ====================
-Run                                      Findings                  State
-=======================================  ========================  ====================
-Testbench runs (test=NAME)               DR-01 to DR-06, DR-08 to  CI
-                                         DR-11
-Floorplan check of strips and channels   DR-07                     CI
-Utilization check of the placed bank     DR-14                     CI
-Cell count of every placed level         DR-14                     not yet run
-Placed timing of rn\_ and fe\_ ports     DR-09                     not yet run
-Global route of the top, per strip       DR-07                     not yet run
-Scan shift simulation of every chain     DR-12                     not yet run
-Sign-off power and IR drop               DR-13                     not yet run
-=======================================  ========================  ====================
+=======================================  ===================  ====================================
+Run                                      Findings             State
+=======================================  ===================  ====================================
+Testbench runs (test=NAME)               DR-01 to DR-06,      every run passes
+                                         DR-08 to DR-11
+Line and branch coverage                 testbench            passes at all three levels, 100% of
+                                                              lines and branches
+Mutants at the top                       testbench            24 of 30 caught (80%) against the
+                                                              85% needed, open
+Floorplan check of strips and channels   DR-07                passes (strips 11.88 um, channels
+                                                              2.16 um)
+Global route of the top, per strip       DR-07                overflow of 0 to 3 tracks in the
+                                                              north strip after the tracker's
+                                                              pins were spread (Runs, run 02)
+Utilization check of the placed bank     DR-14                passes
+Cell count of every placed level         DR-14                counted in the table of runs, and
+                                                              WCB_ENTRIES set from it (Runs,
+                                                              run 07)
+Placed timing of rn\_ and fe\_ ports     DR-09                setup met in all routed runs of the
+                                                              top
+Whole sign-off of bank and tracker       DR-13, DR-14         layout, deck and timing checks
+                                                              passed, the grid check included
+                                                              (Runs)
+Scan shift simulation of every chain     DR-12                not run
+Sign-off power and IR drop               DR-13                ran only where the workload passed,
+                                                              and no figures are recorded yet
+=======================================  ===================  ====================================
+
+The cell count stands above the planned 109,000 cells with WCB_ENTRIES at 16,
+and this miss stays open.

@@ -11,3 +11,4 @@ core, built in ASAP7 at 933.3 MHz. Its documents are listed below.
    specification
    interface
    design_review
+   layout/layout

@@ -252,7 +252,8 @@ bank     0x13        UPDATES_DROPPED       RO      0       15:0    updates dropp
 
 The RW registers are ring-domain registers reset by ring_rst_n. The RO status
 values are clk-domain counters and counts cleared by rst_n, seen through the
-last snapshot.
+last snapshot. A bank's status counters take each event one cycle after it
+happens, so a snapshot can leave out the events of its last cycle.
 
 5 Collisions
 ============
@@ -307,12 +308,15 @@ the back end see no back-pressure.
 ----------------------------------------
 
 When the two retirements of a cycle name the same array (rule 2 broken), the
-first is served at once and the second waits in a queue of 4 entries. Queued
-retirements are served in order as their array is free, and each counts in
-RETIRES_QUEUED. A retirement that finds the queue full is dropped. Its block
-is freed without training, and it counts in RETIRES_DROPPED. Two retirements
-of the same block id in one cycle train once, because the second finds the
-block no longer valid.
+second waits in a queue of 4 entries. Retirements are served strictly in
+order, the queued ones first and then the new ones in port order. In each
+cycle the first waiting retirement is served, and the second only if it reads
+the other array. A new retirement that is not served in its own cycle enters
+the queue and counts in RETIRES_QUEUED, provided there is room. Room is
+judged after the cycle's service, and a new retirement that finds none is
+dropped and counts in RETIRES_DROPPED. A dropped retirement sends no update,
+and its block is freed at R0+3. Two retirements of the same block id in one
+cycle train once, because the second finds the block no longer valid.
 
 5.6 Flush with Lookups of its Thread in Flight
 ----------------------------------------------
@@ -335,7 +339,8 @@ repaired history.
 -----------------------------------
 
 The tracker applies the events that meet at one edge in the order record,
-resolution, flush. This gives the outcomes below.
+resolution, flush. Resolutions and flushes judge whether the named block is
+valid from the state before the edge. This gives the outcomes below.
 
 * A resolution and a flush of one branch in one cycle both apply. The branch
   ends resolved and mispredicted.
@@ -344,6 +349,8 @@ resolution, flush. This gives the outcomes below.
 * Two resolutions of one branch in one cycle set resolved, and mispredicted
   if either says so. Their order is free.
 * A flush squashes a younger block of its thread recorded at the same edge.
+* A resolution or flush that names a block recorded at the same edge (rule 3
+  broken) finds it not valid and is ignored.
 * A retirement includes every resolution and flush sampled at its own edge or
   earlier, and none sampled later. A retirement sampled with a flush that
   squashes its block sends no update.
@@ -387,9 +394,10 @@ ring_in                      not affected                                the wor
 
 While its domain is in reset, every output holds its reset value.
 fe_conf_valid and fe_throttle are 0, fe_prio_order is {3, 2, 1, 0}, fe_ready
-is 0 and ring_out is 0x0000. fe_ready rises some 150 to 200 cycles after rst_n
-is released, once the counter table is cleared (128 cycles) and one
-configuration transfer is done. It rises later when the ring is held in reset.
+is 0 and ring_out is 0x0000. fe_ready rises once the counter table is cleared
+(128 cycles) and one configuration transfer is done, about 134 cycles after
+the logic leaves reset. It must rise between 128 and 400 cycles after the
+logic leaves reset, unless the ring is held in reset, which delays it.
 
 6.2 Core Reset Alone
 --------------------
@@ -400,10 +408,12 @@ freed, and the histories, epochs, counts, status counters and tie pointer
 return to zero. Lookups and events in flight are lost without an answer.
 The ring keeps running. Its registers keep their values, reads and writes are
 served during the reset, and the core captures the ring-side configuration
-again, with any write made meanwhile, before fe_ready rises. Status registers
-read over the ring during the reset return either the last snapshot or the
-cleared values, and the first transfer after the reset brings counts that
-restart from zero.
+again, with any write made meanwhile, before fe_ready rises. Until that
+transfer the tracker computes fe_prio_order and fe_throttle with the reset
+values of PRIO_SHIFT (3) and THROTTLE_T0..T3 (0, no throttle), not with the
+ring registers. Status registers read over the ring during the reset return
+either the last snapshot or the cleared values, and the first transfer after
+the reset brings counts that restart from zero.
 
 6.3 Ring Reset Alone
 --------------------
@@ -465,7 +475,7 @@ rec_present     in   2      per block, record packet from the top output registe
 rec_block       in   14     per block, 7 bits
 rec_thread      in   4      per block, 2 bits
 rec_epoch       in   8      per block, 4 bits
-rec_checkpoint  in   32     per block, 16 bits
+rec_checkpoint  in   32     per block, 16 bits, bit 15 unread
 rec_valid       in   4      per slot
 rec_pred        in   4      per slot, predicted direction
 rec_low         in   4      per slot, 1 when answered low

@@ -32,9 +32,10 @@ Ports, port timing, the ring registers and the outcome of every collision at
 the ports are given in the Dunnart-BCE Interface document. Slot, block and
 thread numbering follows its section 1.
 
-Figures that later runs measure, such as the cells as placed and the final
-outline, are stated here as planned. The outline is frozen at RTL freeze, when
-it joins the specification's sign-off limits.
+Cell counts are given both as planned and as synthesized. The outline is
+derived from the layout of the final bank netlist, and it is frozen at RTL
+freeze, when it joins the sign-off limits. RTL freeze has not been declared
+yet.
 
 2 Levels and Units
 ==================
@@ -43,18 +44,27 @@ The block is a top level with two hardened partitions. The bank is one master
 placed four times without parameter override, so every change to it must hold
 in all four placements. The levels are listed in the table below.
 
-=======  ===========  ==================  ===============  ======================  =========  =====================
-Level    Module       Instances           Cells (planned)  Macros per instance     Top layer  Utilization
-=======  ===========  ==================  ===============  ======================  =========  =====================
-Top      dunnart_bce  1                   10,000           none                    M7         channels up to 12 um
-Bank     bce_bank     u_bank0 to u_bank3  20,000 each      4 x fakeregfile_128x64  M6         54%
-Tracker  bce_tracker  u_tracker           19,000           2 x fakeregfile_64x64   M5         52%
-Total                                     109,000          18 SRAMs
-=======  ===========  ==================  ===============  ======================  =========  =====================
+=======  ===========  ==================  ===========  ===========  ======================  =========  =====================
+Level    Module       Instances           Cells        Cells        Macros per instance     Top layer  Utilization
+                                          (planned)    (synthesis)
+=======  ===========  ==================  ===========  ===========  ======================  =========  =====================
+Top      dunnart_bce  1                   10,000       3,300        none                    M7         channels up to 12 um
+Bank     bce_bank     u_bank0 to u_bank3  20,000 each  28,400 each  4 x fakeregfile_128x64  M6         54%
+Tracker  bce_tracker  u_tracker           19,000       31,700       2 x fakeregfile_64x64   M5         52%
+Total                                     109,000      148,600      18 SRAMs
+=======  ===========  ==================  ===========  ===========  ======================  =========  =====================
 
-Cells are counted as placed, meaning standard cells without fill, decap, taps
-and ties. Utilization is standard cells, taps and macros over the core area of
-the partition on the routed layout, with fill and decap left out.
+The top's count at synthesis leaves out the partitions, whose routed views it
+reads. The cell targets count cells as placed, meaning standard cells without
+fill, decap, taps and ties. Utilization is standard cells, taps and macros
+over the core area of the partition on the routed layout, with fill and decap
+left out.
+
+The routed layouts of section 2.2 hold 33,239 cells in a bank, 37,699 in the
+tracker and 9,450 at the top, which makes 180,105 cells as placed (Runs,
+run 08). Scan, port buffers, the clock trees, hold buffers and repair account
+for the growth from synthesis. The block is well above its planned 109,000
+cells, and this stays an open item.
 
 The top holds the per-thread global history, the index hash, the lookup
 fan-out and result collection, the per-thread flush epochs of the lookup side,
@@ -72,18 +82,17 @@ history checkpoints, the per-thread low-confidence counts, the retire queue,
 the source of training updates, the priority and throttle logic and its ring
 node.
 
-The sizing parameter is WCB_ENTRIES, the number of WCB entries in a bank. It is
-planned at 16. Once the first placed design is counted it is set between 8 and
-24, by editing its default, to bring the total nearest 109,000 cells as
-placed.
+The sizing parameter is WCB_ENTRIES, the number of WCB entries in a bank,
+which the plan allows from 8 to 24. It is set to 16. An entry costs about
+1,400 to 1,800 cells, but a smaller buffer drops training updates under the
+sustained workload, which must drop none. At 12 entries one seed of the
+workload dropped updates, and 16 is the smallest size at which no seed that
+was tried dropped any (Runs, run 07).
 
 2.1 Area
 --------
 
-Standard cells are taken at 0.17 um2 per cell at synthesis. Scan flip-flops,
-the clock tree and timing and hold repair add about 15%, so the routed layout
-is planned at 0.195 um2 per cell. The SRAM areas come from their abstracts, as
-the table below shows.
+The SRAM areas come from their abstracts, as the table below shows.
 
 ====================  ============  ==========  ============  ===================
 Macro                 Size (um)     Area (um2)  Per instance  Area per instance
@@ -92,41 +101,62 @@ fakeregfile_128x64    8.36 x 33.6   280.9       4 per bank    1,123.6 um2
 fakeregfile_64x64     8.36 x 28.0   234.1       2 in tracker  468.2 um2
 ====================  ============  ==========  ============  ===================
 
-The area of each level at the planned cell count follows in the next table.
-The last column gives the core area at the utilization target, computed from
-the routed figure.
+The plan took a standard cell at 0.17 um2 at synthesis and 0.195 um2 once
+routed, allowing 15% for scan, the clock tree and repair. The routed trials
+gave 0.1536 um2 per synthesized cell in the bank and 0.1703 um2 in the
+tracker, with scan, port buffers, the tree, hold buffers and repair included,
+so the plan's figure overstates this RTL by 15 to 27%. The partitions are
+sized from the measured figures. Taps take another 0.33% of each core, so the
+core area is the routed cell and macro area divided by the utilization target
+less that share. The next table gives the core areas.
 
-=======  =======  =============  ==========  ==========  =============  ======  =============
-Level    Cells    Synthesis      Routed      Macros      Routed total   Target  Core area
-=======  =======  =============  ==========  ==========  =============  ======  =============
-Top      10,000   1,700 um2      1,950 um2   0           1,950 um2      none    strips
-Bank     20,000   3,400 um2      3,900 um2   1,123.6     5,023.6 um2    54%     9,303 um2
-Tracker  19,000   3,230 um2      3,705 um2   468.2       4,173.2 um2    52%     8,025 um2
-=======  =======  =============  ==========  ==========  =============  ======  =============
-
-A partition sized from its synthesis area would be too small. A bank core of
-(3,400 + 1,123.6) / 0.54 = 8,377 um2 holds 5,023.6 um2 once routed, which is
-60% instead of 54%. The tracker would reach 59% instead of 52%. The partitions
-are therefore sized from the routed figure, and the sizes are confirmed by the
-first placed and routed trial.
+=======  ===========  ============  ============  ============  ======  ============
+Level    Cells        Routed area   Routed cells  Macros        Target  Core area
+         (synthesis)  per cell
+=======  ===========  ============  ============  ============  ======  ============
+Bank     28,388       0.1536 um2    4,360.4 um2   1,123.6 um2   54%     10,218 um2
+Tracker  31,690       0.1703 um2    5,396.8 um2   468.2 um2     52%     11,351 um2
+=======  ===========  ============  ============  ============  ======  ============
 
 2.2 Partition Outlines
 ----------------------
 
-Every partition is 86.4 um high, which is 320 rows of 0.27 um. Its core sits
-0.54 um inside the outline on every side, so the core is 85.32 um high. The
-core widths follow from the core areas above, and the outlines are rounded to
-the site grid, as the table below shows.
+All partitions have one height, chosen so that the top is 5 times as wide as
+it is high. Each partition's core sits 0.54 um (two rows) inside its outline
+on each side. With a core height h, the top is S/h + 14.904 um wide, where S
+is the core area of the row of partitions (4 x 10,218 + 11,351 = 52,223 um2)
+and 14.904 um holds the partition margins, four channels of 2.16 um and
+0.432 um at each end. The top is h + 24.84 um high, which counts the margins
+and two strips of 11.88 um. The ratio then gives a quadratic in h.
 
-===========  ==========  ================  ================  ===========
-Partition    Core area   Core (um)         Outline (um)      Utilization
-===========  ==========  ================  ================  ===========
-bce_bank     9,303 um2   109.08 x 85.32    110.16 x 86.40    54.0%
-bce_tracker  8,025 um2   93.96 x 85.32     95.04 x 86.40     52.1%
-===========  ==========  ================  ================  ===========
+.. code-block:: text
+
+   5 x (h + 24.84)  = 52,223 / h + 14.904
+   h                = 91.85 um
+
+The partition height is rounded up to whole rows of 0.27 um. Widths are
+rounded up to a grid of 0.432 um, which holds both the site (0.054 um) and
+the M5 pin track (0.048 um), so that partitions placed side by side keep
+their pins on the top's tracks. The outlines are computed by
+flow/settings/outline.tcl (Dunnart-BCE Layout, section 2) and are given below
+with the utilization of their routed layouts.
+
+===========  ==================  ==================  ===========
+Partition    Core (um)           Outline (um)        Utilization
+===========  ==================  ==================  ===========
+bce_bank     111.240 x 92.070    112.320 x 93.150    54.1%
+bce_tracker  123.336 x 92.070    124.416 x 93.150    51.8%
+===========  ==================  ==================  ===========
+
+These figures come from the layout run of the final bank netlist (Runs,
+run 08). Until RTL freeze the outline follows the synthesized counts. The
+plan's estimate, from the planned counts at 0.195 um2 per cell, was
+110.16 x 86.40 um for a bank and 95.04 x 86.40 um for the tracker. With the
+first synthesized counts a height of 86.4 um would have made the top 7.9:1
+(Runs, run 02), so the height is derived from the ratio instead.
 
 In a bank the two SRAM columns take 2 x 8.36 = 16.7 um of the width, and the
-two arrays of a column stand 2 x 33.6 = 67.2 um high, which leaves 18.1 um of
+two arrays of a column stand 2 x 33.6 = 67.2 um high, which leaves 24.9 um of
 core height for keep-outs and rows above and below them. In the tracker the
 column of two arrays stands 56.0 um high.
 
@@ -187,10 +217,13 @@ at the ports is given in the interface document, section 6.
 
 After a core reset every bank writes zero to all 128 rows of its four arrays,
 one row per cycle in all arrays at once, starting in the first cycle out of
-reset. The WCB starts with every entry FREE. A bank is ready when its clear is
+reset. Row 0 is also written while the reset is held, and again in that first
+cycle. The WCB starts with every entry FREE. A bank is ready when its clear is
 done and its configuration has been captured from the ring domain at least
-once since the reset. The tracker is ready once its configuration has been
-captured. fe_ready is the AND of these and of the top's own reset state.
+once since the reset, and it ignores its lookup and update inputs until then.
+The tracker is ready once its configuration has been captured. fe_ready is
+the AND of these and of the top's own reset state, and its timing is given
+in the interface document, section 6.1.
 
 3.3 Modes
 ---------
@@ -215,6 +248,14 @@ Chains     Owner                Clock
 20         top                  clk
 21         top                  ring_clk
 =========  ===================  =========================================
+
+The layout flow places a plain register of the chain's clock beside each
+scan_in and scan_out pin at the west edge. A chain's partition end can lie
+560 um from its pins, and the scan input of a scan flip-flop stays timed in
+func, so without these registers the scan paths would cross the die within
+one clk period. Each chain is therefore two stages longer at the pins than
+its scan flip-flops alone. Both registers drive from an inverted output, so
+the two of them leave the polarity at the pins unchanged.
 
 4 Pipelines
 ===========
@@ -245,11 +286,11 @@ n+8    tracker state                        record applied, payload write captur
 =====  ===================================  ==========================================================
 
 Seven edges are the least that fits the floorplan. Two whole cycles are wire,
-out to the bank and back, each up to about 250 um along the north strip. The
-SRAM access takes a cycle of its own, because the array captures its address
-at n+3 and its output is valid only after its clock-to-output time. The hash,
-the arbitration and the per-slot select each take one cycle at the top or the
-bank.
+out to the bank and back, each about 235 um along the north strip to the
+middle of an outer bank. The SRAM access takes a cycle of its own, because
+the array captures its address at n+3 and its output is valid only after its
+clock-to-output time. The hash, the arbitration and the per-slot select each
+take one cycle at the top or the bank.
 
 The collect register takes lk_high from the bank that serves each slot. The
 record packet holds, per present block, its id, thread, epoch and checkpoint,
@@ -353,6 +394,10 @@ An update names an index and a reset bit. A reset clears the counter, and an
 increment adds one, saturating at 15. Several updates of one counter in one
 cycle are applied in port order, 0 to 3. Training is never stalled.
 
+The updates of one cycle are combined per counter and merged into the WCB
+through two register stages after the bank input register. Lookups also see
+the updates held in either stage, so the stages do not change the value a
+lookup sees.
 Whether a counter is held in the WCB or in the array cannot be seen at the
 ports.
 
@@ -365,13 +410,14 @@ and is in one of the four states below.
 =========  ============================================  ==========================================
 State      Holds                                         Left when
 =========  ============================================  ==========================================
-FREE       nothing                                       an update of an unheld row allocates it
-FILLING    a row whose array read is not yet done,       any array read of the row arrives, which
-           with the updates held per counter             leads to VALID
+FREE       nothing                                       an update of an unheld row allocates it,
+                                                         which leads to FILLING
+FILLING    a row whose array read is not yet done,       at the edge after any array read of the
+           with the updates held per counter             row, which leads to VALID
 VALID      a whole word newer than the array             idle for WB_IDLE cycles, or chosen for
                                                          room, which leads to WRITEBACK
-WRITEBACK  a word being written, still visible to        the write is done (FREE), or an update
-           lookups                                       merges (VALID)
+WRITEBACK  a word being written in this cycle, still     at the end of the cycle, to FREE, or to
+           visible to lookups                            VALID when an update hits the entry
 =========  ============================================  ==========================================
 
 The entries follow these rules.
@@ -383,16 +429,19 @@ The entries follow these rules.
 * Updates of rows without an entry allocate one entry per row, lowest port
   first. When no entry is FREE they are dropped, and each dropped update
   counts in UPDATES_DROPPED. Each applied update counts in UPDATES_APPLIED.
-* A fill is the array read of the row. It takes the read port in a cycle in
-  which no lookup uses that array, or after waiting 4 cycles as an urgent
-  fill. Any read of a FILLING row completes the fill, a lookup's read
-  included.
+* A fill is the array read of the row. The row of a new entry is read in its
+  allocation cycle when its array's read port is otherwise idle. Later the
+  fill takes the read port in a cycle in which no lookup uses that array, or
+  after waiting 4 cycles as an urgent fill. Each filling entry counts its own
+  wait. Any read of a FILLING row completes the fill at the next edge, a
+  lookup's read included.
 * A lookup of a FILLING row reads the array itself, arbitrating as usual, and
   gets the arriving word with the updates held before its cycle applied.
 * A VALID entry is written back when it has been idle for WB_IDLE cycles (0
   disables this), or when fewer than 8 entries are FREE. In that case each
   array writes back its oldest VALID entry in allocation order. Each array
-  takes one write per cycle.
+  takes one write per cycle, and the write takes the single cycle in which
+  the entry is chosen.
 * A word in WRITEBACK stays visible to lookups until its write is done, so no
   read ever meets a write of the same row.
 
@@ -402,8 +451,10 @@ allocates, since the 512 rows of a bank are rarely hit twice within the life
 of an entry. An array is used by a lookup in about 23% of cycles (four lookups
 over 16 arrays), so a fill seldom waits more than a cycle. Once fewer than 8
 entries are FREE, forced writeback frees up to four entries per cycle, one per
-array, against one allocation. These are estimates from uniform traffic, and
-the workload run measures the real figure.
+array, against one allocation. These estimates assume uniform traffic. In
+practice misses come in bursts of four into one bank, and the workload
+dropped no update at 16 entries on any seed that was tried (Runs, runs 06
+and 07).
 
 5.5 Arrays
 ----------
@@ -429,14 +480,15 @@ arrays. The table below lists the state.
 ============  =====  =================================================================
 Held per      Count  Contents
 ============  =====  =================================================================
-block id      128    valid, thread (2 bits), seq (8 bits), checkpoint (16 bits)
+block id      128    valid, thread (2 bits), seq (8 bits), checkpoint (15 bits)
 branch        256    live, low, resolved, mispredicted, predicted direction
 thread        4      tracker epoch (4 bits), low-confidence count (9 bits), icount (8 bits)
 payload word  128    thread and, per branch, valid, predicted direction, low and index
 ============  =====  =================================================================
 
 Block id bit 0 selects one of the two 64x64 payload arrays. The layout of the
-payload word is free.
+payload word is free. Bit 15 of a checkpoint is not stored, because a
+repair always shifts it out (section 6.4).
 
 6.2 Record
 ----------
@@ -446,7 +498,7 @@ n+8. A present block is recorded only when its epoch equals the tracker epoch
 of its thread after any flush applied at the same edge. Otherwise it is
 dropped. A recorded block gets valid set, its thread and checkpoint, and the
 next value of its thread's allocation counter as seq (block 0 before block 1
-when both are of one thread). Each
+when both are of one thread), so each thread numbers its own blocks. Each
 branch gets live set to its slot's valid bit, low set when it was answered
 low, and resolved and mispredicted cleared. The payload word is written at the
 same edge. A record for an id that is still valid overwrites it.
@@ -457,15 +509,17 @@ same edge. A record for an id that is still valid overwrites it.
 A resolution sampled at edge S is held in the top east register at S, reaches
 the tracker input at S+1 and is applied at S+2. When the block is valid and
 the branch live, it sets resolved, and it sets mispredicted when
-be_res_mispred is 1. Otherwise it is ignored.
+be_res_mispred is 1. Otherwise it is ignored. Validity is judged from the
+state before the edge, as it is for a flush.
 
 6.4 Flush
 ---------
 
 A flush sampled at edge F is held in the top east register at F, reaches the
 tracker input at F+1 and is applied at F+2. It is ignored entirely, with no
-epoch change and no repair, unless the named block is valid and of thread
-be_flush_thread. A flush that is taken does all of the following at F+2.
+epoch change and no repair, unless the named block is valid before the edge
+and of thread be_flush_thread. A flush that is taken does all of the
+following at F+2.
 
 1. Every valid block of the thread whose seq is younger than the flushing
    block's, meaning ``(seq_x - seq_f) mod 256`` lies in 1 to 127, is squashed.
@@ -544,9 +598,9 @@ update.
 ----------------
 
 When the two retirements of one cycle name the same payload array, the
-second waits in a retire queue of 4 entries and is served in order. Its
-outcome, and the outcome when the queue is full, are given in the interface
-document, section 5.5.
+second waits in a retire queue of 4 entries. The queue is served strictly in
+order. How it is served and counted, and the outcome when it is full, are
+given in the interface document, section 5.5.
 
 6.8 Low-Confidence Counts
 -------------------------
@@ -583,7 +637,9 @@ The throttle of thread T is registered at the same edge as the order.
 
    throttle[T] = (THROTTLE_T[T] != 0) && (lowconf[T] >= THROTTLE_T[T])
 
-A threshold of zero disables it.
+A threshold of zero disables it. After a core reset the tracker works with
+the reset values of PRIO_SHIFT and the thresholds until its first
+configuration transfer, as the interface document gives in section 6.2.
 
 7 Register Ring
 ===============
@@ -630,21 +686,23 @@ counts are clk-domain values cleared by the core reset.
 The outline is about 5:1, with its long edges against fetch on the north and
 rename on the south. A north strip and a south strip run the whole length and
 hold all top logic. Between them the partitions stand from west to east in the
-order u_bank0, u_bank1, u_tracker, u_bank2, u_bank3, with channels of 2 um
-between neighbours and at both ends. The planned outline follows from the
-partition widths of section 2.2.
+order u_bank0, u_bank1, u_tracker, u_bank2, u_bank3, with channels of 2.16 um
+between neighbours and 0.432 um at each end. The outline follows from the
+partition outlines of section 2.2.
 
 .. code-block:: text
 
-   width   = 4 x 110.16 + 95.04 + 6 x 2.0   = 547.7 um
-   height  = 86.4 + 2 x 10.3                 = 107.0 um
+   width   = 4 x 112.320 + 124.416 + 4 x 2.16 + 2 x 0.432  = 583.200 um
+   height  = 93.150 + 2 x 11.88                            = 116.910 um
 
-The planned outline is about 548 x 107 um (5.1:1). Without the core margins
-of the partitions the same sum gives 535.7 um. Both strips are 10.3 um high
-and every channel is 2 um, within the limit of 12 um for top channels. The
-top's 1,950 um2 of routed cells take 17% of the strips' 11,283 um2, because
-the strip height is set by the horizontal tracks it needs, not by cell
-area.
+The outline is 583.200 x 116.910 um (4.99:1). Each strip is 11.88 um from the
+partitions to the die edge and each channel is 2.16 um, both within the limit
+of 12 um for top channels. One empty row at the die edge keeps the pins of the
+north and south edges clear of the outer rail's vias. The channels hold no
+rows and so no cells. The top's 1,175 um2 of routed cells take 8.5% of the
+strips' 13,857 um2, because the strip height is set by the horizontal tracks
+it needs, not by cell area. The plan's estimate was about 548 x 107 um, with
+strips of 10.3 um and channels of 2 um.
 
 The tracker stands at the centre so that its payload bus is local and the
 lookup and training fan-out runs both ways. Every bank is placed R0, so all
@@ -667,7 +725,9 @@ ring\_, scan\_ ports, rst_n         west edge
 The lookup, result and training pins of a bank lie on its north edge, with its
 clk pin at the centre of that edge. The tracker's icount pins face the rn\_
 ports across the south strip, and its prio_order and throttle pins face the
-fe\_ ports across the north strip.
+fe\_ ports across the north strip. The tracker's north pins are spread over
+12% to 94% of its edge on M3 and M5, because that edge meets the fetch ports,
+the lookup fan-out to both sides and its own record and training pins.
 
 8.3 Strips and Routing
 ----------------------
@@ -675,20 +735,23 @@ fe\_ ports across the north strip.
 The north strip carries the fetch side: the lookup fan-out, the result
 collection, the training fan-out and the forward ring. The south strip
 carries the back-end bus from the be\_ ports to the tracker and the ring
-return. The longest top wires are the fan-out from the centre to u_bank0 and
-u_bank3, about 217 um to the middle of each bank and up to about 250 um to
-its farthest pin, and the back-end bus from the east end to the east side of
-the tracker, about 225 um. Each of them takes a whole cycle.
+return. The longest top wires are the fan-out from the centre to the middle
+of u_bank0 and of u_bank3, about 235 um each, and the back-end bus from the
+east end to the east side of the tracker, about 230 um. Each of them takes a
+whole cycle.
 
 The busiest cut of the north strip lies beside the tracker. Toward u_bank2
 and u_bank3 it carries the shared lookup bus (52 index, 12 TAGE and 32 margin
 bits), the shared update bus (52 index and 4 reset bits), the valid, result
 and ready bits of two banks (26) and the ring (16), about 200 nets in all.
-A 10.3 um strip offers 214 M4 tracks at 48 nm and 160 M6 tracks at 64 nm,
-374 horizontal tracks before the power straps, so the cut uses about 53% of
+An 11.88 um strip offers 247 M4 tracks at 48 nm and 185 M6 tracks at 64 nm,
+432 horizontal tracks before the power straps, so the cut uses about 46% of
 them. The south strip carries about 100 nets (68 for the back-end bus and 16
 for the ring return, with scan and reset). The global route of the top
-reports the overflow of each strip.
+reports the overflow of each strip. The hot spot lies in the north strip over
+the tracker's pin row. With the pins on M5 alone over 20% to 86% of the edge
+it overflowed by 155 tracks, and with the spread of section 8.2 by 3 tracks,
+while the south strip showed none (Runs, run 02).
 
 8.4 Inside the Partitions
 -------------------------
@@ -722,7 +785,9 @@ derate of section 10.1), and about two hold buffers per SRAM input are budgeted.
 A bank has 4 x 80 switching inputs and so needs about 640 buffers, or 47 um2 at
 0.073 um2 each, which is 1.2% of its cell area. The tracker needs about 312,
 or 0.6%. Both stay well inside the 10% share of cell area allowed for hold
-buffers.
+buffers. The routed layouts stay well inside it, the top included, where each
+input register needs hold against a minimum input delay of 0 (Runs,
+run 08).
 
 The ring_clk tree is small and runs from the west edge.
 
@@ -794,7 +859,7 @@ ring_in, ring_out (ring_clk)       4 ns        6 ns      5.97 ns
 rn_icount goes straight to the tracker's icount registers, and fe_prio_order
 and fe_throttle come straight from the tracker's output registers, because the
 priority takes one cycle from registered counts to registered output. These
-paths cross the 10.3 um strip without a register. ring_out is driven from
+paths cross the 11.88 um strip without a register. ring_out is driven from
 u_bank3's node register across the whole south strip, which the ring's 6 ns
 covers easily.
 
