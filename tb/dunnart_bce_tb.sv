@@ -22,6 +22,7 @@ module dunnart_bce_tb;
 
   localparam int READY_MIN_CYCLES   = 128;
   localparam int READY_LIMIT_CYCLES = 400;
+  localparam int FLOOD_CYCLES       = 3300;
 
   // ---- Ports and design -----------------------------------------------------
 
@@ -927,6 +928,38 @@ module dunnart_bce_tb;
       check_status($sformatf("core reset %0d", round));
       train(trained, 1, 1);
     end
+
+    // A reset of a single cycle is only possible in scan mode, where the
+    // synchronizer passes the port through. Low-confidence branches of threads
+    // 0 and 1 are counted when it comes, and the first order and throttle out
+    // of reset must not see them.
+    begin
+      int edge_number;
+      for (int n = 0; n < 4; n++) begin
+        int id;
+        id = traffic.take_id(n % 2);
+        traffic.hold[id] = 1;
+        c = low_block(id, n / 3, make_index(n, 1, 60 + n, 5), make_index(n, 2, 60 + n, 6), 2'b11);
+        present(c, edge_number);
+      end
+      cycles(12);
+      $display("core_reset: counts %0d %0d before the one-cycle reset", model.count_reg[0], model.count_reg[1]);
+      directed_checks++;
+      if (model.count_reg[0] < 2 || model.count_reg[1] == 0) fail("one-cycle reset: too few low-confidence branches");
+      scan_mode_request = 1;
+      cycles(2);
+      core_reset_request = 1;
+      cycles(1);
+      core_reset_request = 0;
+
+      // scan mode stays until the core is up again, because leaving it while
+      // the synchronizer is cleared would stretch the reset
+      cycles(8);
+      wait_ready();
+      scan_mode_request = 0;
+      cycles(4);
+      check_status("one-cycle reset");
+    end
   endtask
 
   // ---- ring_reset: ring reset alone in mid-traffic --------------------------
@@ -1028,6 +1061,7 @@ module dunnart_bce_tb;
     flush_interleaved();
     flush_second_block(probes, 0);
     flush_second_block(probes, 1);
+    flush_every_block(probes);
 
     // random traffic with frequent flushes
     traffic.aim_set            = probes;
@@ -1208,6 +1242,91 @@ module dunnart_bce_tb;
     end
     traffic.hold[20] = 0;
     traffic.hold[21] = 0;
+    drain();
+  endtask
+
+  // DR-11 on every block id: a flush of branch 1, twice with opposite branch-0
+  // directions. Each thread repeats lookup, flush 12 cycles later and the next
+  // lookup 4 cycles after that, aimed through the repaired history at a trained
+  // counter, so a wrong repair answers low.
+  task automatic flush_every_block(bit [14:0] probes [$]);
+    int steps;
+    int last_cycle;
+    int probe_edge [$];
+    int probe_slot [$];
+    steps      = 2 * BLOCKS / THREADS;
+    last_cycle = 16 * steps + 4 * THREADS;
+    traffic.fetch_on        = 0;
+    traffic.backend_on      = 1;
+    traffic.retire_on       = 1;
+    traffic.flush_rate      = 0.0;
+    traffic.mispredict_rate = 0.0;
+    traffic.retire_age      = 16;
+
+    for (int cycle = 0; cycle < last_cycle; cycle++) begin
+      bce_fetch_cycle c;
+      core_inputs_t   be;
+      bit             fetch;
+      bit             flush;
+      fetch = 0;
+      flush = 0;
+
+      for (int t = 0; t < THREADS; t++) begin
+        int step;
+        int target;
+        int id;
+        int position;
+        bit direction;
+
+        // lookup of the next target, or a last probe
+        if (cycle >= 4 * t && (cycle - 4 * t) % 16 == 0) begin
+          step     = (cycle - 4 * t) / 16;
+          target   = THREADS * step + t;
+          position = step % 2;
+          c = new();
+          if (step < steps) begin
+            id = target % BLOCKS;
+            if (!traffic.take_specific_id(id)) fail($sformatf("DR-11 block %0d still in use", id));
+          end else begin
+            id = traffic.take_id(position);
+          end
+          direction = 1'(id / THREADS + target / BLOCKS);
+          c.block_id[position]     = id;
+          c.block_id[1 - position] = id ^ 1;
+          c.aim(2 * position, t, probes[target % probes.size()], direction, 0, 0);
+          if (step < steps) c.aim(2 * position + 1, t, make_index(t, 1, 127, target % 16), 1'($urandom), 0, 0);
+          if (step > 0) begin
+            probe_edge.push_back(model.edge_count + 1);
+            probe_slot.push_back(2 * position);
+          end
+          fetch = 1;
+        end
+
+        // flush of the target looked up 12 cycles ago
+        if (cycle >= 4 * t + 12 && (cycle - 4 * t - 12) % 16 == 0) begin
+          step   = (cycle - 4 * t - 12) / 16;
+          target = THREADS * step + t;
+          if (step < steps) begin
+            be    = flush_of(t, target % BLOCKS, 1, 1'($urandom));
+            flush = 1;
+          end
+        end
+      end
+
+      if (fetch) traffic.fetch_queue.push_back(c);
+      if (flush) traffic.backend_queue.push_back(be);
+      @(cycle_done);
+
+      // answers of the lookups through a repaired history
+      while (probe_edge.size() > 0 && probe_edge[0] + 6 < model.edge_count) begin
+        bit [7:0] word;
+        word = answers.exists(probe_edge[0] + 6) ? answers[probe_edge[0] + 6] : 8'd0;
+        expect_equal($sformatf("DR-11 lookup at edge %0d after a repair answered high", probe_edge[0]),
+                     {word[4 + probe_slot[0]], word[probe_slot[0]]}, 2'b11);
+        void'(probe_edge.pop_front());
+        void'(probe_slot.pop_front());
+      end
+    end
     drain();
   endtask
 
@@ -1737,6 +1856,7 @@ module dunnart_bce_tb;
     bit [3:0]       high;
     min_checks = 3000;
     probe_config();
+    flood(2, 3, FLOOD_CYCLES);
 
     // rows of bank 1, array 2, each counter trained once
     rows = '{10, 11, 12, 13};
@@ -1963,6 +2083,90 @@ module dunnart_bce_tb;
       drain();
     end
     check_status("conflict");
+  endtask
+
+  // Four resets a cycle into the rows of one array, whose counters are all
+  // zero, so a dropped reset leaves the same value. Entries are freed only by
+  // writes, and one array writes at most once a cycle, so no more than 16
+  // updates plus one for each cycle of the flood can be applied. A row comes
+  // round after 32 cycles, when its entry has long been written back.
+  task automatic flood(int bank, int array, int lookup_cycles);
+    int          first_edge;
+    int          last_edge;
+    int          span;
+    bit [15:0]   applied_before;
+    bit [15:0]   dropped_before;
+    int unsigned model_before;
+    int          applied_delta;
+    int          dropped_delta;
+    real         saved_mispredict;
+
+    read_status();
+    applied_before = status_applied[bank];
+    dropped_before = status_dropped[bank];
+    model_before   = model.updates_applied[bank];
+    saved_mispredict = traffic.mispredict_rate;
+    traffic.fetch_on        = 0;
+    traffic.backend_on      = 1;
+    traffic.retire_on       = 1;
+    traffic.retire_age      = 16;
+    traffic.resolve_delay   = 12;
+    traffic.resolve_spread  = 0;
+    traffic.flush_rate      = 0.0;
+    traffic.mispredict_rate = 1.0;
+    first_edge = -1;
+    last_edge  = -1;
+
+    for (int cycle = 0; cycle < lookup_cycles || traffic.in_flight() > 0; cycle++) begin
+      if (cycle < lookup_cycles) begin
+        bce_fetch_cycle c;
+        int             even;
+        int             odd;
+        even = traffic.take_id(0);
+        odd  = traffic.take_id(1);
+        if (even >= 0 && odd >= 0) begin
+          c = new();
+          c.block_id[0] = even;
+          c.block_id[1] = odd;
+          for (int s = 0; s < SLOTS; s++) begin
+            c.aim(s, cycle % THREADS, make_index(bank, array, (4 * cycle + s) % 128, (cycle + s) % 16), 1'($urandom),
+                  0, 0);
+          end
+          traffic.fetch_queue.push_back(c);
+        end else begin
+          if (even >= 0) traffic.release_id(even);
+          if (odd >= 0) traffic.release_id(odd);
+        end
+      end
+      @(cycle_done);
+      if (drive.be_ret_valid != 2'b00) begin
+        if (first_edge < 0) first_edge = model.edge_count;
+        last_edge = model.edge_count;
+      end
+      if (cycle > lookup_cycles + 2000) begin
+        fail($sformatf("flood: %0d blocks never retired", traffic.in_flight()));
+        break;
+      end
+    end
+
+    quiesce();
+    read_status();
+    applied_delta = int'(16'(status_applied[bank] - applied_before));
+    dropped_delta = int'(16'(status_dropped[bank] - dropped_before));
+    span = last_edge - first_edge + 1;
+    $display("flood of bank %0d: %0d updates applied, %0d dropped, retirements over %0d cycles", bank, applied_delta,
+             dropped_delta, span);
+    expect_equal("flood: applied and dropped updates", applied_delta + dropped_delta,
+                 model.updates_applied[bank] - model_before);
+    directed_checks++;
+    if (applied_delta > 16 + span) begin
+      fail($sformatf("flood: %0d updates applied, more than 16 entries and one write a cycle for %0d cycles allow",
+                     applied_delta, span));
+    end
+    directed_checks++;
+    if (dropped_delta == 0) fail("flood: no update was dropped");
+    expected_updates_dropped[bank] += dropped_delta;
+    traffic.mispredict_rate = saved_mispredict;
   endtask
 
   // ---- rules: each broken interface rule and its outcome --------------------
