@@ -45,11 +45,13 @@ model = ["models/fakeregfile_64x64.v"]
 
 # ---- Scan ------------------------------------------------------------------------
 
+# The partitions' chain inputs come from the scan input registers that the
+# layout flow places at the west edge, so they are held with the ports.
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_bank0/scan_in[0]" = 0, "u_bank0/scan_in[1]" = 0, "u_bank0/scan_in[2]" = 0, "u_bank0/scan_in[3]" = 0, "u_bank1/scan_in[0]" = 0, "u_bank1/scan_in[1]" = 0, "u_bank1/scan_in[2]" = 0, "u_bank1/scan_in[3]" = 0, "u_tracker/scan_in[0]" = 0, "u_tracker/scan_in[1]" = 0, "u_tracker/scan_in[2]" = 0, "u_tracker/scan_in[3]" = 0, "u_bank2/scan_in[0]" = 0, "u_bank2/scan_in[1]" = 0, "u_bank2/scan_in[2]" = 0, "u_bank2/scan_in[3]" = 0, "u_bank3/scan_in[0]" = 0, "u_bank3/scan_in[1]" = 0, "u_bank3/scan_in[2]" = 0, "u_bank3/scan_in[3]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched by the layout flow, with a register beside every scan pin; the RTL ties scan_out low"
 
 # ---- Crossings ---------------------------------------------------------------------
 

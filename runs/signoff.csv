@@ -1,0 +1,37 @@
+name,figure,value
+bce_bank,bench_cycles,5468
+bce_bank,bench_lookups_per_cycle,4
+bce_bank,bench_steady_end_ns,3982.5
+bce_bank,bench_steady_start_ns,766.5
+bce_bank,bench_updates_per_cycle,4
+bce_bank,cell_area_um2,4396.45
+bce_bank,core_area_um2,10241.9
+bce_bank,die_area_um2,10462.6
+bce_bank,excepted_endpoints,388
+bce_bank,exceptions,10
+bce_bank,hold_slack_ns,0.010296
+bce_bank,max_delays_ns,11.0714
+bce_bank,period_ns,1.0714
+bce_bank,power_mw,17.2981
+bce_bank,setup_slack_ns,0.060704
+bce_bank,synth_cells,28384
+bce_bank,timed_endpoints,10850
+bce_bank,wire_length_um,295865
+bce_tracker,bench_cycles,5468
+bce_tracker,bench_lookups_per_cycle,4
+bce_tracker,bench_steady_end_ns,3982.5
+bce_tracker,bench_steady_start_ns,766.5
+bce_tracker,bench_updates_per_cycle,4
+bce_tracker,cell_area_um2,5377.18
+bce_tracker,core_area_um2,11355.5
+bce_tracker,die_area_um2,11589.4
+bce_tracker,excepted_endpoints,436
+bce_tracker,exceptions,10
+bce_tracker,hold_slack_ns,0.013941
+bce_tracker,max_delays_ns,11.0714
+bce_tracker,period_ns,1.0714
+bce_tracker,power_mw,17.9634
+bce_tracker,setup_slack_ns,0.045266
+bce_tracker,synth_cells,31688
+bce_tracker,timed_endpoints,23308
+bce_tracker,wire_length_um,276974
