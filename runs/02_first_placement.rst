@@ -9,13 +9,13 @@ layout commit, and the netlists were synthesized from draft RTL.
 
 The results are listed below.
 
-===========  ======================  ============  ===========  ============
-Level        Die (um)                Cells placed  Utilization  WNS / TNS
-===========  ======================  ============  ===========  ============
-bce_bank     137.376 x 110.160       46,349        45.3%        -5.5 / -37
-bce_tracker  114.912 x 110.160       36,644        46.1%        +33.9 / 0
-dunnart_bce  673.920 x 133.920       6,066         82.2%        -182 / -1055
-===========  ======================  ============  ===========  ============
+===========  =================  ============  ===========  ============
+Level        Die (um)           Cells placed  Utilization  WNS / TNS
+===========  =================  ============  ===========  ============
+bce_bank     137.376 x 110.160  46,349        45.3%        -5.5 / -37
+bce_tracker  114.912 x 110.160  36,644        46.1%        +33.9 / 0
+dunnart_bce  673.920 x 133.920  6,066         82.2%        -182 / -1055
+===========  =================  ============  ===========  ============
 
 Two decisions followed from this run.
 
@@ -30,12 +30,12 @@ lookup fan-out to both sides and the tracker's record and training pins
 meet. Spreading the tracker's north pins over 12% to 94% of its edge on M3
 and M5 brought the overflow to 3 tracks (DR-07).
 
-==========================  ===========  ===========
-Tracker north pins          South strip  North strip
-==========================  ===========  ===========
+===========================  ===========  ===========
+Tracker north pins           South strip  North strip
+===========================  ===========  ===========
 M5 only, 20% to 86% of edge  0            155
 M3 and M5, 12% to 94%        0            3
-==========================  ===========  ===========
+===========================  ===========  ===========
 
 The top's worst paths came from the scan ports. scan_en and the partitions'
 chain outputs were timed at the functional clock across the whole die, which

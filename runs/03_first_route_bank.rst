@@ -1,6 +1,6 @@
-=======================================
+========================================
 Run 03: first detailed route of the bank
-=======================================
+========================================
 
 The bank was taken through clock tree synthesis and routing for the first
 time. Detailed routing stopped after seven rounds with 813 markers, all at

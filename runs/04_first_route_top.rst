@@ -1,6 +1,6 @@
-======================================
+=============================================
 Run 04: first clock tree and route of the top
-======================================
+=============================================
 
 The first clock tree of the top stopped in hold repair at the buffer cap:
 
@@ -18,7 +18,7 @@ hold buffers, 4.7% of its cell area.
 
 The next route left 69 markers at the north and south die edges, where the
 last row's rail and its vias to the M5 straps lay under the M5 pins of the
-fe_, rn_ and be_ ports:
+``fe_``, ``rn_`` and ``be_`` ports:
 
 ::
 

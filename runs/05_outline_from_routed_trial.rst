@@ -1,6 +1,6 @@
-================================================
+===============================================
 Run 05: outline set from the first routed trial
-================================================
+===============================================
 
 The plan sets the partition sizes from the first placed and routed trial.
 The first routed bank and tracker came out at 44.4% and 47.3% utilization

@@ -31,16 +31,16 @@ combined operation per counter. The age bits and idle counters are reset.
 The drops per bank (banks 0 to 3) in the workload run are listed below for
 each size of the buffer, with the RTL before and after the change.
 
-=====================  ==============  ==============================================
+=====================  ===============  ============================================
 WCB_ENTRIES            Workload seed 1  Other seeds and runs
-=====================  ==============  ==============================================
+=====================  ===============  ============================================
 16, before the change  17, 24, 45, 12
-8                      12, 25, 23, 4   retire and ring drop too
+8                      12, 25, 23, 4    retire and ring drop too
 10                     1, 3, 4, 0
-12                     0, 0, 0, 0      seed 6 drops 0, 2, 0, 0
-13 to 15               0, 0, 0, 0      seed 6 drops 1 or 2
-16                     0, 0, 0, 0      seeds 1 to 7, 9 to 15 and 17 to 19 drop none
-=====================  ==============  ==============================================
+12                     0, 0, 0, 0       seed 6 drops 0, 2, 0, 0
+13 to 15               0, 0, 0, 0       seed 6 drops 1 or 2
+16                     0, 0, 0, 0       seeds 1 to 7, 9 to 15 and 17 to 19 drop none
+=====================  ===============  ============================================
 
 All eleven runs now pass in both simulators, and the workload shows four
 lookups and four updates per cycle with none dropped. Seeds 8 and 16 of the

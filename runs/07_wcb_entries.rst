@@ -1,6 +1,6 @@
-==============================
+=============================
 Run 07: choice of WCB_ENTRIES
-==============================
+=============================
 
 The plan sets WCB_ENTRIES between 8 and 24, to bring the block nearest
 109,000 cells as placed, and the sustained workload must drop no training

@@ -1,6 +1,6 @@
-===========================================
+============================================
 Run 08: every level to GDS at 16 WCB entries
-===========================================
+============================================
 
 All three levels were rebuilt from synthesis to GDS with the bank of run 06
 at 16 entries, the outline derived from that netlist and the top

@@ -10,28 +10,28 @@ the adjusted capacity after global route, and DRC is the markers left by the
 router. Figures on paths through the register files rest on their
 typical-only views and are estimates.
 
-========  ======  ===========  ===========  ========  ========  =======  ========  ===  ==========  ======
-Run       Record  Level        Stage        WNS (ps)  TNS (ps)  Hold     Overflow  DRC  Cell area   Cells
-========  ======  ===========  ===========  ========  ========  =======  ========  ===  ==========  ======
-syn-1     01      all          synthesis    -173      n/a       n/a      n/a       n/a  n/a         175,280
-place-1   02      bce_bank     placement    -5.5      -37.1     n/a      n/a       n/a  5,559       46,349
-place-1   02      bce_tracker  placement    +33.9     0         n/a      n/a       n/a  n/a         36,644
-place-1   02      dunnart_bce  placement    -182      -1,055    n/a      155       n/a  n/a         6,066
-bank-1    03      bce_bank     route        not met   n/a       n/a      12,755    813  n/a         n/a
-bank-2    03      bce_bank     GDS          +37.9     0         +8.8     11,828    0    5,409.8     41,649
-tracker-1 03      bce_tracker  GDS          +38.8     0         +6.2     2,776     0    5,349.8     37,395
-top-1     04      dunnart_bce  clock tree   n/a       n/a       -105     n/a       n/a  n/a         n/a
-top-2     04      dunnart_bce  route        +127.7    0         +7.0     52        69   1,147.9     9,187
-top-3     04      dunnart_bce  route        +139.3    0         +12.3    52        0    1,127.0     9,259
-bank-4    03      bce_bank     GDS          +47.6     0         +9.5     11,857    0    5,434.9     43,183
-tracker-2 03      bce_tracker  GDS          +55.7     0         +11.0    2,874     0    5,360.5     37,514
-bank-6    05      bce_bank     GDS          +38.5     0         +15.2    5,007     0    5,448.9     43,307
-tracker-4 05      bce_tracker  GDS          +35.6     0         +12.7    3,066     0    5,396.9     37,669
-top-6     05      dunnart_bce  GDS          +158.0    0         +11.0    411       0    1,164.1     9,419
-make-4    08      bce_bank     GDS          +43.0     0         +10.9    398       0    4,385.1     33,239
-make-4    08      bce_tracker  GDS          +38.5     0         +14.1    1,559     0    5,369.3     37,699
-make-4    08      dunnart_bce  GDS          +152.6    0         +8.5     205       0    1,174.6     9,450
-========  ======  ===========  ===========  ========  ========  =======  ========  ===  ==========  ======
+=========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
+Run        Record  Level        Stage       WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Cell area  Cells
+=========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
+syn-1      01      all          synthesis   -173      n/a       n/a    n/a       n/a  n/a        175,280
+place-1    02      bce_bank     placement   -5.5      -37.1     n/a    n/a       n/a  5,559      46,349
+place-1    02      bce_tracker  placement   +33.9     0         n/a    n/a       n/a  n/a        36,644
+place-1    02      dunnart_bce  placement   -182      -1,055    n/a    155       n/a  n/a        6,066
+bank-1     03      bce_bank     route       not met   n/a       n/a    12,755    813  n/a        n/a
+bank-2     03      bce_bank     GDS         +37.9     0         +8.8   11,828    0    5,409.8    41,649
+tracker-1  03      bce_tracker  GDS         +38.8     0         +6.2   2,776     0    5,349.8    37,395
+top-1      04      dunnart_bce  clock tree  n/a       n/a       -105   n/a       n/a  n/a        n/a
+top-2      04      dunnart_bce  route       +127.7    0         +7.0   52        69   1,147.9    9,187
+top-3      04      dunnart_bce  route       +139.3    0         +12.3  52        0    1,127.0    9,259
+bank-4     03      bce_bank     GDS         +47.6     0         +9.5   11,857    0    5,434.9    43,183
+tracker-2  03      bce_tracker  GDS         +55.7     0         +11.0  2,874     0    5,360.5    37,514
+bank-6     05      bce_bank     GDS         +38.5     0         +15.2  5,007     0    5,448.9    43,307
+tracker-4  05      bce_tracker  GDS         +35.6     0         +12.7  3,066     0    5,396.9    37,669
+top-6      05      dunnart_bce  GDS         +158.0    0         +11.0  411       0    1,164.1    9,419
+make-4     08      bce_bank     GDS         +43.0     0         +10.9  398       0    4,385.1    33,239
+make-4     08      bce_tracker  GDS         +38.5     0         +14.1  1,559     0    5,369.3    37,699
+make-4     08      dunnart_bce  GDS         +152.6    0         +8.5   205       0    1,174.6    9,450
+=========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
 bank. Cells are counted without fill, decap, taps and ties.

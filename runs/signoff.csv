@@ -35,3 +35,21 @@ bce_tracker,setup_slack_ns,0.045266
 bce_tracker,synth_cells,31688
 bce_tracker,timed_endpoints,23308
 bce_tracker,wire_length_um,276974
+dunnart_bce,bench_cycles,5468
+dunnart_bce,bench_lookups_per_cycle,4
+dunnart_bce,bench_steady_end_ns,3982.5
+dunnart_bce,bench_steady_start_ns,766.5
+dunnart_bce,bench_updates_per_cycle,4
+dunnart_bce,cell_area_um2,1175.21
+dunnart_bce,core_area_um2,67766.4
+dunnart_bce,die_area_um2,68181.9
+dunnart_bce,excepted_endpoints,28
+dunnart_bce,exceptions,7
+dunnart_bce,hold_slack_ns,0.012455
+dunnart_bce,max_delays_ns,11.0714
+dunnart_bce,period_ns,1.0714
+dunnart_bce,power_mw,4.68954
+dunnart_bce,setup_slack_ns,0.145177
+dunnart_bce,synth_cells,3245
+dunnart_bce,timed_endpoints,7224
+dunnart_bce,wire_length_um,156613

@@ -18,22 +18,24 @@ and `u_bank3` (`make pictures`, from the layout of the run named below).
 ## Status
 
 The design is **not signed off**. Every level is built from its RTL to GDS,
-and the sign-off command has been run in full on each routed partition; the
+and the sign-off command has been run in full on each level; the
 open items stand in `signoff/pending`, each with its figure or reason, and in
 the table below.
 
 The next table holds the requirements' targets against the measured
 results. Sign-off figures come from whole runs of the sign-off command
 (`signoff run signoff/LEVEL.toml --record`, recorded in `runs/signoff.csv`)
-on the layouts of run 08 (`runs/08_final_build.rst`), built from commit
-19d8902; the testbench figures from its workload run at commit 15f6d91.
+at commit 90bf121, on the layouts of run 08 (`runs/08_final_build.rst`),
+built from commit 19d8902; the testbench figures from its workload run at
+commit 15f6d91. The top is timed with its partitions by their views, and
+no flat timing across the hierarchy has been run.
 Figures on paths through the register files, and the power and IR drop,
 rest on the macros' typical-only views and are estimates.
 
 | Target | Required | Bank | Tracker | Top | Status |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps | slack >= 0 at 1071.4 ps | +60.7 ps | +45.3 ps | +152.6 ps (layout flow, by partition views) | met |
-| Hold at SS and FF, 5 ps | slack >= 0 | +10.3 ps | +13.9 ps | +8.5 ps (layout flow) | met |
+| Setup at SS, 5% OCV, 30 ps | slack >= 0 at 1071.4 ps | +60.7 ps | +45.3 ps | +145.2 ps (partitions by their views) | met |
+| Hold at SS and FF, 5 ps | slack >= 0 | +10.3 ps | +13.9 ps | +12.5 ps | met |
 | Lookups per cycle | 4.0 | | | 4.000 (bench) | met |
 | Training updates per cycle | 4.0, none dropped | | | 4.000, 0 dropped (bench) | met |
 | Confidence latency | 7 cycles | | | 7 (checked on every answer) | met |
@@ -44,10 +46,10 @@ rest on the macros' typical-only views and are estimates.
 | Strips and channels | at most 12 um | | | 11.88 um strips, 2.16 um channels | met |
 | Routing layers | bank M6, tracker M5, top M7 | routing check passed | routing check passed | routing check passed | met |
 | Max transition | 200 ps | electrical passed | electrical passed | electrical passed | met |
-| Static IR drop | 1.0% / 1.0% / 1.5% per rail | 0.105% | 0.203% | see runs | met at the partitions |
+| Static IR drop | 1.0% / 1.0% / 1.5% per rail | 0.105% | 0.203% | 0.188% | met |
 | SLVT share | at most 25% of cells | 0.2% | 0.2% | 0% | met (layout flow count) |
 | Hold buffers | under 10% of cell area | 0.6% | 0.8% | 4.4% | met (layout flow count) |
-| DRC and LVS | no class beyond a stock block's | passed | passed | see runs | met at the partitions |
+| DRC and LVS | no class beyond a stock block's | passed | passed | passed | met |
 | Scan and clock gating | full scan, gated arrays | chains stitched, shift mode timed | same | same | scan shift simulation not written |
 | B-stepping ECO | hold 10 ps, transition 150 ps | not started | not started | not started | open |
 
