@@ -25,7 +25,6 @@ bce_bank
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     FAIL  antenna      0 of 1 items passed, 21 s
@@ -69,7 +68,6 @@ bce_tracker
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     FAIL  antenna      0 of 1 items passed, 21 s
     FAIL  placement    4 of 5 items passed, 39 s
     FAIL  grid         7 of 8 items passed, 52 s
@@ -111,7 +109,6 @@ dunnart_bce
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     FAIL  antenna      0 of 1 items passed, 14 s
     FAIL  placement    4 of 5 items passed, 36 s
     PASS  size         2 of 2 items passed, 69 s
