@@ -26,7 +26,7 @@ define synth_level
 $(SYNTH_BUILD)/$(1)/synth.stamp: $(call design_files,$(1)) designs/$(1).json constraints/$(1).sdc \
                                  tools/synth.tcl $(CONTENT_DIR)/versions $(synth_views_$(1))
 	@mkdir -p $(SYNTH_BUILD)/$(1)/new
-	$(GATESYN) tools/synth.tcl $(1) $(SYNTH_BUILD)/$(1)/new $(call design_files,$(1)) \
+	VIEW_ROOT=$(SYNTH_BUILD) $(GATESYN) tools/synth.tcl $(1) $(SYNTH_BUILD)/$(1)/new $(call design_files,$(1)) \
 	    > $(SYNTH_BUILD)/$(1)/synth.log 2>&1 || { tail -n 20 $(SYNTH_BUILD)/$(1)/synth.log; exit 1; }
 	cmp -s $(SYNTH_BUILD)/$(1)/new/synth.v $(SYNTH_BUILD)/$(1)/synth.v || \
 	    cp $(SYNTH_BUILD)/$(1)/new/synth.v $(SYNTH_BUILD)/$(1)/synth.v

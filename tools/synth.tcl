@@ -27,8 +27,9 @@ switch $level {
     dunnart_bce {
         # The partitions are black boxes, timed by their views once layout has written them
         set partitions {bce_bank bce_tracker}
+        set view_root  [expr {[info exists ::env(VIEW_ROOT)] ? $::env(VIEW_ROOT) : "build"}]
         foreach partition $partitions {
-            set view build/$partition/views/${partition}_slow.lib
+            set view $view_root/$partition/views/${partition}_slow.lib
             if {[file exists $view]} { read_liberty $view }
         }
     }
