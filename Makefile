@@ -39,7 +39,10 @@ endef
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/figures.mk
 include tools/sim.mk
+include tools/scan_sim.mk
+include tools/checks.mk
 
 ifeq ($(MAKELEVEL),0)
 $(shell $(restore_dates))
@@ -98,7 +101,7 @@ endef
 CI_LAYOUT := layout-ci equiv-bce_bank equiv-bad-bce_bank early-bce_bank
 CI_BENCH  := signoff-ci-bce_bank signoff-ci-bce_tracker
 CI_TOP    := signoff-ci-dunnart_bce
-CI_EARLY  := early-bce_tracker early-dunnart_bce
+CI_EARLY  := early-bce_tracker early-dunnart_bce reset-x reset-x-bad layout-figures-bad
 TESTS     := $(CI_TOP) $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY)
 
 .PHONY: ci-layout ci-bench ci-top ci-early
@@ -127,6 +130,21 @@ test:
 	echo "$$passed passed, $$failed failed" | tee build/test_summary.txt; \
 	[ $$failed -eq 0 ]
 
-# Every level in full, partitions first
+# The project's own checks of the routed levels, each with the case that
+# must make it fail. Every check runs, and the target fails if any failed.
+OWN_CHECKS := checks-flat checks-flat-bad layout-figures layout-figures-bad checks-sim checks-sim-bad
+
+.PHONY: own-checks
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
+	done; \
+	echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
+
+# Every level in full, partitions first, then the own checks
 signoff: $(addprefix finish-,$(LEVELS))
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
