@@ -108,8 +108,33 @@ that covers them. A test named test=NAME is a run of the top-level testbench.
 |       | synthesis lands 6,000 to 9,000 cells |          | cell of a routed trial and is    |                          |
 |       | over 109,000 as placed.              |          | frozen at RTL freeze.            |                          |
 +-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-15 | Block A of thread 0 waits on a miss  | high     | A flush sets its thread's        | test=flush (a block kept |
+|       | while its thread fetches, flushes    |          | allocation counter back to just  | live through 70 rounds   |
+|       | and refetches younger blocks 70      |          | after the last block it keeps,   | of refetch and flush,    |
+|       | times. The thread's counter runs     |          | so a thread's live blocks always | then a flush at a new    |
+|       | 140 numbers past A, so a flush at a  |          | hold consecutive numbers and the | block)                   |
+|       | new block sees A as younger and      |          | 8-bit compare is exact however   |                          |
+|       | squashes it. Its low branches leave  |          | long a block waits.              |                          |
+|       | the count and it is never trained.   |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-16 | An exception before the first branch | high     | be_flush_kind adds two squash    | test=flush (squash from  |
+|       | of block 20 cannot be sent, because  |          | kinds that mark no branch: from  | slot 0 and slot 1, and   |
+|       | every flush names a branch and marks |          | a named branch on, and after a   | after a block, with the  |
+|       | it mispredicted. Five low branches   |          | named block. Each repairs the    | throttle released and    |
+|       | in blocks 20 to 23 then stay live,   |          | history to the squash point.     | the history checked)     |
+|       | and with a threshold of 4 the thread |          |                                  |                          |
+|       | stays throttled.                     |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| DR-17 | Two configuration writes to u_bank0  | medium   | None needed. The handshake of    | test=ring (two writes    |
+|       | 20 ns apart, the second while the    |          | each node sends its registers    | 20 ns apart to one       |
+|       | first is still crossing to clk. A    |          | again as soon as the previous    | bank), test=core_reset   |
+|       | handshake started only by a write    |          | transfer is acknowledged, so a   | (writes during the copy) |
+|       | would leave the bank on the first    |          | write made during a transfer     |                          |
+|       | value.                               |          | goes with the next one.          |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
 
-No requirement was eased. Ending the banks at M5, to give M6 to the top, was
+DR-15 to DR-17 come from a second reading of the plan, made after the first
+layout of every level. No requirement was eased. Ending the banks at M5, to give M6 to the top, was
 also proposed for DR-07. It was not taken, because the banks are specified up
 to M6, and the floorplan fixes DR-07 instead.
 

@@ -84,10 +84,20 @@ be_ret_valid     in   2      up to two retirements
 be_ret_block     in   14     per retirement, 7-bit block id
 be_flush_valid   in   1      one flush
 be_flush_thread  in   2      thread of the flush
-be_flush_block   in   7      block id of the mispredicted branch
-be_flush_slot    in   1      branch within the block that mispredicted
-be_flush_taken   in   1      actual direction of that branch
+be_flush_block   in   7      block id that the flush names
+be_flush_slot    in   1      branch within that block (0 or 1)
+be_flush_taken   in   1      actual direction of that branch, for a branch flush
+be_flush_kind    in   2      0 branch flush, 1 squash from the named branch,
+                             2 or 3 squash after the named block
 ===============  ===  =====  =====================================================
+
+A branch flush names the mispredicted branch, which is kept with its actual
+direction. A flush that no branch caused (an exception, an interrupt or a
+replay) is sent as one of the squash kinds and marks no branch mispredicted.
+It names the first branch to be squashed (kind 1), or the block whose
+branches are all kept when the flush point lies after its last branch
+(kind 2). Section 6.4 of the Dunnart-BCE Specification gives what each kind
+squashes and how the history is repaired.
 
 1.4 Ring
 --------
@@ -348,7 +358,14 @@ valid from the state before the edge. This gives the outcomes below.
   lasting effect.
 * Two resolutions of one branch in one cycle set resolved, and mispredicted
   if either says so. Their order is free.
-* A flush squashes a younger block of its thread recorded at the same edge.
+* A block of the flushing thread recorded at the flush's own edge carries
+  the new epoch, so it follows the flush. It numbers on from the flush and
+  is never squashed by it. (Rules 3 and 4 keep such a record from reaching
+  the tracker in practice, because a lookup tagged with the new epoch is
+  sampled after the flush has been applied.)
+* A flush repairs the history from the flags as they stood before the edge,
+  so a resolution of a kept branch applied at the same edge does not change
+  the repair.
 * A resolution or flush that names a block recorded at the same edge (rule 3
   broken) finds it not valid and is ignored.
 * A retirement includes every resolution and flush sampled at its own edge or

@@ -19,6 +19,7 @@ module bce_top_east (
     input  wire [6:0]  be_flush_block,
     input  wire        be_flush_slot,
     input  wire        be_flush_taken,
+    input  wire [1:0]  be_flush_kind,
 
     output wire [3:0]  res_valid,
     output wire [27:0] res_block,
@@ -30,7 +31,8 @@ module bce_top_east (
     output wire [1:0]  fl_thread,
     output wire [6:0]  fl_block,
     output wire        fl_slot,
-    output wire        fl_taken
+    output wire        fl_taken,
+    output wire [1:0]  fl_kind
 );
 
     reg        local_reset_n;
@@ -46,6 +48,7 @@ module bce_top_east (
     reg [6:0]  fl_block_reg;
     reg        fl_slot_reg;
     reg        fl_taken_reg;
+    reg [1:0]  fl_kind_reg;
 
     always @(posedge clk) begin
         local_reset_n <= rst_n;
@@ -76,6 +79,7 @@ module bce_top_east (
         fl_block_reg    <= be_flush_block;
         fl_slot_reg     <= be_flush_slot;
         fl_taken_reg    <= be_flush_taken;
+        fl_kind_reg     <= be_flush_kind;
     end
 
     assign res_valid   = res_valid_reg;
@@ -89,5 +93,6 @@ module bce_top_east (
     assign fl_block    = fl_block_reg;
     assign fl_slot     = fl_slot_reg;
     assign fl_taken    = fl_taken_reg;
+    assign fl_kind     = fl_kind_reg;
 
 endmodule

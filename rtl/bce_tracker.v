@@ -32,6 +32,7 @@ module bce_tracker (
     input  wire [6:0]   fl_block,
     input  wire         fl_slot,
     input  wire         fl_taken,
+    input  wire [1:0]   fl_kind,
 
     input  wire [31:0]  icount,
     output wire [7:0]   prio_order,
@@ -64,7 +65,7 @@ module bce_tracker (
     wire [127:0]    block_source;
     wire [3:0]      record_thread;
     wire [15:0]     record_seq;
-    wire [29:0]     record_checkpoint;
+    wire [31:0]     record_checkpoint;
     wire [3:0]      record_valid;
     wire [3:0]      record_pred;
     wire [3:0]      record_low;
@@ -74,6 +75,7 @@ module bce_tracker (
     wire [127:0]    flush_select;
     wire            flush_slot;
     wire            flush_taken;
+    wire [1:0]      flush_kind;
     wire [7:0]      flush_seq;
     wire [15:0]     epoch;
 
@@ -132,6 +134,9 @@ module bce_tracker (
         .epoch                 (epoch),
         .flush_apply           (flush_apply),
         .flush_thread          (flush_thread),
+        .flush_seq             (flush_seq),
+        .flush_slot            (flush_slot),
+        .flush_kind            (flush_kind),
         .block_write           (block_write),
         .block_source          (block_source),
         .record_thread         (record_thread),
@@ -155,6 +160,7 @@ module bce_tracker (
         .fl_block     (fl_block),
         .fl_slot      (fl_slot),
         .fl_taken     (fl_taken),
+        .fl_kind      (fl_kind),
         .block_valid  (block_valid),
         .block_thread (block_thread),
         .block_seq    (block_seq),
@@ -163,6 +169,7 @@ module bce_tracker (
         .flush_select (flush_select),
         .flush_slot   (flush_slot),
         .flush_taken  (flush_taken),
+        .flush_kind   (flush_kind),
         .flush_seq    (flush_seq),
         .epoch        (epoch)
     );
@@ -179,6 +186,9 @@ module bce_tracker (
         .flush_apply   (flush_apply),
         .flush_thread  (flush_thread),
         .flush_seq     (flush_seq),
+        .flush_select  (flush_select),
+        .flush_slot    (flush_slot),
+        .flush_kind    (flush_kind),
         .retire_clear  (retire_clear),
         .block_valid   (block_valid),
         .block_thread  (block_thread),
@@ -210,6 +220,7 @@ module bce_tracker (
         .flush_apply          (flush_apply),
         .flush_select         (flush_select),
         .flush_slot           (flush_slot),
+        .flush_kind           (flush_kind),
         .block_squash         (block_squash),
         .retire_clear         (retire_clear),
         .branch_live          (branch_live),
@@ -230,7 +241,9 @@ module bce_tracker (
         .flush_select      (flush_select),
         .flush_slot        (flush_slot),
         .flush_taken       (flush_taken),
+        .flush_kind        (flush_kind),
         .branch_live       (branch_live),
+        .branch_mispredicted (branch_mispredicted),
         .rep_valid         (rep_valid),
         .rep_thread        (rep_thread),
         .rep_history       (rep_history)

@@ -15,6 +15,9 @@ module bce_tracker_blocks (
     input  wire          flush_apply,
     input  wire [1:0]    flush_thread,
     input  wire [7:0]    flush_seq,
+    input  wire [127:0]  flush_select,
+    input  wire          flush_slot,
+    input  wire [1:0]    flush_kind,
 
     input  wire [127:0]  retire_clear,
 
@@ -24,11 +27,10 @@ module bce_tracker_blocks (
     output reg  [127:0]  block_squash
 );
 
-    reg [1:0]   squash_new;
+    reg         squash_named;
     reg [127:0] squash_old;
     reg [127:0] valid_next;
 
-    integer b;
     integer x;
 
     // (seq - reference) mod 256 in 1..127
@@ -44,16 +46,16 @@ module bce_tracker_blocks (
 
     // ---- Squash --------------------------------------------------------------
 
-    // A block recorded at the flush edge is judged with its new thread and seq
+    // A block recorded at the flush edge carries the new epoch, so it is
+    // younger than the flush and survives it. A squash from slot 0 takes the
+    // named block itself.
     always @(*) begin
-        for (b = 0; b < 2; b = b + 1) begin
-            squash_new[b] = flush_apply && (record_thread[2*b +: 2] == flush_thread) && younger(record_seq[8*b +: 8], flush_seq);
-        end
+        squash_named = (flush_kind == 2'd1) && !flush_slot;
 
         for (x = 0; x < 128; x = x + 1) begin
-            squash_old[x] = flush_apply && block_valid[x] && (block_thread[2*x +: 2] == flush_thread) && younger(block_seq[8*x +: 8], flush_seq);
-            block_squash[x] = block_write[x] ? squash_new[block_source[x]] : squash_old[x];
-            valid_next[x] = block_write[x] ? !squash_new[block_source[x]] : (block_valid[x] && !squash_old[x] && !retire_clear[x]);
+            squash_old[x] = flush_apply && ((block_valid[x] && (block_thread[2*x +: 2] == flush_thread) && younger(block_seq[8*x +: 8], flush_seq)) || (squash_named && flush_select[x]));
+            block_squash[x] = !block_write[x] && squash_old[x];
+            valid_next[x] = block_write[x] || (block_valid[x] && !squash_old[x] && !retire_clear[x]);
         end
     end
 

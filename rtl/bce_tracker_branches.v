@@ -18,6 +18,7 @@ module bce_tracker_branches (
     input  wire         flush_apply,
     input  wire [127:0] flush_select,
     input  wire         flush_slot,
+    input  wire [1:0]   flush_kind,
     input  wire [127:0] block_squash,
     input  wire [127:0] retire_clear,
 
@@ -64,8 +65,11 @@ module bce_tracker_branches (
                 end
 
                 flush_here = flush_apply && flush_select[x];
-                flush_mark = flush_here && (flush_slot == k[0]);
-                flush_kill = flush_here && !flush_slot && (k == 1);
+                // A branch flush keeps and marks its branch, a squash from a slot
+                // takes that slot and the later one, and a squash after the block
+                // keeps both
+                flush_mark = flush_here && (flush_kind == 2'd0) && (flush_slot == k[0]);
+                flush_kill = flush_here && (((flush_kind == 2'd0) && !flush_slot && (k == 1)) || ((flush_kind == 2'd1) && (!flush_slot || (k == 1))));
 
                 // A retired block leaves the counts at once, unless its id is recorded again at the same edge
                 live_next[j]         = live_base && !block_squash[x] && !flush_kill && (block_write[x] || !retire_clear[x]);

@@ -12,6 +12,7 @@ module bce_tracker_flush (
     input  wire [6:0]    fl_block,
     input  wire          fl_slot,
     input  wire          fl_taken,
+    input  wire [1:0]    fl_kind,
 
     input  wire [127:0]  block_valid,
     input  wire [255:0]  block_thread,
@@ -22,6 +23,7 @@ module bce_tracker_flush (
     output reg  [127:0]  flush_select,
     output wire          flush_slot,
     output wire          flush_taken,
+    output wire [1:0]    flush_kind,
     output reg  [7:0]    flush_seq,
     output reg  [15:0]   epoch
 );
@@ -30,6 +32,7 @@ module bce_tracker_flush (
     reg [1:0]  thread_q;
     reg        slot_q;
     reg        taken_q;
+    reg [1:0]  kind_q;
 
     reg [15:0] epoch_next;
 
@@ -55,6 +58,7 @@ module bce_tracker_flush (
         thread_q <= fl_thread;
         slot_q   <= fl_slot;
         taken_q  <= fl_taken;
+        kind_q   <= fl_kind;
         for (x = 0; x < 128; x = x + 1) begin
             flush_select[x] <= (fl_block == x[6:0]);
         end
@@ -77,6 +81,7 @@ module bce_tracker_flush (
     assign flush_thread = thread_q;
     assign flush_slot   = slot_q;
     assign flush_taken  = taken_q;
+    assign flush_kind   = kind_q;
 
     // ---- Epochs --------------------------------------------------------------
 

@@ -20,12 +20,15 @@ module bce_tracker_record (
     input  wire [15:0]   epoch,
     input  wire          flush_apply,
     input  wire [1:0]    flush_thread,
+    input  wire [7:0]    flush_seq,
+    input  wire          flush_slot,
+    input  wire [1:0]    flush_kind,
 
     output reg  [127:0]  block_write,
     output reg  [127:0]  block_source,
     output wire [3:0]    record_thread,
     output wire [15:0]   record_seq,
-    output wire [29:0]   record_checkpoint,
+    output wire [31:0]   record_checkpoint,
     output wire [3:0]    record_valid,
     output wire [3:0]    record_pred,
     output wire [3:0]    record_low,
@@ -39,13 +42,14 @@ module bce_tracker_record (
     reg [13:0] block_q;
     reg [3:0]  thread_q;
     reg [7:0]  epoch_q;
-    reg [29:0] checkpoint_q;
+    reg [31:0] checkpoint_q;
     reg [3:0]  valid_q;
     reg [3:0]  pred_q;
     reg [3:0]  low_q;
     reg [59:0] index_q;
 
     reg [31:0] allocation;
+    reg [31:0] allocation_base;
     reg [7:0]  allocation_next;
     reg [31:0] allocation_update;
     reg [1:0]  recorded;
@@ -69,12 +73,11 @@ module bce_tracker_record (
         end
     end
 
-    // Bit 15 of each checkpoint is shifted out by every repair, so it is not kept
     always @(posedge clk) begin
         block_q      <= rec_block;
         thread_q     <= rec_thread;
         epoch_q      <= rec_epoch;
-        checkpoint_q <= {rec_checkpoint[30:16], rec_checkpoint[14:0]};
+        checkpoint_q <= rec_checkpoint;
         valid_q      <= rec_valid;
         pred_q       <= rec_pred;
         low_q        <= rec_low;
@@ -95,15 +98,25 @@ module bce_tracker_record (
 
     // ---- Sequence allocation -------------------------------------------------
 
-    // Each thread numbers its own blocks, so ages are compared within one
-    // thread and the live blocks of a thread never span more than 128 numbers.
-    wire       same_thread = (thread_q[1:0] == thread_q[3:2]);
-    wire [7:0] seq0        = allocation[8*thread_q[1:0] +: 8];
-    wire [7:0] seq1        = allocation[8*thread_q[3:2] +: 8] + {7'd0, recorded[0] && same_thread};
+    // Each thread numbers its own blocks, and a flush sets the thread's count
+    // back to just after the last block it keeps. The live blocks of a thread
+    // then hold consecutive numbers, however long an old block waits, so the
+    // modulo-256 age compare stays exact.
+    wire [7:0] flush_next = flush_seq + {7'd0, !((flush_kind == 2'd1) && !flush_slot)};
 
     always @(*) begin
         for (t = 0; t < 4; t = t + 1) begin
-            allocation_next = allocation[8*t +: 8];
+            allocation_base[8*t +: 8] = (flush_apply && (flush_thread == t[1:0])) ? flush_next : allocation[8*t +: 8];
+        end
+    end
+
+    wire       same_thread = (thread_q[1:0] == thread_q[3:2]);
+    wire [7:0] seq0        = allocation_base[8*thread_q[1:0] +: 8];
+    wire [7:0] seq1        = allocation_base[8*thread_q[3:2] +: 8] + {7'd0, recorded[0] && same_thread};
+
+    always @(*) begin
+        for (t = 0; t < 4; t = t + 1) begin
+            allocation_next = allocation_base[8*t +: 8];
 
             if (recorded[0] && (thread_q[1:0] == t[1:0])) begin
                 allocation_next = allocation_next + 8'd1;

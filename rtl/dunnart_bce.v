@@ -35,6 +35,7 @@ module dunnart_bce (
     input  wire [6:0]  be_flush_block,
     input  wire        be_flush_slot,
     input  wire        be_flush_taken,
+    input  wire [1:0]  be_flush_kind,
 
     input  wire [15:0] ring_in,
     output wire [15:0] ring_out,
@@ -206,6 +207,7 @@ module dunnart_bce (
     wire [6:0]  fl_block;
     wire        fl_slot;
     wire        fl_taken;
+    wire [1:0]  fl_kind;
 
     bce_top_east u_east (
         .clk             (clk),
@@ -222,6 +224,7 @@ module dunnart_bce (
         .be_flush_block  (be_flush_block),
         .be_flush_slot   (be_flush_slot),
         .be_flush_taken  (be_flush_taken),
+        .be_flush_kind   (be_flush_kind),
         .res_valid       (res_valid),
         .res_block       (res_block),
         .res_slot        (res_slot),
@@ -232,7 +235,8 @@ module dunnart_bce (
         .fl_thread       (fl_thread),
         .fl_block        (fl_block),
         .fl_slot         (fl_slot),
-        .fl_taken        (fl_taken)
+        .fl_taken        (fl_taken),
+        .fl_kind         (fl_kind)
     );
 
     // ---- Training ------------------------------------------------------------
@@ -344,6 +348,7 @@ module dunnart_bce (
         .fl_block       (fl_block),
         .fl_slot        (fl_slot),
         .fl_taken       (fl_taken),
+        .fl_kind        (fl_kind),
         .icount         (rn_icount),
         .prio_order     (fe_prio_order),
         .throttle       (fe_throttle),

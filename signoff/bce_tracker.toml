@@ -63,11 +63,6 @@ what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the reset bypass that scan_mode selects lies in the top; the port keeps the partitions' scan interface alike"
 
-[[allow]]
-what   = "unread_input"
-names  = ["rec_checkpoint[15]", "rec_checkpoint[31]"]
-reason = "every repair shifts out bit 15 of a checkpoint, so the tracker keeps bits 14:0 of each block's checkpoint"
-
 # ---- Crossings ---------------------------------------------------------------------
 
 [[crossing]]

@@ -48,6 +48,7 @@ package bce_ref_model_pkg;
     logic [6:0]  be_flush_block;
     logic        be_flush_slot;
     logic        be_flush_taken;
+    logic [1:0]  be_flush_kind;
   } core_inputs_t;
 
   typedef struct packed {
@@ -410,6 +411,9 @@ package bce_ref_model_pkg;
       bit [3:0]       epoch_before [THREADS];
       bit [3:0]       epoch_after [THREADS];
       bit             flush_applies;
+      bit [7:0]       flush_restart;
+      bit [1:0]       flush_live;
+      bit [1:0]       flush_actual;
       core_inputs_t   be_now;
       bit             be_now_valid;
 
@@ -439,11 +443,17 @@ package bce_ref_model_pkg;
       // a flush applies when its block is valid and of its thread
       flush_applies = 0;
       epoch_after   = tracker_epoch;
+      flush_restart = '0;
       if (be_now_valid && be_now.be_flush_valid) begin
         int fb;
         fb = be_now.be_flush_block;
         flush_applies = block_valid[fb] && block_thread[fb] == be_now.be_flush_thread;
-        if (flush_applies) epoch_after[be_now.be_flush_thread] = epoch_after[be_now.be_flush_thread] + 4'd1;
+        if (flush_applies) begin
+          epoch_after[be_now.be_flush_thread] = epoch_after[be_now.be_flush_thread] + 4'd1;
+          flush_restart = block_seq[fb] + 8'(!(be_now.be_flush_kind == 2'd1 && be_now.be_flush_slot == 1'b0));
+          flush_live    = live[fb];
+          flush_actual  = branch_pred[fb] ^ mispredicted[fb];
+        end
       end
 
       // retirement flags snapshot and training registers
@@ -570,7 +580,10 @@ package bce_ref_model_pkg;
         pipe.push_back(n);
       end
 
-      // tracker: record, resolution, flush in that order
+      // tracker: record, resolution, flush in that order. The flush sets its
+      // thread's counter back first, so a block recorded at its edge numbers on
+      // from there.
+      if (flush_applies) allocation[be_now.be_flush_thread] = flush_restart;
       g = group_at(edge_count - 8);
       if (g != null) record_group(g, epoch_after);
 
@@ -590,7 +603,7 @@ package bce_ref_model_pkg;
       end
 
       repair_valid = 0;
-      if (flush_applies) flush_block(be_now);
+      if (flush_applies) flush_block(be_now, flush_live, flush_actual);
       tracker_epoch = epoch_after;
 
       // count registers, order and throttle inputs
@@ -692,29 +705,61 @@ package bce_ref_model_pkg;
       end
     endfunction
 
-    function void flush_block(core_inputs_t be);
+    function bit recorded_now(int id);
+      foreach (recorded_ids[i]) begin
+        if (recorded_ids[i] == id) return 1;
+      end
+      return 0;
+    endfunction
+
+    // The repair reads the kept branches as they stood before the edge, as the
+    // validity of the block is judged, so a resolution at the same edge is
+    // not in it.
+    function void flush_block(core_inputs_t be, bit [1:0] kept_live, bit [1:0] direction);
       int        fb;
       int        fs;
       bit [1:0]  ft;
+      bit [1:0]  kind;
       bit [15:0] h;
-      fb = be.be_flush_block;
-      fs = be.be_flush_slot;
-      ft = be.be_flush_thread;
+      fb   = be.be_flush_block;
+      fs   = be.be_flush_slot;
+      ft   = be.be_flush_thread;
+      kind = be.be_flush_kind;
       for (int x = 0; x < BLOCKS; x++) begin
         bit [7:0] distance;
         distance = block_seq[x] - block_seq[fb];
-        if (x != fb && block_valid[x] && block_thread[x] == ft && distance >= 1 && distance <= 127) begin
+        if (x != fb && block_valid[x] && block_thread[x] == ft && distance >= 1 && distance <= 127 &&
+            !recorded_now(x)) begin
           block_valid[x] = 0;
           live[x]        = '0;
           squashed_ids.push_back(x);
         end
       end
-      if (fs == 0) live[fb][1] = 0;
-      resolved[fb][fs]     = 1;
-      mispredicted[fb][fs] = 1;
+
       h = block_checkpoint[fb];
-      if (fs == 1 && branch_valid[fb][0]) h = {h[14:0], branch_pred[fb][0]};
-      h = {h[14:0], be.be_flush_taken};
+      case (kind)
+        2'd0: begin
+          if (fs == 0) live[fb][1] = 0;
+          resolved[fb][fs]     = 1;
+          mispredicted[fb][fs] = 1;
+          if (fs == 1 && branch_valid[fb][0]) h = {h[14:0], direction[0]};
+          h = {h[14:0], be.be_flush_taken};
+        end
+        2'd1: begin
+          if (fs == 0) begin
+            block_valid[fb] = 0;
+            live[fb]        = '0;
+            squashed_ids.push_back(fb);
+          end else begin
+            if (kept_live[0]) h = {h[14:0], direction[0]};
+            live[fb][1] = 0;
+          end
+        end
+        default: begin
+          if (kept_live[0]) h = {h[14:0], direction[0]};
+          if (kept_live[1]) h = {h[14:0], direction[1]};
+        end
+      endcase
       repair_valid         = 1;
       repair_thread        = ft;
       repair_history       = h;

@@ -78,6 +78,7 @@ package bce_traffic_pkg;
     real         mispredict_rate;
     real         flush_rate;
     bit          flush_second_only;
+    bit          flush_any_kind;
     int          retire_age;
     int          resolve_delay;
     int          resolve_spread;
@@ -133,6 +134,7 @@ package bce_traffic_pkg;
       mispredict_rate    = 0.15;
       flush_rate         = 0.0;
       flush_second_only  = 0;
+      flush_any_kind     = 0;
       retire_age         = 16;
       resolve_delay      = 12;
       resolve_spread     = 0;
@@ -267,6 +269,7 @@ package bce_traffic_pkg;
         in.be_flush_block  = be.be_flush_block;
         in.be_flush_slot   = be.be_flush_slot;
         in.be_flush_taken  = be.be_flush_taken;
+        in.be_flush_kind   = be.be_flush_kind;
       end else if (backend_on && (ready || ignore_ready)) begin
         generate_backend(in, edge_number);
       end
@@ -284,6 +287,7 @@ package bce_traffic_pkg;
         in.be_flush_block  = 7'($urandom);
         in.be_flush_slot   = 1'($urandom);
         in.be_flush_taken  = 1'($urandom);
+        in.be_flush_kind   = 2'($urandom);
       end
       return in;
     endfunction
@@ -388,6 +392,7 @@ package bce_traffic_pkg;
           in.be_flush_block  = 7'(best);
           in.be_flush_slot   = 1'(slot);
           in.be_flush_taken  = 1'($urandom);
+          in.be_flush_kind   = flush_any_kind ? 2'($urandom) : 2'd0;
           flushed_id = best;
         end
       end
@@ -468,6 +473,8 @@ package bce_traffic_pkg;
         end
       end
 
+      // A branch flush resolves its branch, and kind 1 squashes from its
+      // branch on. A squash of the whole block is seen in after_step.
       if (in.be_flush_valid) begin
         int id;
         int k;
@@ -475,11 +482,13 @@ package bce_traffic_pkg;
         k  = in.be_flush_slot;
         last_flush_sent = edge_number;
         flushed_issue[in.be_flush_thread] = issued_edge[id];
-        to_resolve[id][k] = 0;
-        drop_resolutions(id, k);
-        if (k == 0) begin
-          to_resolve[id][1] = 0;
-          drop_resolutions(id, 1);
+        if (in.be_flush_kind <= 2'd1) begin
+          to_resolve[id][k] = 0;
+          drop_resolutions(id, k);
+          if (k == 0) begin
+            to_resolve[id][1] = 0;
+            drop_resolutions(id, 1);
+          end
         end
       end
 

@@ -71,6 +71,7 @@ module dunnart_bce_tb;
     .be_flush_block  (drive.be_flush_block),
     .be_flush_slot   (drive.be_flush_slot),
     .be_flush_taken  (drive.be_flush_taken),
+    .be_flush_kind   (drive.be_flush_kind),
     .ring_in         (ring_in),
     .ring_out        (ring_out),
     .scan_en         (1'b0),
@@ -194,6 +195,7 @@ module dunnart_bce_tb;
       next.be_flush_block  = armed_backend.be_flush_block;
       next.be_flush_slot   = armed_backend.be_flush_slot;
       next.be_flush_taken  = armed_backend.be_flush_taken;
+      next.be_flush_kind   = armed_backend.be_flush_kind;
       armed_edge = edge_number;
     end else begin
       next = traffic.build(edge_number, ready);
@@ -455,6 +457,13 @@ module dunnart_bce_tb;
     return be;
   endfunction
 
+  function automatic core_inputs_t squash_of(int thread, int id, int slot, int kind);
+    core_inputs_t be;
+    be = flush_of(thread, id, slot, 1'b1);
+    be.be_flush_kind = 2'(kind);
+    return be;
+  endfunction
+
   function automatic core_inputs_t retire_of(int first, int second);
     core_inputs_t be;
     be = '0;
@@ -660,6 +669,29 @@ module dunnart_bce_tb;
              per_bank(status_lost_fill), per_bank(status_applied), per_bank(status_dropped));
   endtask
 
+  // One lookup on each array of bank 0. The vote tables used with it ignore
+  // the counter, and each pair of margin threshold and table gives its own
+  // answers: 32 and F0 give 0111, 100 and F0 give 0100, 32 and 3C give 0010,
+  // 100 and 3C give 0001 (slot 3 to slot 0).
+  task automatic vote_probe(bit [3:0] expected, string what);
+    bce_fetch_cycle c;
+    int             edge_number;
+    bit [3:0]       valid;
+    bit [3:0]       high;
+    bit [2:0]       tage [SLOTS];
+    bit [7:0]       margin [SLOTS];
+    tage   = '{3'd7, 3'd0, 3'd7, 3'd0};
+    margin = '{8'd50, 8'd50, 8'd150, 8'd10};
+    c = new();
+    c.block_id[0] = traffic.take_id(0);
+    c.block_id[1] = traffic.take_id(1);
+    for (int s = 0; s < SLOTS; s++) c.aim(s, 1, make_index(0, s, 33, s), 1'($urandom), tage[s], margin[s]);
+    c.thread[1] = 1;
+    present(c, edge_number);
+    answer_of(edge_number, valid, high);
+    expect_equal(what, high, expected);
+  endtask
+
   // ---- Training -------------------------------------------------------------
 
   // Each round looks every index up once and retires it without a misprediction.
@@ -805,6 +837,7 @@ module dunnart_bce_tb;
       traffic.mispredict_rate    = real'($urandom % 50) / 100.0;
       traffic.flush_rate         = real'($urandom % 6) / 100.0;
       traffic.flush_second_only  = 0;
+      traffic.flush_any_kind     = 1;
       traffic.retire_age         = 12 + $urandom % 30;
       traffic.resolve_delay      = 12;
       traffic.resolve_spread     = $urandom % 10;
@@ -960,6 +993,30 @@ module dunnart_bce_tb;
       cycles(4);
       check_status("one-cycle reset");
     end
+
+    // Two writes to bank 0 while the core copies its configuration after a
+    // reset. Both land in the reset in the first round, and around its
+    // release in the second.
+    ring_write(1, 8'h03, 16'd100);
+    ring_write(1, 8'h00, 16'h003C);
+    settle_config();
+    vote_probe(4'b0001, "core reset writes: margin threshold 100 and vote table 3C");
+    for (int round = 0; round < 2; round++) begin
+      bit [3:0] expected;
+      expected = (round == 0) ? 4'b0111 : 4'b0001;
+      core_reset_request = 1;
+      cycles(10);
+      ring_write(1, 8'h03, (round == 0) ? 16'd32 : 16'd100);
+      ring_write(1, 8'h00, (round == 0) ? 16'h00F0 : 16'h003C);
+      cycles((round == 0) ? 80 : 20);
+      core_reset_request = 0;
+      wait_ready();
+      if (round == 0) vote_probe(expected, "core reset writes: first lookups see the writes made in the reset");
+      settle_config();
+      vote_probe(expected, $sformatf("core reset writes round %0d: last written values", round));
+      drain();
+    end
+    check_status("core reset writes");
   endtask
 
   // ---- ring_reset: ring reset alone in mid-traffic --------------------------
@@ -1044,7 +1101,7 @@ module dunnart_bce_tb;
     end
   endtask
 
-  // ---- flush: DR-01, DR-02, DR-04, DR-11 ------------------------------------
+  // ---- flush: DR-01, DR-02, DR-04, DR-11, DR-15, DR-16 ----------------------
 
   task automatic test_flush();
     bit [14:0] probes [$];
@@ -1056,6 +1113,8 @@ module dunnart_bce_tb;
     train(probes, 1, 0);
 
     traffic.mispredict_rate = 0.0;
+    flush_number_wrap(probes);
+    flush_kinds(probes);
     flush_after_lookup();
     flush_first_branch();
     flush_interleaved();
@@ -1071,12 +1130,252 @@ module dunnart_bce_tb;
     traffic.both_branches_rate = 0.8;
     traffic.use_priority       = 0;
     traffic.flush_rate         = 0.08;
+    traffic.flush_any_kind     = 1;
     traffic.mispredict_rate    = 0.3;
     traffic.fetch_on           = 1;
     traffic.backend_on         = 1;
     cycles(2000);
     drain();
     check_status("flush");
+  endtask
+
+  // Thread 0 keeps block 60 while the blocks after block 61 are squashed and
+  // fetched again 70 times. Unless every flush sets the thread's allocation
+  // counter back, the counter then runs 142 past block 60, and a flush of a
+  // new block would take block 60 for a younger one. The refetched blocks
+  // answer high, so only blocks 60 and 64 are counted.
+  task automatic flush_number_wrap(bit [14:0] probes [$]);
+    bit [14:0]      kept [2];
+    int             held [3];
+    int             edge_number;
+    int             edge_flush;
+    bit [3:0]       valid;
+    bit [3:0]       high;
+    bce_fetch_cycle c;
+    core_inputs_t   be;
+    held = '{60, 61, 64};
+    ring_write(3, 8'h01, 16'h0002);
+    settle_config();
+    kept[0] = make_index(2, 1, 111, 3);
+    kept[1] = make_index(3, 2, 111, 4);
+    for (int id = 60; id <= 61; id++) begin
+      if (!traffic.take_specific_id(id)) fail($sformatf("number wrap: block %0d in use", id));
+      traffic.hold[id] = 1;
+    end
+    c = low_block(60, 0, kept[0], kept[1], 2'b11);
+    add_block(c, 1, 61, 0, make_index(0, 3, 112, 5), make_index(1, 3, 112, 6), 2'b11, 0, 0);
+    present(c, edge_number);
+    wait_edge(edge_number + 12);
+
+    // refetch of blocks 62 and 63, squashed by a flush of block 61
+    for (int round = 0; round < 70; round++) begin
+      void'(traffic.take_specific_id(62));
+      void'(traffic.take_specific_id(63));
+      c = low_block(62, 0, probes[round % 16], 0, 2'b01);
+      add_block(c, 1, 63, 0, probes[(round + 1) % 16], 0, 2'b01, 0, 0);
+      present(c, edge_number);
+      wait_edge(edge_number + 7);
+      send(flush_of(0, 61, 0, 1'(round)), edge_flush);
+      wait_edge(edge_flush + 3);
+    end
+
+    // a new block flushed at its own branch 0
+    if (!traffic.take_specific_id(64)) fail("number wrap: block 64 in use");
+    traffic.hold[64] = 1;
+    c = low_block(64, 0, make_index(0, 2, 115, 7), make_index(1, 2, 115, 8), 2'b11);
+    present(c, edge_number);
+    wait_edge(edge_number + 12);
+    expect_equal("number wrap: low-confidence branches of blocks 60 and 64", model.count_reg[0], 4);
+    send(flush_of(0, 64, 0, 1), edge_flush);
+    wait_edge(edge_flush + 6);
+    expect_equal("number wrap: block 60 kept after the flush of block 64", model.block_valid[60], 1);
+    expect_equal("number wrap: throttle of thread 0 from block 60", fe_throttle[0], 1);
+    expect_equal("number wrap: thread 0 ranks last", fe_prio_order[7:6], 0);
+    read_status_settled();
+    expect_equal("number wrap: LOWCONF_T0 holds block 60", status_lowconf[0], 2);
+
+    // retirement in fetch order trains both branches of block 60
+    be = '0;
+    add_resolution(be, 0, 60, 0, 0);
+    add_resolution(be, 1, 60, 1, 0);
+    send(be, edge_number);
+    send(retire_of(60, 61), edge_number);
+    send(retire_of(64, -1), edge_number);
+    foreach (held[i]) begin
+      traffic.hold[held[i]] = 0;
+      traffic.release_id(held[i]);
+    end
+    cycles(8);
+    c = new();
+    c.block_id[0] = traffic.take_id(0);
+    c.block_id[1] = traffic.take_id(1);
+    c.aim(0, 1, kept[0], 1, 0, 0);
+    c.aim(1, 1, kept[1], 1, 0, 0);
+    traffic.release_id(c.block_id[1]);
+    present(c, edge_number);
+    answer_of(edge_number, valid, high);
+    expect_equal("number wrap: block 60 trained at its retirement", high[1:0], 2'b11);
+    ring_write(3, 8'h01, 16'h0001);
+    settle_config();
+    drain();
+  endtask
+
+  // Lookups of the flushed thread in the first cycle that rule 4 allows, aimed
+  // through the repaired history at trained counters with a TAGE strength of 7
+  task automatic repair_probe(int thread, bit [14:0] probes [$], int edge_flush, string what, output int edge_number);
+    bce_fetch_cycle c;
+    wait_edge(edge_flush + 3);
+    c = new();
+    c.block_id[0] = traffic.take_id(0);
+    c.block_id[1] = traffic.take_id(1);
+    for (int s = 0; s < 4; s++) c.aim(s, thread, probes[s], 1'($urandom), 3'd7, 8'd0);
+    c.thread[1] = thread;
+    present(c, edge_number);
+    expect_equal({what, ": probe in the first cycle after the repair"}, edge_number, edge_flush + 4);
+  endtask
+
+  task automatic counter_probe(bit [14:0] first, bit [14:0] second, bit [1:0] expected, string what);
+    bce_fetch_cycle c;
+    int             edge_number;
+    bit [3:0]       valid;
+    bit [3:0]       high;
+    c = new();
+    c.block_id[0] = traffic.take_id(0);
+    c.block_id[1] = traffic.take_id(1);
+    c.aim(0, 2, first, 1, 3'd7, 8'd0);
+    c.aim(1, 2, second, 1, 3'd7, 8'd0);
+    c.thread[0] = 2;
+    traffic.release_id(c.block_id[1]);
+    present(c, edge_number);
+    answer_of(edge_number, valid, high);
+    expect_equal({what, ": counters after the retirement"}, high[1:0], expected);
+  endtask
+
+  // Flushes that no branch caused (kinds 1 to 3), and a branch flush after a
+  // mispredicted branch 0. The vote needs both the counter and the TAGE
+  // strength, so tracked lookups with strength 0 answer low and probes with
+  // strength 7 show whether their counter is above zero.
+  task automatic flush_kinds(bit [14:0] probes [$]);
+    bit [14:0]      trained [$];
+    int             edge_number;
+    int             edge_flush;
+    int             edge_probe;
+    bit [3:0]       valid;
+    bit [3:0]       high;
+    bce_fetch_cycle c;
+    write_banks(8'h00, 16'h0088);
+    ring_write(3, 8'h01, 16'h0004);
+    settle_config();
+    for (int i = 0; i < 14; i++) trained.push_back(make_index(i % 4, 2 + i % 2, 100 + i, i));
+    train(trained, 1, 1);
+
+    // kind 1 at slot 0 of block 20, with five low-confidence branches in blocks 20 to 23
+    for (int id = 20; id <= 23; id++) begin
+      if (!traffic.take_specific_id(id)) fail($sformatf("kind 1 slot 0: block %0d in use", id));
+      traffic.hold[id] = 1;
+    end
+    c = low_block(20, 0, trained[0], make_index(0, 0, 120, 1), 2'b11);
+    add_block(c, 1, 21, 0, make_index(1, 0, 120, 2), 0, 2'b01, 0, 0);
+    present(c, edge_number);
+    c = low_block(22, 0, make_index(2, 0, 120, 3), 0, 2'b01);
+    add_block(c, 1, 23, 0, make_index(3, 0, 120, 4), 0, 2'b01, 0, 0);
+    present(c, edge_number);
+    wait_edge(edge_number + 12);
+    expect_equal("kind 1 slot 0: low-confidence branches of thread 0", model.count_reg[0], 5);
+    expect_equal("kind 1 slot 0: throttle before the squash", fe_throttle[0], 1);
+    send(squash_of(0, 20, 0, 1), edge_flush);
+    repair_probe(0, probes, edge_flush, "kind 1 slot 0", edge_probe);
+    wait_edge(edge_flush + 6);
+    expect_equal("kind 1 slot 0: count of thread 0 after the squash", model.count_reg[0], 0);
+    expect_equal("kind 1 slot 0: throttle released", fe_throttle[0], 0);
+    expect_equal("kind 1 slot 0: block 20 squashed", model.block_valid[20], 0);
+    answer_of(edge_probe, valid, high);
+    expect_equal("kind 1 slot 0: history back at the checkpoint of block 20", high, 4'b1111);
+    send(retire_of(20, -1), edge_number);
+    cycles(8);
+    counter_probe(trained[0], make_index(0, 0, 120, 1), 2'b01, "kind 1 slot 0");
+    for (int id = 20; id <= 23; id++) begin
+      traffic.hold[id] = 0;
+      traffic.release_id(id);
+    end
+    ring_write(3, 8'h01, 16'h0001);
+    settle_config();
+    drain();
+
+    // thread, kind, slot, branch 0 mispredicted before the flush, branches
+    flush_kind_case(1, 1, 1, 0, 2'b11, trained[2], trained[3], probes);
+    flush_kind_case(2, 1, 1, 1, 2'b11, trained[4], trained[5], probes);
+    flush_kind_case(3, 2, 0, 1, 2'b11, trained[6], trained[7], probes);
+    flush_kind_case(1, 3, 1, 0, 2'b11, trained[8], trained[9], probes);
+    flush_kind_case(2, 0, 1, 1, 2'b11, trained[10], trained[11], probes);
+    flush_kind_case(3, 2, 1, 0, 2'b10, trained[12], trained[13], probes);
+    write_banks(8'h00, 16'h00AA);
+    settle_config();
+  endtask
+
+  // One flush of a block followed by a younger block of its thread. Every
+  // branch starts on a counter of 1, so a reset at retirement shows as low.
+  task automatic flush_kind_case(int thread, int kind, int slot, bit mispredict_first, bit [1:0] branches,
+                                 bit [14:0] first, bit [14:0] second, bit [14:0] probes [$]);
+    string          what;
+    int             flushed;
+    int             younger;
+    int             edge_number;
+    int             edge_flush;
+    int             edge_probe;
+    int             expected_count;
+    bit [3:0]       valid;
+    bit [3:0]       high;
+    bce_fetch_cycle c;
+    core_inputs_t   be;
+    what = $sformatf("kind %0d slot %0d", kind, slot);
+    if (mispredict_first) what = {what, " after a mispredicted branch 0"};
+    if (branches != 2'b11) what = {what, " with branch 1 alone"};
+    flushed = traffic.take_id(0);
+    younger = traffic.take_id(1);
+    traffic.hold[flushed] = 1;
+    traffic.hold[younger] = 1;
+    c = new();
+    c.block_id[0] = flushed;
+    c.block_id[1] = younger;
+    if (branches[0]) c.aim(0, thread, first, 1'($urandom), 3'd0, 8'd0);
+    if (branches[1]) c.aim(1, thread, second, 1'($urandom), 3'd0, 8'd0);
+    c.aim(2, thread, make_index(thread, 1, 121, 4 * kind + slot), 1'($urandom), 3'd0, 8'd0);
+    c.thread[0] = thread;
+    c.thread[1] = thread;
+    present(c, edge_number);
+    wait_edge(edge_number + 12);
+    if (mispredict_first) begin
+      be = '0;
+      add_resolution(be, 0, flushed, 0, 1);
+      send(be, edge_number);
+    end
+    if (kind == 0) send(flush_of(thread, flushed, slot, 1'($urandom)), edge_flush);
+    else send(squash_of(thread, flushed, slot, kind), edge_flush);
+    repair_probe(thread, probes, edge_flush, what, edge_probe);
+
+    // branch 0 stays counted unless it was mispredicted before, and branch 1
+    // only for kinds 2 and 3
+    wait_edge(edge_flush + 6);
+    expected_count = int'(branches[0] && !mispredict_first) + int'(branches[1] && kind >= 2);
+    expect_equal({what, ": count after the flush"}, model.count_reg[thread], expected_count);
+    expect_equal({what, ": throttle after the flush"}, fe_throttle[thread], expected_count != 0);
+    expect_equal({what, ": younger block squashed"}, model.block_valid[younger], 0);
+    answer_of(edge_probe, valid, high);
+    expect_equal({what, ": history repaired with the kept branches"}, high, 4'b1111);
+
+    be = '0;
+    if (branches[0] && !mispredict_first) add_resolution(be, 0, flushed, 0, 0);
+    if (branches[1] && kind >= 2) add_resolution(be, 1, flushed, 1, 0);
+    if (be.be_res_valid != 4'd0) send(be, edge_number);
+    send(retire_of(flushed, -1), edge_number);
+    traffic.hold[flushed] = 0;
+    traffic.hold[younger] = 0;
+    traffic.release_id(flushed);
+    traffic.release_id(younger);
+    cycles(8);
+    counter_probe(first, second, {!(branches[1] && kind == 0), !(branches[0] && mispredict_first)}, what);
+    drain();
   endtask
 
   // DR-01: the flush arrives 1 to 10 cycles after a wrong-path lookup of its thread
@@ -1755,7 +2054,7 @@ module dunnart_bce_tb;
     check_status("priority");
   endtask
 
-  // ---- ring: every register, and a configuration write during traffic -------
+  // ---- ring: every register, DR-17, a configuration write during traffic ----
 
   task automatic test_ring();
     bit [15:0] value;
@@ -1819,6 +2118,22 @@ module dunnart_bce_tb;
     ring_write(3, 8'h00, 16'h0003);
     for (int t = 0; t < THREADS; t++) ring_write(3, 8'h01 + t, 16'h0000);
     settle_config();
+
+    // two writes to bank 0 as close as the ring allows, threshold first
+    ring_write(1, 8'h00, 16'h00F0);
+    settle_config();
+    vote_probe(4'b0111, "vote table F0, margin threshold 32");
+    ring_write(1, 8'h03, 16'd100);
+    ring_write(1, 8'h00, 16'h003C);
+    settle_config();
+    vote_probe(4'b0001, "back-to-back writes of margin threshold 100 and vote table 3C");
+    ring_write(1, 8'h03, 16'd32);
+    ring_write(1, 8'h00, 16'h00F0);
+    settle_config();
+    vote_probe(4'b0111, "back-to-back writes of margin threshold 32 and vote table F0");
+    ring_write(1, 8'h00, 16'h00E8);
+    settle_config();
+    drain();
 
     // configuration writes during traffic
     random_aim_set(200, 4, 4, 64);
