@@ -32,10 +32,9 @@ Ports, port timing, the ring registers and the outcome of every collision at
 the ports are given in the Dunnart-BCE Interface document. Slot, block and
 thread numbering follows its section 1.
 
-Cell counts are given both as planned and as synthesized. The outline is
-derived from the layout of the final bank netlist, and it is frozen at RTL
-freeze, when it joins the sign-off limits. RTL freeze has not been declared
-yet.
+Cell counts are given both as planned and as synthesized. The RTL is
+frozen, and so is the outline of every level (section 2.2). A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 2 Levels and Units
 ==================
@@ -115,45 +114,49 @@ Level    Cells        Routed area   Routed cells  Macros        Target  Core are
          (synthesis)  per cell
 =======  ===========  ============  ============  ============  ======  ============
 Bank     28,388       0.1536 um2    4,360.4 um2   1,123.6 um2   54%     10,218 um2
-Tracker  31,690       0.1703 um2    5,396.8 um2   468.2 um2     52%     11,351 um2
+Tracker  33,335       0.1703 um2    5,676.9 um2   468.2 um2     52%     11,893 um2
 =======  ===========  ============  ============  ============  ======  ============
 
 2.2 Partition Outlines
 ----------------------
 
-All partitions have one height, chosen so that the top is 5 times as wide as
-it is high. Each partition's core sits 0.54 um (two rows) inside its outline
-on each side. With a core height h, the top is S/h + 14.904 um wide, where S
-is the core area of the row of partitions (4 x 10,218 + 11,351 = 52,223 um2)
-and 14.904 um holds the partition margins, four channels of 2.16 um and
-0.432 um at each end. The top is h + 24.84 um high, which counts the margins
-and two strips of 11.88 um. The ratio then gives a quadratic in h.
+All partitions have one height. Each partition's core sits 0.54 um (two rows)
+inside its outline on each side. The height was chosen so that the top is 5
+times as wide as it is high. With a core height h, the top is S/h + 14.904 um
+wide, where S is the core area of the row of partitions and 14.904 um holds
+the partition margins, four channels of 2.16 um and 0.432 um at each end. The
+top is h + 24.84 um high, which counts the margins and two strips of
+11.88 um. The ratio then gives a quadratic in h. With the counts of the
+routed trial (S = 4 x 10,218 + 11,351 = 52,223 um2) it gave the following.
 
 .. code-block:: text
 
    5 x (h + 24.84)  = 52,223 / h + 14.904
    h                = 91.85 um
 
-The partition height is rounded up to whole rows of 0.27 um. Widths are
-rounded up to a grid of 0.432 um, which holds both the site (0.054 um) and
-the M5 pin track (0.048 um), so that partitions placed side by side keep
-their pins on the top's tracks. The outlines are computed by
-flow/settings/outline.tcl (Dunnart-BCE Layout, section 2) and are given below
-with the utilization of their routed layouts.
+The partition height was rounded up to whole rows of 0.27 um, 93.150 um, and
+was frozen with the RTL. Each width is the core area of section 2.1 over the
+frozen core height of 92.070 um, rounded up to a grid of 0.432 um, which holds
+both the site (0.054 um) and the M5 pin track (0.048 um), so that partitions
+placed side by side keep their pins on the top's tracks. The outlines are
+computed by flow/settings/outline.tcl and are given below with the
+utilization of their routed layouts.
 
 ===========  ==================  ==================  ===========
 Partition    Core (um)           Outline (um)        Utilization
 ===========  ==================  ==================  ===========
 bce_bank     111.240 x 92.070    112.320 x 93.150    54.1%
-bce_tracker  123.336 x 92.070    124.416 x 93.150    51.8%
+bce_tracker  129.384 x 92.070    130.464 x 93.150    51.2%
 ===========  ==================  ==================  ===========
 
-These figures come from the layout run of the final bank netlist (Runs,
-run 08). Until RTL freeze the outline follows the synthesized counts. The
-plan's estimate, from the planned counts at 0.195 um2 per cell, was
-110.16 x 86.40 um for a bank and 95.04 x 86.40 um for the tracker. With the
-first synthesized counts a height of 86.4 um would have made the top 7.9:1
-(Runs, run 02), so the height is derived from the ratio instead.
+These are the frozen outlines. The utilization figures come from the layout
+run of the frozen RTL (Runs, run 10). The last RTL change before the freeze
+added 1,645 cells to the tracker, and only the tracker's width followed it, so
+the top became 5.04:1. The plan's estimate, from the planned counts at
+0.195 um2 per cell, was 110.16 x 86.40 um for a bank and 95.04 x 86.40 um for
+the tracker. With the first synthesized counts a height of 86.4 um would have
+made the top 7.9:1 (Runs, run 02), so the height was derived from the ratio
+instead.
 
 In a bank the two SRAM columns take 2 x 8.36 = 16.7 um of the width, and the
 two arrays of a column stand 2 x 33.6 = 67.2 um high, which leaves 24.9 um of
@@ -480,15 +483,14 @@ arrays. The table below lists the state.
 ============  =====  =================================================================
 Held per      Count  Contents
 ============  =====  =================================================================
-block id      128    valid, thread (2 bits), seq (8 bits), checkpoint (15 bits)
+block id      128    valid, thread (2 bits), seq (8 bits), checkpoint (16 bits)
 branch        256    live, low, resolved, mispredicted, predicted direction
 thread        4      tracker epoch (4 bits), low-confidence count (9 bits), icount (8 bits)
 payload word  128    thread and, per branch, valid, predicted direction, low and index
 ============  =====  =================================================================
 
 Block id bit 0 selects one of the two 64x64 payload arrays. The layout of the
-payload word is free. Bit 15 of a checkpoint is not stored, because a
-repair always shifts it out (section 6.4).
+payload word is free.
 
 6.2 Record
 ----------
@@ -498,7 +500,9 @@ n+8. A present block is recorded only when its epoch equals the tracker epoch
 of its thread after any flush applied at the same edge. Otherwise it is
 dropped. A recorded block gets valid set, its thread and checkpoint, and the
 next value of its thread's allocation counter as seq (block 0 before block 1
-when both are of one thread), so each thread numbers its own blocks. Each
+when both are of one thread), so each thread numbers its own blocks. A block
+recorded at the edge of a flush of its thread numbers on from the value that
+the flush sets (section 6.4), and that flush never squashes it. Each
 branch gets live set to its slot's valid bit, low set when it was answered
 low, and resolved and mispredicted cleared. The payload word is written at the
 same edge. A record for an id that is still valid overwrites it.
@@ -518,31 +522,51 @@ state before the edge, as it is for a flush.
 A flush sampled at edge F is held in the top east register at F, reaches the
 tracker input at F+1 and is applied at F+2. It is ignored entirely, with no
 epoch change and no repair, unless the named block is valid before the edge
-and of thread be_flush_thread. A flush that is taken does all of the
-following at F+2.
+and of thread be_flush_thread. be_flush_kind selects one of three kinds, as
+the next table shows. A branch flush answers a mispredicted branch. The two
+squash kinds answer a flush that no branch caused, such as an exception or a
+replay, and mark no branch.
 
-1. Every valid block of the thread whose seq is younger than the flushing
-   block's, meaning ``(seq_x - seq_f) mod 256`` lies in 1 to 127, is squashed.
-   Its valid bit and both live bits are cleared.
-2. In the flushing block, when the flushing branch is branch 0, branch 1 is
-   no longer live.
-3. The flushing branch is set resolved and mispredicted.
-4. The tracker epoch of the thread is incremented.
-5. The repair history is registered and sent to the top. It is the block's
-   checkpoint, shifted with branch 0's predicted direction when the flushing
-   branch is branch 1 and branch 0 is valid, then shifted with
-   be_flush_taken.
+====  ======================  ==============================================  ==========================
+Kind  Name                    Squashed                                        Marked resolved and
+                                                                              mispredicted
+====  ======================  ==============================================  ==========================
+0     branch flush            branch 1 of the named block when the named      the named branch
+                              branch is branch 0, and every younger block
+1     squash from slot        the named branch and branch 1 after it, and     none
+                              every younger block. Slot 0 squashes the
+                              named block itself, whose valid bit is cleared
+2, 3  squash after block      every younger block, none of the named block's  none
+====  ======================  ==============================================  ==========================
+
+A block is younger than the named block when it is valid, of the flushing
+thread, and ``(seq_x - seq_f) mod 256`` lies in 1 to 127. A squashed block has
+its valid bit and both live bits cleared. A squashed branch has its live bit
+cleared, so it leaves its thread's low-confidence count at once. For every
+kind the tracker epoch of the thread is incremented, and the repair history
+is registered and sent to the top. The repair is the named block's checkpoint,
+shifted with the direction of each branch of the block that is kept and live,
+branch 0 first, and then, for a branch flush, with be_flush_taken. The
+direction of a kept branch is its predicted direction, inverted when its
+mispredicted flag is set. The flags are read as they stood before the edge,
+so a resolution applied at the same edge does not change the repair.
+be_flush_taken is not read for kinds 1 to 3.
 
 The top writes the repair into hist[T] and increments its own epoch of the
 thread at F+3. A flush reads no array, because the checkpoints are in
 flip-flops.
 
 Each thread has its own 8-bit allocation counter, and ages are compared only
-within the flushing thread. The back end retires the blocks of a thread in
-fetch order (interface rule 6), so the live blocks of one thread span at most
-128 of its allocations and the modulo-256 compare is exact. A counter shared by
-all threads would not be, since a long-lived block could see more than 127
-allocations of other threads after it.
+within the flushing thread. A flush sets the thread's counter to seq_f + 1,
+or to seq_f when it squashes the named block itself (kind 1, slot 0), so the
+numbers of squashed blocks are given out again. Blocks of a thread retire in
+fetch order (interface rule 6) and are squashed youngest first, so the live
+blocks of one thread always hold consecutive numbers, at most 128 of them,
+and the modulo-256 compare is exact however long an old block waits. Without
+the set-back a waiting block would see its thread's counter run on through
+every squashed and refetched block, and after 128 of them it would seem
+younger than a new flushing block and be squashed. A counter shared by all
+threads would fail in the same way through the other threads' blocks.
 
 The predicted direction of every branch is held in flip-flops, so the repair
 needs no array read.
@@ -692,15 +716,17 @@ partition outlines of section 2.2.
 
 .. code-block:: text
 
-   width   = 4 x 112.320 + 124.416 + 4 x 2.16 + 2 x 0.432  = 583.200 um
+   width   = 4 x 112.320 + 130.464 + 4 x 2.16 + 2 x 0.432  = 589.248 um
    height  = 93.150 + 2 x 11.88                            = 116.910 um
 
-The outline is 583.200 x 116.910 um (4.99:1). Each strip is 11.88 um from the
+The frozen outline is 589.248 x 116.910 um (5.04:1). Its core is
+588.384 x 116.370 um, inset 0.432 um at the east and west ends and one row
+(0.27 um) at the north and south edges. Each strip is 11.88 um from the
 partitions to the die edge and each channel is 2.16 um, both within the limit
 of 12 um for top channels. One empty row at the die edge keeps the pins of the
 north and south edges clear of the outer rail's vias. The channels hold no
-rows and so no cells. The top's 1,175 um2 of routed cells take 8.5% of the
-strips' 13,857 um2, because the strip height is set by the horizontal tracks
+rows and so no cells. The top's 1,166 um2 of routed cells take 8.3% of the
+strips' 14,001 um2, because the strip height is set by the horizontal tracks
 it needs, not by cell area. The plan's estimate was about 548 x 107 um, with
 strips of 10.3 um and channels of 2 um.
 

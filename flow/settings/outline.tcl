@@ -9,7 +9,7 @@
 # cell area per synthesized cell that the last routed trial gave (scan,
 # port buffers, tree, hold buffers and repair included)
 set bank_cells           28388
-set tracker_cells        31690
+set tracker_cells        33335
 set bank_cell_area       0.1536
 set tracker_cell_area    0.1703
 
@@ -29,7 +29,6 @@ set tap_share            0.0033
 set channel_width        2.160
 set strip_height        11.880
 set top_margin_x         0.432
-set outline_ratio        5.0
 
 # Partition core margin on every side: 2 rows, 10 sites
 set partition_margin     0.540
@@ -39,25 +38,20 @@ set partition_margin     0.540
 set bank_core    [expr {($bank_cells * $bank_cell_area + $bank_macro_area) / ($bank_utilization - $tap_share)}]
 set tracker_core [expr {($tracker_cells * $tracker_cell_area + $tracker_macro_area) / ($tracker_utilization - $tap_share)}]
 
-# ---- Height from the 5:1 outline ------------------------------------------
+# ---- Height, frozen at RTL freeze ------------------------------------------
 
-# With core height h, the top is S/h + C wide and h + D high, where S is the
-# core area of the row and C and D the margins, channels and strips.
-# ratio * (h + D) = S/h + C is a quadratic in h.
-set edges        [expr {2 * $partition_margin}]
-set row_area     [expr {4 * $bank_core + $tracker_core}]
-set fixed_width  [expr {5 * $edges + 4 * $channel_width + 2 * $top_margin_x}]
-set fixed_height [expr {$edges + 2 * $strip_height}]
-set b            [expr {$outline_ratio * $fixed_height - $fixed_width}]
-set core_height  [expr {(-$b + sqrt($b * $b + 4 * $outline_ratio * $row_area)) / (2 * $outline_ratio)}]
+# The height was derived from a 5:1 outline with the counts of the routed
+# trial and is frozen with the RTL, so a later change of the tracker's count
+# moves only its own width. Heights are whole rows of 0.27 um. Widths stay on
+# a 0.432 um grid, which holds both the sites (0.054) and the M5 pin tracks
+# (0.048), so partitions placed side by side keep their pins on the top's
+# tracks.
+set edges            [expr {2 * $partition_margin}]
+set partition_height 93.150
 
-# Heights are whole rows of 0.27 um. Widths stay on a 0.432 um grid, which
-# holds both the sites (0.054) and the M5 pin tracks (0.048), so partitions
-# placed side by side keep their pins on the top's tracks.
 proc round_up {value step} {
     expr {round(ceil($value / $step - 1e-9) * $step * 1000) / 1000.0}
 }
-set partition_height [round_up [expr {$core_height + $edges}] 0.27]
 set core_height      [expr {$partition_height - $edges}]
 set bank_width       [round_up [expr {$bank_core / $core_height + $edges}] 0.432]
 set tracker_width    [round_up [expr {$tracker_core / $core_height + $edges}] 0.432]
