@@ -946,4 +946,22 @@ limits, a frozen table and the B-stepping rules.
 
 The A-stepping database is closed with the margin that the ECO needs to stay
 within 4% of each partition's instances. That margin is sized from the
-B-stepping violations counted on the first routed database.
+B-stepping violations counted on the routed database of the frozen RTL
+(make bstep-count), as the next table gives.
+
+===========  =========  ================  ===================  ===========
+Level        Budget     Hold below 0 at   Pins above 150 ps    Worst hold
+             (4%)       10 ps, SS and FF  (SS, FF)             at 5 ps, FF
+===========  =========  ================  ===================  ===========
+bce_bank     1,340      0                 15 on 4 nets, 0      14.0 ps
+bce_tracker  1,515      0                 0, 0                 14.5 ps
+dunnart_bce  378        0                 0, 0                 14.6 ps
+===========  =========  ================  ===================  ===========
+
+Raising the hold uncertainty from 5 to 10 ps lowered every worst hold slack
+by exactly 5 ps, so a level whose worst hold slack at 5 ps uncertainty is at
+least 5 ps needs no hold buffer at B-stepping. The A-stepping closure keeps
+that margin of 5 ps at every corner. The flow repairs hold with a margin of
+15 ps in the partitions and 10 ps at the top, which covers it. The
+transition fixes then need at most 15 changes in the bank, about 1% of its
+budget.

@@ -31,7 +31,14 @@ top-6      05      dunnart_bce  GDS         +158.0    0         +11.0  411      
 make-4     08      bce_bank     GDS         +43.0     0         +10.9  398       0    4,385.1    33,239
 make-4     08      bce_tracker  GDS         +38.5     0         +14.1  1,559     0    5,369.3    37,699
 make-4     08      dunnart_bce  GDS         +152.6    0         +8.5   205       0    1,174.6    9,450
+make-5     10      bce_bank     GDS         +43.0     0         +10.9  1,348     0    4,385.1    33,239
+make-5     10      bce_tracker  GDS         +36.7     0         +14.2  4,130     0    5,588.4    39,189
+make-5     10      dunnart_bce  GDS         +160.6    0         +6.4   95        0    1,166.4    9,476
 =========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
 bank. Cells are counted without fill, decap, taps and ties.
+
+From make-5 on, overflow is the total of the router's final congestion
+report. The whole runs of the sign-off command are in signoff.csv (written
+by its --record option) and in run 09 and run 11.
