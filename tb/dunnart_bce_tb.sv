@@ -2698,6 +2698,360 @@ module dunnart_bce_tb;
     check_status("rules");
   endtask
 
+  // ---- buffer: fill timing, urgent fills and free entries of bank 0 ---------
+
+  // Bank 0 starts each step with an empty write buffer, so its first
+  // allocations take entries 0, 15, 1 and 14, then 2, 13, 3 and 12, and so on.
+  // Probes read counter 4 of row 120 in each array of bank 0, trained once,
+  // and answer high unless they lose the read port.
+  function automatic bit [14:0] probe_index(int array);
+    return make_index(0, array, 120, 4);
+  endfunction
+
+  function automatic bce_fetch_cycle lookup_cycle(bit [14:0] indices [SLOTS], bit [3:0] slots);
+    bce_fetch_cycle c;
+    c = new();
+    for (int b = 0; b < 2; b++) begin
+      if (slots[2*b +: 2] == 2'b00) continue;
+      c.block_id[b] = traffic.take_id(b);
+      if (c.block_id[b] < 0) fail("buffer: no free block id");
+      for (int k = 0; k < 2; k++) begin
+        if (slots[2*b + k]) c.aim(2*b + k, 1, indices[2*b + k], 1'($urandom), 0, 0);
+      end
+    end
+    return c;
+  endfunction
+
+  function automatic bce_fetch_cycle probe_cycle(bit [3:0] arrays);
+    bit [14:0] indices [SLOTS];
+    for (int a = 0; a < SLOTS; a++) indices[a] = probe_index(a);
+    return lookup_cycle(indices, arrays);
+  endfunction
+
+  // Four indices a cycle as a block pair, every branch resolved, so that each
+  // pair retires later with a known payload
+  task automatic prepare_pairs(bit [14:0] indices [$], bit mispredicted, ref int ids [$]);
+    int edge_number;
+    ids.delete();
+    for (int i = 0; i < indices.size(); i += 4) begin
+      bce_fetch_cycle c;
+      bit [14:0]      four [SLOTS];
+      for (int s = 0; s < SLOTS; s++) four[s] = indices[i + s];
+      c = lookup_cycle(four, 4'b1111);
+      traffic.hold[c.block_id[0]] = 1;
+      traffic.hold[c.block_id[1]] = 1;
+      ids.push_back(c.block_id[0]);
+      ids.push_back(c.block_id[1]);
+      present(c, edge_number);
+    end
+    wait_edge(edge_number + 12);
+    for (int p = 0; p < ids.size(); p += 2) begin
+      core_inputs_t be;
+      be = '0;
+      for (int r = 0; r < 4; r++) add_resolution(be, r, ids[p + r / 2], r % 2, mispredicted);
+      send(be, edge_number);
+    end
+  endtask
+
+  // Pairs retire in consecutive cycles from edge R, and lookup cycle d is
+  // presented at edge R+3+d. The bank then arbitrates it in the cycle in
+  // which it allocates for the first pair, plus d.
+  task automatic retire_and_look_up(int ids [$], bce_fetch_cycle lookups [$], output int retire_edge);
+    bce_fetch_cycle idle;
+    idle = new();
+    for (int p = 0; p < ids.size(); p += 2) traffic.backend_queue.push_back(retire_of(ids[p], ids[p + 1]));
+    repeat (3) traffic.fetch_queue.push_back(idle);
+    foreach (lookups[d]) traffic.fetch_queue.push_back(lookups[d]);
+    @(cycle_done);
+    retire_edge = model.edge_count;
+    while (traffic.fetch_queue.size() > 0 || traffic.backend_queue.size() > 0) @(cycle_done);
+    foreach (ids[i]) begin
+      traffic.hold[ids[i]] = 0;
+      traffic.release_id(ids[i]);
+    end
+  endtask
+
+  // Status counters of bank 0, read once the last events have reached the
+  // ring side
+  task automatic bank_counts(output bit [15:0] counts [4]);
+    int tags [4];
+    repeat (12) @(ring_done);
+    for (int a = 0; a < 4; a++) tags[a] = ring_read_start(bank_node(0), 8'h10 + a);
+    for (int a = 0; a < 4; a++) ring_read_wait(tags[a], counts[a]);
+  endtask
+
+  function automatic void expect_counts(string where, bit [15:0] start [4], bit [15:0] finish [4], int lost,
+                                        int lost_to_fill, int applied, int dropped);
+    expect_equal({where, ": LOOKUPS_LOST"}, 16'(finish[0] - start[0]), lost);
+    expect_equal({where, ": LOOKUPS_LOST_TO_FILL"}, 16'(finish[1] - start[1]), lost_to_fill);
+    expect_equal({where, ": UPDATES_APPLIED"}, 16'(finish[2] - start[2]), applied);
+    expect_equal({where, ": UPDATES_DROPPED"}, 16'(finish[3] - start[3]), dropped);
+  endfunction
+
+  // Four resets a cycle into new rows of array 0 of bank 0 for eight cycles,
+  // on counters that are zero. From an empty buffer the first four cycles
+  // take all sixteen entries. From then on one fill and one forced writeback
+  // a cycle free one entry, so each later cycle applies one update and drops
+  // three.
+  task automatic flood_array_zero(string where);
+    bit [14:0]      indices [$];
+    int             ids [$];
+    bce_fetch_cycle none [$];
+    bit [15:0]      start [4];
+    bit [15:0]      finish [4];
+    int             retire_edge;
+    for (int row = 0; row < 128 && indices.size() < 32; row++) begin
+      if (model.counter_table[make_index(0, 0, row, 3)] == 4'd0) indices.push_back(make_index(0, 0, row, 3));
+    end
+    if (indices.size() < 32) begin
+      fail($sformatf("%s: only %0d rows with a zero counter", where, indices.size()));
+      return;
+    end
+    prepare_pairs(indices, 1, ids);
+    bank_counts(start);
+    retire_and_look_up(ids, none, retire_edge);
+    bank_counts(finish);
+    expect_counts(where, start, finish, 0, 0, 20, 12);
+    expected_updates_dropped[0] += int'(16'(finish[3] - start[3]));
+  endtask
+
+  task automatic test_buffer();
+    bit [14:0]      indices [$];
+    int             ids [$];
+    int             none [$];
+    int             pair [$];
+    bce_fetch_cycle lookups [$];
+    bce_fetch_cycle idle;
+    bit [15:0]      start [4];
+    bit [15:0]      finish [4];
+    int             retire_edge;
+    bit [3:0]       valid;
+    bit [3:0]       high;
+
+    traffic.fetch_on        = 0;
+    traffic.backend_on      = 0;
+    traffic.mispredict_rate = 0.0;
+    ring_write(bank_node(0), 8'h00, 16'h00AA);
+    ring_write(bank_node(0), 8'h01, 16'h0001);
+    ring_write(bank_node(0), 8'h04, 16'h0010);
+    settle_config();
+
+    // probe counters once, counters 0 and 12 of the buffer rows to saturation
+    for (int a = 0; a < 4; a++) indices.push_back(probe_index(a));
+    train(indices, 1, 1);
+    indices.delete();
+    for (int j = 0; j < 4; j++) begin
+      for (int a = 0; a < 4; a++) indices.push_back(make_index(0, a, 108 + j, 12));
+      for (int a = 0; a < 4; a++) indices.push_back(make_index(0, a, 108 + j, 0));
+    end
+    train(indices, 15, 1);
+
+    // fill in the allocation cycle: one new row per array with the read ports
+    // idle, then probes in all arrays for eight cycles. Every row is read at
+    // once, so no fill waits.
+    indices.delete();
+    for (int a = 0; a < 4; a++) indices.push_back(make_index(0, a, 100, 2));
+    prepare_pairs(indices, 0, ids);
+    idle = new();
+    lookups.delete();
+    lookups.push_back(idle);
+    for (int d = 1; d <= 8; d++) lookups.push_back(probe_cycle(4'b1111));
+    bank_counts(start);
+    retire_and_look_up(ids, lookups, retire_edge);
+    for (int d = 1; d <= 8; d++) begin
+      answer_of(retire_edge + 3 + d, valid, high);
+      expect_equal($sformatf("buffer: probes %0d cycles after reads in the allocation cycle", d), high, 4'b1111);
+    end
+    bank_counts(finish);
+    expect_counts("buffer: reads in the allocation cycle", start, finish, 0, 0, 4, 0);
+    drain();
+
+    // urgent fill: one new row per array while the probes hold every read port
+    // for eleven cycles. Each fill turns urgent after four waiting cycles and
+    // takes its port once, so exactly one probe per array loses. Entry 0 goes
+    // to each array in turn, and the buffer empties between turns.
+    indices.delete();
+    for (int r = 0; r < 4; r++) begin
+      for (int k = 0; k < 4; k++) indices.push_back(make_index(0, (k + r) % 4, 104 + r, 2));
+    end
+    prepare_pairs(indices, 0, ids);
+    for (int r = 0; r < 4; r++) begin
+      int lows [4];
+      pair.delete();
+      pair.push_back(ids[2*r]);
+      pair.push_back(ids[2*r + 1]);
+      lookups.delete();
+      for (int d = 0; d <= 10; d++) lookups.push_back(probe_cycle(4'b1111));
+      bank_counts(start);
+      retire_and_look_up(pair, lookups, retire_edge);
+      lows = '{0, 0, 0, 0};
+      for (int d = 0; d <= 10; d++) begin
+        answer_of(retire_edge + 3 + d, valid, high);
+        for (int a = 0; a < 4; a++) lows[a] += int'(!high[a]);
+      end
+      for (int a = 0; a < 4; a++) begin
+        expect_equal($sformatf("buffer: entry 0 in array %0d, probes of array %0d lost", r, a), lows[a], 1);
+      end
+      bank_counts(finish);
+      expect_counts($sformatf("buffer: urgent fills, entry 0 in array %0d", r), start, finish, 4, 4, 4, 0);
+    end
+    drain();
+
+    // flood after eight allocations. Eight rows of arrays 1 and 2 in two cycles
+    // take entries 0 to 3 and 12 to 15 with eight left free, so they leave only
+    // by their idle time. An entry held longer leaves the flood one entry short
+    // at first, and the first forced writeback then frees it a cycle early, so
+    // the flood drops one update less.
+    indices.delete();
+    for (int a = 1; a <= 2; a++) begin
+      for (int j = 0; j < 4; j++) indices.push_back(make_index(0, a, 112 + j, 5));
+    end
+    prepare_pairs(indices, 0, ids);
+    lookups.delete();
+    retire_and_look_up(ids, lookups, retire_edge);
+    flood_array_zero("buffer: flood after eight allocations");
+    drain();
+
+    // every entry allocated: four rows of one array in each of four cycles fill
+    // all sixteen entries. The probes hold each array's port in its allocation
+    // cycle and the two after it, too short for any fill to turn urgent. The
+    // last cycle resets its counters while the other entries still take their
+    // words.
+    indices.delete();
+    for (int a = 0; a < 3; a++) begin
+      for (int j = 0; j < 4; j++) indices.push_back(make_index(0, a, 108 + j, 12));
+    end
+    prepare_pairs(indices, 0, ids);
+    indices.delete();
+    for (int j = 0; j < 4; j++) indices.push_back(make_index(0, 3, 108 + j, 12));
+    prepare_pairs(indices, 1, pair);
+    foreach (pair[i]) ids.push_back(pair[i]);
+    lookups.delete();
+    for (int d = 0; d <= 5; d++) begin
+      bit [3:0] arrays;
+      for (int a = 0; a < 4; a++) arrays[a] = d >= a && d <= a + 2;
+      lookups.push_back(probe_cycle(arrays));
+    end
+    bank_counts(start);
+    retire_and_look_up(ids, lookups, retire_edge);
+    for (int d = 0; d <= 5; d++) begin
+      answer_of(retire_edge + 3 + d, valid, high);
+      expect_equal($sformatf("buffer: probes %0d cycles into the full allocation", d), high, lookups[d].valid);
+    end
+    bank_counts(finish);
+    expect_counts("buffer: sixteen allocations", start, finish, 0, 0, 16, 0);
+
+    // no fill is left waiting, so ten busy cycles lose nothing
+    lookups.delete();
+    for (int d = 0; d < 10; d++) lookups.push_back(probe_cycle(4'b1111));
+    bank_counts(start);
+    retire_and_look_up(none, lookups, retire_edge);
+    for (int d = 0; d < 10; d++) begin
+      answer_of(retire_edge + 3 + d, valid, high);
+      expect_equal($sformatf("buffer: probes %0d cycles after the fills", d), high, 4'b1111);
+    end
+    bank_counts(finish);
+    expect_counts("buffer: after the fills", start, finish, 0, 0, 0, 0);
+
+    // The probes' retirements take four entries, so the buffer empties again
+    // without falling below eight free entries.
+    drain();
+
+    // flood after sixteen allocations
+    flood_array_zero("buffer: flood after sixteen allocations");
+
+    // words written back: counters 0 and 12 of the rows that took every entry,
+    // at a threshold of 15
+    ring_write(bank_node(0), 8'h01, 16'h000F);
+    settle_config();
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 2; k++) begin
+        bit [14:0] row_indices [SLOTS];
+        bit [3:0]  expected;
+        for (int a = 0; a < 4; a++) begin
+          row_indices[a] = make_index(0, a, 108 + j, 12 * k);
+          expected[a]    = model.counter_table[row_indices[a]] == 4'd15;
+        end
+        lookups.delete();
+        lookups.push_back(lookup_cycle(row_indices, 4'b1111));
+        retire_and_look_up(none, lookups, retire_edge);
+        answer_of(retire_edge + 3, valid, high);
+        expect_equal($sformatf("buffer: counters %0d of row %0d", 12 * k, 108 + j), high, expected);
+      end
+    end
+    expect_equal("buffer: saturated counters", model.counter_table[make_index(0, 2, 111, 12)], 15);
+    ring_write(bank_node(0), 8'h01, 16'h0001);
+    settle_config();
+    drain();
+    check_status("buffer");
+  endtask
+
+  // ---- Retirements dropped from a full retire queue -------------------------
+
+  // Even blocks retire two a cycle, so every cycle serves one and queues or
+  // drops the other. A dropped retirement frees its block as a served one
+  // does, so retiring every block once more, one a cycle, trains nothing.
+  task automatic test_dropped_retirements();
+    int             ids [$];
+    int             edge_number;
+    int             applied_delta;
+    int             dropped_delta;
+    bce_fetch_cycle c;
+    core_inputs_t   be;
+    bit [15:0]      dropped_before;
+    bit [15:0]      applied_before [BANKS];
+
+    traffic.fetch_on   = 0;
+    traffic.backend_on = 0;
+    for (int i = 0; i < 20; i++) begin
+      int id;
+      id = traffic.take_id(0);
+      traffic.hold[id] = 1;
+      ids.push_back(id);
+      c = low_block(id, i % 4, make_index(i % 4, 3, 40 + i, 6), make_index((i + 2) % 4, 3, 40 + i, 7), 2'b11);
+      present(c, edge_number);
+    end
+    wait_edge(edge_number + 12);
+    for (int i = 0; i < 20; i += 2) begin
+      be = '0;
+      add_resolution(be, 0, ids[i], 0, 0);
+      add_resolution(be, 1, ids[i], 1, 0);
+      add_resolution(be, 2, ids[i + 1], 0, 0);
+      add_resolution(be, 3, ids[i + 1], 1, 0);
+      send(be, edge_number);
+    end
+
+    read_status();
+    dropped_before = status_retire_dropped;
+    for (int b = 0; b < BANKS; b++) applied_before[b] = status_applied[b];
+    retire_status_exact = 0;
+    for (int i = 0; i < 20; i += 2) begin
+      send(retire_of(ids[i], ids[i + 1]), edge_number);
+      traffic.expected_violations[2]++;
+    end
+    cycles(12);
+    foreach (ids[i]) send(retire_of(ids[i], -1), edge_number);
+    foreach (ids[i]) begin
+      traffic.hold[ids[i]] = 0;
+      traffic.release_id(ids[i]);
+    end
+
+    quiesce();
+    read_status();
+    applied_delta = 0;
+    for (int b = 0; b < BANKS; b++) applied_delta += int'(16'(status_applied[b] - applied_before[b]));
+    dropped_delta = int'(16'(status_retire_dropped - dropped_before));
+    directed_checks++;
+    if (dropped_delta == 0) fail("dropped retirements: none dropped");
+    expect_equal("dropped retirements: updates of the served ones alone", applied_delta, 2 * (20 - dropped_delta));
+    model.retires_queued  = status_queued;
+    model.retires_dropped = status_retire_dropped;
+    for (int b = 0; b < BANKS; b++) model.updates_applied[b] = status_applied[b] + expected_updates_dropped[b];
+    retire_status_exact = 1;
+    drain();
+    check_status("dropped retirements");
+  endtask
+
   // ---- Run ------------------------------------------------------------------
 
   initial begin
@@ -2763,8 +3117,14 @@ module dunnart_bce_tb;
       "retire":     test_retire();
       "priority":   test_priority();
       "ring":       test_ring();
-      "conflict":   test_conflict();
-      "rules":      test_rules();
+      "conflict": begin
+        test_conflict();
+        test_buffer();
+      end
+      "rules": begin
+        test_rules();
+        test_dropped_retirements();
+      end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
