@@ -492,14 +492,14 @@ rec_present     in   2      per block, record packet from the top output registe
 rec_block       in   14     per block, 7 bits
 rec_thread      in   4      per block, 2 bits
 rec_epoch       in   8      per block, 4 bits
-rec_checkpoint  in   32     per block, 16 bits, bit 15 unread
+rec_checkpoint  in   32     per block, 16 bits
 rec_valid       in   4      per slot
 rec_pred        in   4      per slot, predicted direction
 rec_low         in   4      per slot, 1 when answered low
 rec_index       in   60     per slot, 15 bits
 res\_ group     in   40     res_valid (4), res_block (28), res_slot (4), res_mispred (4)
 ret\_ group     in   16     ret_valid (2), ret_block (14)
-fl\_ group      in   12     fl_valid (1), fl_thread (2), fl_block (7), fl_slot (1), fl_taken (1)
+fl\_ group      in   14     fl_valid (1), fl_thread (2), fl_block (7), fl_slot (1), fl_taken (1), fl_kind (2)
 icount          in   32     straight from rn_icount, without a register in the top
 prio_order      out  8      straight to fe_prio_order
 throttle        out  4      straight to fe_throttle

@@ -1121,6 +1121,7 @@ module dunnart_bce_tb;
     flush_second_block(probes, 0);
     flush_second_block(probes, 1);
     flush_every_block(probes);
+    block_id_sweeps();
 
     // random traffic with frequent flushes
     traffic.aim_set            = probes;
@@ -3050,6 +3051,179 @@ module dunnart_bce_tb;
     retire_status_exact = 1;
     drain();
     check_status("dropped retirements");
+  endtask
+
+  // ---- Sweeps over every block id -------------------------------------------
+
+  task automatic block_id_sweeps();
+    flush_sweep();
+    drop_sweep();
+  endtask
+
+  // Each block id takes a branch flush at slot 1 and then one at slot 0, with
+  // no resolution, and retires in the next cycle. The tracker keeps one flag
+  // set per branch, so every id must be tried. All branches aim at two
+  // counters that the flushes keep at zero, so a flush that fails to mark its
+  // branch mispredicted trains an increment that the next lookup answers high.
+  // A branch 1 left live by a flush at slot 0 stays in the count under a
+  // throttle of 1, and trains at retirement.
+  task automatic flush_sweep();
+    bit [14:0]      first;
+    bit [14:0]      second;
+    bit [3:0]       valid;
+    bit [3:0]       high;
+    bce_fetch_cycle probe;
+    int             cases;
+    int             last_cycle;
+    int             edge_number;
+    int             pending [$];
+    first      = make_index(1, 0, 126, 9);
+    second     = make_index(2, 0, 126, 10);
+    cases      = 2 * BLOCKS;
+    last_cycle = 18 * (cases / THREADS) + 4 * THREADS;
+    traffic.fetch_on   = 0;
+    traffic.backend_on = 0;
+
+    // thread t looks up at 18 s + 4 t, flushes 12 cycles later and retires
+    for (int cycle = 0; cycle < last_cycle; cycle++) begin
+      bce_fetch_cycle c;
+      core_inputs_t   be;
+      bit             fetch;
+      bit             event_due;
+      fetch     = 0;
+      event_due = 0;
+      be        = '0;
+
+      for (int t = 0; t < THREADS; t++) begin
+        int offset;
+        int number;
+        int id;
+        int slot;
+        offset = cycle - 4 * t;
+        if (offset < 0 || offset % 18 > 13) continue;
+        number = THREADS * (offset / 18) + t;
+        if (number >= cases) continue;
+        id   = number % BLOCKS;
+        slot = (number < BLOCKS) ? 1 : 0;
+
+        if (offset % 18 == 0) begin
+          if (!traffic.take_specific_id(id)) fail($sformatf("flush sweep: block %0d in use", id));
+          traffic.hold[id] = 1;
+          c = new();
+          c.block_id[0] = id;
+          c.block_id[1] = id ^ 1;
+          if (slot == 0) c.aim(0, t, first, 1'($urandom), 3'd0, 8'd0);
+          c.aim(1, t, second, 1'($urandom), 3'd0, 8'd0);
+          fetch = 1;
+        end else if (offset % 18 == 12) begin
+          be        = flush_of(t, id, slot, 1'($urandom));
+          event_due = 1;
+        end else if (offset % 18 == 13) begin
+          be        = retire_of(id, -1);
+          event_due = 1;
+          pending.push_back(id);
+        end
+      end
+
+      if (fetch) traffic.fetch_queue.push_back(c);
+      if (event_due) traffic.backend_queue.push_back(be);
+      @(cycle_done);
+      while (pending.size() > 0) begin
+        traffic.hold[pending[0]] = 0;
+        traffic.release_id(pending.pop_front());
+      end
+    end
+
+    // both counters stay at zero
+    cycles(8);
+    probe = new();
+    probe.block_id[0] = traffic.take_id(0);
+    probe.block_id[1] = traffic.take_id(1);
+    probe.aim(0, 0, first, 1, 3'd0, 8'd0);
+    probe.aim(1, 0, second, 1, 3'd0, 8'd0);
+    traffic.release_id(probe.block_id[1]);
+    present(probe, edge_number);
+    answer_of(edge_number, valid, high);
+    expect_equal("flush sweep: counters reset by every flushed branch", high[1:0], 2'b00);
+    drain();
+  endtask
+
+  // Each block id is dropped once from a full retire queue. One parity and
+  // one half of the ids at a time, the targets are recorded and resolved,
+  // then retire on port 1 behind port-0 retirements of ids that are not
+  // valid, so the queue holds only those and every target from the fifth
+  // cycle on is dropped. Retiring the targets again, one a cycle, must train
+  // nothing, because a dropped retirement frees its block.
+  task automatic drop_sweep();
+    bce_fetch_cycle c;
+    core_inputs_t   be;
+    int             edge_number;
+    int             applied_delta;
+    bit [15:0]      queued_before;
+    bit [15:0]      dropped_before;
+    bit [15:0]      applied_before [BANKS];
+    retire_status_exact = 0;
+    traffic.fetch_on    = 0;
+    traffic.backend_on  = 0;
+
+    for (int part = 0; part < 4; part++) begin
+      int targets [$];
+      int fillers [$];
+      for (int m = 0; m < 32; m++) begin
+        targets.push_back(64 * (part / 2) + 2 * m + part % 2);
+        fillers.push_back(64 * (1 - part / 2) + 2 * m + part % 2);
+      end
+
+      // record and resolve the targets
+      foreach (targets[m]) begin
+        if (!traffic.take_specific_id(targets[m])) fail($sformatf("drop sweep: block %0d in use", targets[m]));
+        traffic.hold[targets[m]] = 1;
+        c = new();
+        c.block_id[0] = targets[m];
+        c.block_id[1] = targets[m] ^ 1;
+        c.aim(0, m % 4, make_index(m % 4, 3, 90 + m, m % 16), 1'($urandom), 3'd0, 8'd0);
+        present(c, edge_number);
+      end
+      wait_edge(edge_number + 12);
+      for (int m = 0; m < 32; m += 4) begin
+        be = '0;
+        for (int r = 0; r < 4; r++) add_resolution(be, r, targets[m + r], 0, 0);
+        send(be, edge_number);
+      end
+
+      read_status_settled();
+      queued_before  = status_queued;
+      dropped_before = status_retire_dropped;
+      for (int b = 0; b < BANKS; b++) applied_before[b] = status_applied[b];
+
+      for (int i = 0; i < 36; i++) begin
+        be = retire_of(fillers[i % 32], (i < 4) ? fillers[(i + 16) % 32] : targets[i - 4]);
+        traffic.backend_queue.push_back(be);
+        traffic.expected_violations[2]++;
+      end
+      while (traffic.backend_queue.size() > 0) @(cycle_done);
+      cycles(8);
+      foreach (targets[m]) traffic.backend_queue.push_back(retire_of(targets[m], -1));
+      while (traffic.backend_queue.size() > 0) @(cycle_done);
+      foreach (targets[m]) begin
+        traffic.hold[targets[m]] = 0;
+        traffic.release_id(targets[m]);
+      end
+      cycles(8);
+
+      read_status_settled();
+      applied_delta = 0;
+      for (int b = 0; b < BANKS; b++) applied_delta += int'(16'(status_applied[b] - applied_before[b]));
+      expect_equal($sformatf("drop sweep part %0d: retirements queued", part), 16'(status_queued - queued_before), 39);
+      expect_equal($sformatf("drop sweep part %0d: retirements dropped", part),
+                   16'(status_retire_dropped - dropped_before), 32);
+      expect_equal($sformatf("drop sweep part %0d: updates after the drops", part), applied_delta, 0);
+    end
+
+    model.retires_queued  = status_queued;
+    model.retires_dropped = status_retire_dropped;
+    retire_status_exact   = 1;
+    drain();
   endtask
 
   // ---- Run ------------------------------------------------------------------
