@@ -142,36 +142,32 @@ to M6, and the floorplan fixes DR-07 instead.
 =================
 
 The runs that cover the findings are listed below with their present state.
-The testbench, coverage and mutant runs and the floorplan check of the
-placed bank are made in CI on every landing, and the other runs outside it.
-Every test keeps the name given in the findings.
+The testbench, coverage and mutant runs, the reset simulation and the
+floorplan check of the placed bank are made in CI on every landing, and the
+other runs outside it. Every test keeps the name given in the findings. The
+layout figures are from the layouts of the frozen RTL (Runs, run 10).
 
 =======================================  ===================  ====================================
 Run                                      Findings             State
 =======================================  ===================  ====================================
-Testbench runs (test=NAME)               DR-01 to DR-06,      every run passes
-                                         DR-08 to DR-11
-Line and branch coverage                 testbench            passes at all three levels, 100% of
-                                                              lines and branches
-Mutants at the top                       testbench            24 of 30 caught (80%) against the
-                                                              85% needed, open
+Testbench runs (test=NAME)               DR-01 to DR-06,      every run passes in both simulators
+                                         DR-08 to DR-11,
+                                         DR-15 to DR-17
+Line and branch coverage                 testbench            passes at all three levels
+Mutants at every level                   testbench            pass (Runs, run 11)
 Floorplan check of strips and channels   DR-07                passes (strips 11.88 um, channels
                                                               2.16 um)
 Global route of the top, per strip       DR-07                overflow of 0 to 3 tracks in the
                                                               north strip after the tracker's
                                                               pins were spread (Runs, run 02)
-Utilization check of the placed bank     DR-14                passes
-Cell count of every placed level         DR-14                counted in the table of runs, and
-                                                              WCB_ENTRIES set from it (Runs,
-                                                              run 07)
+Utilization of the routed partitions     DR-14                54.25% and 51.26% (own check)
+Cells as placed                          DR-14                181,621, open (own check)
 Placed timing of rn\_ and fe\_ ports     DR-09                setup met in all routed runs of the
                                                               top
-Whole sign-off of bank and tracker       DR-13, DR-14         layout, deck and timing checks
-                                                              passed, the grid check included
-                                                              (Runs)
-Scan shift simulation of every chain     DR-12                not run
-Sign-off power and IR drop               DR-13                ran only where the workload passed,
-                                                              and no figures are recorded yet
+Scan shift simulation of every chain     DR-12                22 chains of the routed top and
+                                                              every partition's chains pass
+Sign-off power and IR drop               DR-13                every level within its share (Runs,
+                                                              run 09)
 =======================================  ===================  ====================================
 
 The cell count stands above the planned 109,000 cells with WCB_ENTRIES at 16,

@@ -954,8 +954,8 @@ Level        Budget     Hold below 0 at   Pins above 150 ps    Worst hold
              (4%)       10 ps, SS and FF  (SS, FF)             at 5 ps, FF
 ===========  =========  ================  ===================  ===========
 bce_bank     1,340      0                 15 on 4 nets, 0      14.0 ps
-bce_tracker  1,515      0                 0, 0                 14.5 ps
-dunnart_bce  378        0                 0, 0                 14.6 ps
+bce_tracker  1,574      0                 0, 0                 14.5 ps
+dunnart_bce  379        0                 0, 0                 14.6 ps
 ===========  =========  ================  ===================  ===========
 
 Raising the hold uncertainty from 5 to 10 ps lowered every worst hold slack
