@@ -22,34 +22,34 @@ bce_tracker,bench_lookups_per_cycle,4
 bce_tracker,bench_steady_end_ns,3982.5
 bce_tracker,bench_steady_start_ns,766.5
 bce_tracker,bench_updates_per_cycle,4
-bce_tracker,cell_area_um2,5377.18
-bce_tracker,core_area_um2,11355.5
-bce_tracker,die_area_um2,11589.4
+bce_tracker,cell_area_um2,5596.3
+bce_tracker,core_area_um2,11912.4
+bce_tracker,die_area_um2,12152.7
 bce_tracker,excepted_endpoints,436
 bce_tracker,exceptions,10
-bce_tracker,hold_slack_ns,0.013941
+bce_tracker,hold_slack_ns,0.013019
 bce_tracker,max_delays_ns,11.0714
 bce_tracker,period_ns,1.0714
-bce_tracker,power_mw,17.9634
-bce_tracker,setup_slack_ns,0.045266
-bce_tracker,synth_cells,31688
-bce_tracker,timed_endpoints,23308
-bce_tracker,wire_length_um,276974
+bce_tracker,power_mw,18.456
+bce_tracker,setup_slack_ns,0.045002
+bce_tracker,synth_cells,33333
+bce_tracker,timed_endpoints,24348
+bce_tracker,wire_length_um,290020
 dunnart_bce,bench_cycles,5468
 dunnart_bce,bench_lookups_per_cycle,4
 dunnart_bce,bench_steady_end_ns,3982.5
 dunnart_bce,bench_steady_start_ns,766.5
 dunnart_bce,bench_updates_per_cycle,4
-dunnart_bce,cell_area_um2,1175.21
-dunnart_bce,core_area_um2,67766.4
-dunnart_bce,die_area_um2,68181.9
+dunnart_bce,cell_area_um2,1167.01
+dunnart_bce,core_area_um2,68470.2
+dunnart_bce,die_area_um2,68889
 dunnart_bce,excepted_endpoints,28
 dunnart_bce,exceptions,7
-dunnart_bce,hold_slack_ns,0.012455
+dunnart_bce,hold_slack_ns,0.007749
 dunnart_bce,max_delays_ns,11.0714
 dunnart_bce,period_ns,1.0714
-dunnart_bce,power_mw,4.68954
-dunnart_bce,setup_slack_ns,0.145177
-dunnart_bce,synth_cells,3245
-dunnart_bce,timed_endpoints,7224
-dunnart_bce,wire_length_um,156613
+dunnart_bce,power_mw,92.3502
+dunnart_bce,setup_slack_ns,0.161641
+dunnart_bce,synth_cells,3286
+dunnart_bce,timed_endpoints,7240
+dunnart_bce,wire_length_um,160219

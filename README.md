@@ -17,7 +17,9 @@ and `u_bank3` (`make pictures`, from the layout of the run named below).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (commit 3902e4c), with
+The design is **not signed off**. The sign-off command gives SIGNOFF PASS at
+every level, but the own check of cells as placed fails, and the B-stepping
+ECO has not started. The RTL is frozen (commit 3902e4c), with
 the outline of every level, and every level is built from it to GDS. Later
 RTL changes need a reason from a report, a review finding or a failing test.
 The open items stand in `signoff/pending`, each with its figure or reason,
@@ -27,7 +29,7 @@ The next table holds the requirements' targets against the measured
 results. Sign-off figures come from whole runs of the sign-off command
 (`signoff run signoff/LEVEL.toml --record`, recorded in `runs/signoff.csv`,
 run 11 in `runs/`) at commit 5bfca02 for the bank and the tracker and at
-commit bec466b for the top, on the layouts of run 10
+commit 025ca13 for the top, on the layouts of run 10
 (`runs/10_review_cases_and_freeze.rst`, make-5), built from commit 3902e4c.
 The own checks' figures come from `make own-checks` on the same layouts.
 Figures on paths through the register files, and the power and IR drop,
@@ -50,7 +52,7 @@ rest on the macros' typical-only views and are estimates.
 | Routing layers | bank M6, tracker M5, top M7 | routing check passed | routing check passed | routing check passed | met |
 | Max transition | 200 ps | electrical passed | electrical passed | electrical passed | met |
 | Static IR drop (estimate) | 1.0% / 1.0% / 1.5% per rail | 0.105% | 0.203% | 0.163% | met |
-| Power at TT, workload (estimate) | | 17.3 mW | 18.5 mW | 4.7 mW | recorded |
+| Power at TT, workload (estimate) | | 17.3 mW | 18.5 mW | 4.7 mW own, 92.4 mW with the partitions | recorded |
 | SLVT share (own check) | at most 25% of cells | 0.51% | 0.27% | 0% | met (0.43% in all) |
 | Hold buffers (own check) | under 10% of cell area | 0.65% | 0.85% | 3.85% | met (0.85% in all) |
 | DRC and LVS | no class beyond a stock block's | passed | passed | passed | met |
@@ -58,7 +60,7 @@ rest on the macros' typical-only views and are estimates.
 | Four-state reset simulation (own check) | no control output unknown | | | 7 outputs known after reset | met |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 26 of 30, control passed | passed | met |
 | B-stepping count (own check) | at most 4% of instances changed | 15 pins above 150 ps, budget 1,340 | 0, budget 1,574 | 0, budget 379 | ECO not started |
-| Sign-off verdict | SIGNOFF PASS | PASS | OPEN (see run 11) | see run 11 | open |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | met |
 
 What is open, and why:
 
