@@ -22,8 +22,7 @@ every level, but the own check of cells as placed fails, and the B-stepping
 ECO has not started. The RTL is frozen (commit 3902e4c), with
 the outline of every level, and every level is built from it to GDS. Later
 RTL changes need a reason from a report, a review finding or a failing test.
-The open items stand in `signoff/pending`, each with its figure or reason,
-and in the table below.
+The open items are listed below the table.
 
 The next table holds the requirements' targets against the measured
 results. Sign-off figures come from whole runs of the sign-off command
@@ -73,7 +72,9 @@ What is open, and why:
   150 ps, so the ECO fits its budget with room to spare
   (`doc/specification.rst`, section 11.1).
 
-`signoff/pending` lists every open item with its figure.
+`signoff/pending` holds the cell count, the one check that fails, with its
+figure. The B-stepping ECO is the next stage of work, and no check fails
+for it yet.
 
 ## Use
 
