@@ -33,3 +33,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.005, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 12152.8                    # frozen outline 130.464 x 93.150 um, 52% utilization

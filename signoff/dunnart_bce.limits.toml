@@ -66,3 +66,7 @@ min = 4.0
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 68889.0                    # frozen outline 589.248 x 116.910 um (5.04:1)
