@@ -47,8 +47,9 @@ set_load 5.0 [all_outputs]
 
 # ---- Port budgets ---------------------------------------------------------------
 
-# Every partition port is registered on both sides of the boundary. The top
-# gets 35% of the period, the partition the other 65%.
+# Every partition port is registered on both sides of the boundary. The
+# delays give the top 65% of the period outside the partition, which keeps
+# the other 35% for its own pin-to-register and register-to-pin paths.
 source /opt/signoff/sdc.tcl
 
 set clk_budget  [expr {0.65 * $clk_period}]

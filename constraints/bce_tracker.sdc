@@ -47,8 +47,8 @@ set_load 5.0 [all_outputs]
 
 # ---- Port budgets ---------------------------------------------------------------
 
-# Ports registered on both sides of the boundary give the top 35% of the
-# period and the partition the other 65%.
+# Ports registered on both sides of the boundary give the top 65% of the
+# period outside the partition, which keeps the other 35%.
 source /opt/signoff/sdc.tcl
 
 set clk_budget  [expr {0.65 * $clk_period}]
