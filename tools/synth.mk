@@ -10,11 +10,13 @@ SYNTH_LEVELS := bce_bank bce_tracker dunnart_bce
 # Each level's RTL is the file list of its design description, patterns expanded
 design_files = $(sort $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')))
 
-# The top reads the partitions' slow views once layout has written them
+# The top is synthesized against the partitions' slow views, so its netlist
+# waits for their layouts. Reading whichever views happened to exist made the
+# top's netlist depend on the order of the build.
 synth_views_bce_bank    :=
 synth_views_bce_tracker :=
-synth_views_dunnart_bce  = $(wildcard $(SYNTH_BUILD)/bce_bank/views/bce_bank_slow.lib \
-                                      $(SYNTH_BUILD)/bce_tracker/views/bce_tracker_slow.lib)
+synth_views_dunnart_bce := $(SYNTH_BUILD)/bce_bank/views/bce_bank_slow.lib \
+                           $(SYNTH_BUILD)/bce_tracker/views/bce_tracker_slow.lib
 
 .PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS))
 

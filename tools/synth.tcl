@@ -25,12 +25,13 @@ switch $level {
     bce_bank    { read_liberty $lib_dir/fakeregfile_128x64.lib }
     bce_tracker { read_liberty $lib_dir/fakeregfile_64x64.lib }
     dunnart_bce {
-        # The partitions are black boxes, timed by their views once layout has written them
+        # The partitions are black boxes, timed by the slow views of their layouts
         set partitions {bce_bank bce_tracker}
         set view_root  [expr {[info exists ::env(VIEW_ROOT)] ? $::env(VIEW_ROOT) : "build"}]
         foreach partition $partitions {
             set view $view_root/$partition/views/${partition}_slow.lib
-            if {[file exists $view]} { read_liberty $view }
+            if {![file exists $view]} { error "no slow view of $partition: $view" }
+            read_liberty $view
         }
     }
     default { error "unknown level $level" }
