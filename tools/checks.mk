@@ -15,7 +15,8 @@ CHECK_TIMEOUT ?= 900
 
 FLAT_LEVELS   := bce_bank bce_tracker dunnart_bce
 FLAT_CORNERS  := slow fast
-FLAT_ENV       = BUILD_ROOT=$(CHECK_BUILD) SPEF_ROOT=$(SPEF_ROOT) PLATFORM_DIR=$(PLATFORM_DIR)
+SDC_SUFFIX    ?=
+FLAT_ENV       = BUILD_ROOT=$(CHECK_BUILD) SPEF_ROOT=$(SPEF_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SDC_SUFFIX=$(SDC_SUFFIX)
 FLAT_RUN       = timeout $(CHECK_TIMEOUT) $(LAYPNR)
 
 .PHONY: flat-spef flat-timing flat-skew bstep-count flat-timing-bad flat-skew-bad bstep-count-bad \
@@ -44,7 +45,7 @@ flat-spef: $(FLAT_SPEF)
 # One corner a session. Each session prints PASS or FAIL lines and exits
 # non-zero on a failure. The log keeps the whole output, the terminal its
 # figures and paths.
-FLAT_SCRIPTS := scripts/flat_design.tcl constraints/dunnart_bce.sdc constraints/bce_bank.sdc constraints/bce_tracker.sdc
+FLAT_SCRIPTS := scripts/flat_design.tcl $(foreach level,$(FLAT_LEVELS),constraints/$(level).sdc constraints/$(level)_b.sdc)
 
 # log name, script, corners, output folder, extra environment; leaves the
 # shell's status in 'status'

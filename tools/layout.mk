@@ -82,6 +82,8 @@ $(LAYOUT_BUILD)/$(1)/views/$(1).lef: $(LAYOUT_BUILD)/$(1)/final.odb flow/views.t
 	    $(LAYOUT_ENV) LEVEL=$(1) CORNER=$$$$corner $(LAYPNR) -log $(LAYOUT_BUILD)/$(1)/views_$$$$corner.log flow/views.tcl || exit 1; \
 	done
 
+$(LAYOUT_BUILD)/$(1)/views/$(1)_slow.lib: $(LAYOUT_BUILD)/$(1)/views/$(1).lef ;
+
 views-$(1): $(LAYOUT_BUILD)/$(1)/views/$(1).lef ;
 endef
 $(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call partition_views,$(p))))
@@ -136,3 +138,39 @@ check-floorplan-bad-top: $(LAYOUT_BUILD)/dunnart_bce/2_place.odb scripts/check_f
 # ---- CI -------------------------------------------------------------------
 
 layout-ci: place-bce_bank check-floorplan-bce_bank check-floorplan-bad
+
+# ---- B-stepping -------------------------------------------------------------
+
+# The ECO stage takes each level's routed A layout into $(B_BUILD). The top's
+# ECO times with the B partitions' views, and its GDS holds their layouts.
+B_BUILD        := $(LAYOUT_BUILD)/b
+B_VIEWS        := $(foreach p,$(LAYOUT_PARTITIONS),$(B_BUILD)/$(p)/views/$(p).lef)
+B_LAYOUT_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(B_BUILD) START_ROOT=$(LAYOUT_BUILD) REVISION=b
+
+$(B_BUILD)/%/final.odb: $(LAYOUT_BUILD)/%/final.odb flow/eco.tcl constraints/%_b.sdc constraints/%_b_shift.sdc \
+                        flow/settings/%.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(B_BUILD)/$*
+	$(B_LAYOUT_ENV) LEVEL=$* $(LAYPNR) -log $(B_BUILD)/$*/6_eco.log flow/eco.tcl
+
+$(B_BUILD)/dunnart_bce/final.odb: $(B_VIEWS)
+
+define partition_views_b
+$(B_BUILD)/$(1)/views/$(1).lef: $(B_BUILD)/$(1)/final.odb flow/views.tcl $(LAYOUT_SCRIPTS)
+	for corner in $(LAYOUT_CORNERS); do \
+	    $(B_LAYOUT_ENV) LEVEL=$(1) CORNER=$$$$corner $(LAYPNR) -log $(B_BUILD)/$(1)/views_$$$$corner.log flow/views.tcl || exit 1; \
+	done
+endef
+$(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call partition_views_b,$(p))))
+
+$(B_BUILD)/dunnart_bce/final.gds: $(foreach p,$(LAYOUT_PARTITIONS),$(B_BUILD)/$(p)/final.gds)
+
+$(B_BUILD)/%/final.gds: $(B_BUILD)/%/final.odb flow/stream_gds.py
+	$(KLAYOUT) -r flow/stream_gds.py \
+	    -rd design=$(B_BUILD)/$*/final.def -rd top=$* -rd out=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty='fakeregfile_.*' \
+	    -rd lefs="$(GDS_LEFS) $(if $(filter dunnart_bce,$*),$(B_VIEWS))" \
+	    -rd gds="$(if $(filter dunnart_bce,$*),$(foreach p,$(LAYOUT_PARTITIONS),$(B_BUILD)/$(p)/final.gds)) $(GDS_CELLS)" \
+	    > $(B_BUILD)/$*/5_gds.log 2>&1 || { tail -n 20 $(B_BUILD)/$*/5_gds.log; exit 1; }
+
+eco-%:     $(B_BUILD)/%/final.gds ;
+views-b-%: $(B_BUILD)/%/views/%.lef ;
