@@ -63,5 +63,8 @@ if missing:
 
 # ---- Output ---------------------------------------------------------------
 
-layout.write(out)
+# Without timestamps, the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"stream_gds: wrote {out}, {len(list(top_cell.called_cells()))} cells under {top}")
