@@ -132,9 +132,11 @@ test:
 
 # The project's own checks of the routed levels, each with the case that
 # must make it fail. Every check runs, and the target fails if any failed.
-OWN_CHECKS := checks-flat checks-flat-bad layout-figures layout-figures-bad checks-sim checks-sim-bad
+OWN_CHECKS   := checks-flat checks-flat-bad layout-figures layout-figures-bad checks-sim checks-sim-bad
+OWN_CHECKS_B := checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad
 
-.PHONY: own-checks
+.PHONY: own-checks own-checks-b checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad
+
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -142,9 +144,85 @@ own-checks:
 	done; \
 	echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
-# Every level in full, partitions first, then the own checks
-signoff: $(addprefix finish-,$(LEVELS))
-	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+# The B-stepping's layouts through the same checks, with its constraints.
+# Their failing cases are those of the A-stepping; the reset check reads
+# the RTL, which both steppings share.
+B_CHECK_LOGS := build/checks/b
+
+checks-flat-b:
+	$(MAKE) --no-print-directory checks-flat CHECK_BUILD=$(B_BUILD) SDC_SUFFIX=_b CHECK_LOGS=$(B_CHECK_LOGS)
+
+layout-figures-b:
+	$(MAKE) --no-print-directory layout-figures FIGURES_BUILD=$(B_BUILD) FIGURES_LOG_DIR=$(B_CHECK_LOGS)
+
+scan-shift-b:
+	$(MAKE) --no-print-directory scan-shift SCAN_SIM_BUILD=build/scansim_b \
+	    $(foreach level,$(LEVELS),SCAN_NETLIST_$(level)=$(B_BUILD)/$(level)/final.v)
+
+# Changes of the ECO against the A-stepping's layout, at most 4% of each
+# level's instances, with outline, pins, power grid and macros unchanged.
+# The layouts are read as they stand, and a missing one fails the check.
+eco-count: scripts/eco_count.py
+	@mkdir -p $(B_CHECK_LOGS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	    python3 scripts/eco_count.py --level $$level --start $(LAYOUT_BUILD)/$$level/final.def \
+	        --final $(B_BUILD)/$$level/final.def || status=1; \
+	done > $(B_CHECK_LOGS)/eco_count.txt; \
+	grep -Ev '^  ' $(B_CHECK_LOGS)/eco_count.txt; exit $$status
+
+# The case adds 6% of its cells, moves its register file and widens a strap
+eco-count-bad: scripts/eco_count.py tests/cases/eco_count/start.def tests/cases/eco_count/final.def
+	@mkdir -p $(B_CHECK_LOGS)
+	! python3 scripts/eco_count.py --level case --start tests/cases/eco_count/start.def \
+	    --final tests/cases/eco_count/final.def > $(B_CHECK_LOGS)/eco_count_bad.txt
+	grep -q '^FAIL case: 4 changed instances, over 4%' $(B_CHECK_LOGS)/eco_count_bad.txt
+	grep -q '^FAIL case: power grid changed' $(B_CHECK_LOGS)/eco_count_bad.txt
+	grep -q '^FAIL case: macros changed: u_array' $(B_CHECK_LOGS)/eco_count_bad.txt
+
+own-checks-b:
+	@failed=0; \
+	for check in $(OWN_CHECKS_B); do \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
+	done; \
+	echo "own checks, B-stepping: $$failed failed"; [ $$failed -eq 0 ]
+
+# ---- Sign-off ------------------------------------------------------------------
+
+# Every level of both steppings to GDS, the ECO included, then the command
+# on all six configurations, each in a folder of its own. A top starts once
+# both of its partitions' runs have ended, because its levels check reads
+# their reports. The runs record their figures in runs/signoff.csv.
+SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix _b,$(LEVELS))
+SIGNOFF_CORES   ?= 5
+SIGNOFF_FLAGS   ?= --release --record
+SIGNOFF_LOGS    := build/signoff-logs
+
+.PHONY: signoff layouts $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+
+layouts: $(addprefix finish-,$(LEVELS)) $(addprefix eco-,$(LEVELS))
+
+define signoff_run
+signoff-run-$(1):
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	    status=$$$$?; tail -n 1 $(SIGNOFF_LOGS)/$(1).log; echo $$$$status > $(SIGNOFF_LOGS)/$(1).status
+endef
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
+
+signoff-run-dunnart_bce:   signoff-run-bce_bank signoff-run-bce_tracker
+signoff-run-dunnart_bce_b: signoff-run-bce_bank_b signoff-run-bce_tracker_b
+
+# Partitions three at a time, then the tops; the own checks of both
+# steppings follow. The verdict counts every run and every check.
+signoff: layouts
+	@rm -rf $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-b || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    printf '%-16s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_LOGS)/$$config.log)"; \
+	    [ "$$(cat $(SIGNOFF_LOGS)/$$config.status)" = 0 ] || status=1; \
+	done; \
 	exit $$status

@@ -6,6 +6,11 @@
 source flow/setup.tcl
 
 set corner   $::env(CORNER)
+
+# The B-stepping's views are written from its own constraints
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "b"} {
+    set sdc_file [file rootname $sdc_file]_b.sdc
+}
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -19,15 +24,23 @@ set ::clock_tree_built 1
 
 # The port driver would be counted into every arc of the view, so the
 # constraints are read without set_driving_cell.
-set channel [open $sdc_file]
-set lines [split [read $channel] "\n"]
-close $channel
-set channel [open $view_dir/view_$corner.sdc w]
-foreach line $lines {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
-        puts $channel $line
+# A B-stepping file sources the A-stepping's, which is copied in its place.
+proc view_constraints {file} {
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]} $line -> name]} {
+            lappend kept {*}[view_constraints [file join [file dirname $file] $name]]
+        } elseif {![regexp {^\s*set_driving_cell\M} $line]} {
+            lappend kept $line
+        }
     }
+    return $kept
 }
+set channel [open $view_dir/view_$corner.sdc w]
+puts $channel [join [view_constraints $sdc_file] "\n"]
 close $channel
 read_constraints $view_dir/view_$corner.sdc
 set_propagated_clock [all_clocks]

@@ -94,11 +94,13 @@ if {![regexp {Found \d+ unannotated drivers} $annotation]
 
 # ---- Constraints ----------------------------------------------------------
 
-# The top's functional constraints, with the tree built. SIGNOFF_MODE takes
-# the functional branch, in which case analysis holds scan off.
+# The top's functional constraints, with the tree built, of the A-stepping
+# or, with SDC_SUFFIX=_b, of the B-stepping. SIGNOFF_MODE takes the
+# functional branch, in which case analysis holds scan off.
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
-read_sdc [require_file constraints/$top.sdc]
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+read_sdc [require_file constraints/$top$sdc_suffix.sdc]
 
 # The top's constraints cannot name what lies inside the partitions: the
 # register files' typical-only derate and the clock-domain crossings. Those

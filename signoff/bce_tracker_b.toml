@@ -1,0 +1,52 @@
+include = "signoff/bce_tracker.common.toml"
+
+# Tracker, B-stepping: the A-stepping's routed layout after the ECO stage
+[files]
+synth = "build/bce_tracker/synth.v"
+def   = "build/b/bce_tracker/final.def"
+gds   = "build/b/bce_tracker/final.gds"
+
+# ---- Modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bce_tracker_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bce_tracker_b_shift.sdc"]
+
+# ---- B-stepping rules ---------------------------------------------------------
+
+# Hold uncertainty of 10 ps in every mode; the B SDCs also set the maximum
+# transition of 150 ps, which no limits entry can carry beside the locked 200
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0714
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# ---- Frozen against the A-stepping ----------------------------------------------
+
+# The ECO only sizes cells, swaps their threshold voltage and adds buffers.
+# Clock tree, macros and every placed cell stay where they were (placement),
+# and the outline, pins and pin order with them. Fill is remade around the
+# new buffers. The power grid's special nets are compared by the ECO's own
+# change count.
+[frozen]
+start  = "build/bce_tracker/final.def"
+keep   = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "fill and decap cells (FILLER_*) are removed around the ECO's cells and placed again"

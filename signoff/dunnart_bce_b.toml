@@ -1,0 +1,58 @@
+include = "signoff/dunnart_bce.common.toml"
+
+# The B partitions' layouts and views, and their own runs
+[vars]
+partitions  = "build/b"
+bank_run    = "build/signoff/bce_bank_b"
+tracker_run = "build/signoff/bce_tracker_b"
+
+# Top level, B-stepping: the A-stepping's routed layout after the ECO stage
+[files]
+synth = "build/dunnart_bce/synth.v"
+def   = "build/b/dunnart_bce/final.def"
+gds   = "build/b/dunnart_bce/final.gds"
+
+# ---- Modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dunnart_bce_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dunnart_bce_b_shift.sdc"]
+
+# ---- B-stepping rules ---------------------------------------------------------
+
+# Hold uncertainty of 10 ps in every mode; the B SDCs also set the maximum
+# transition of 150 ps, which no limits entry can carry beside the locked 200
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0714
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# ---- Frozen against the A-stepping ----------------------------------------------
+
+# The ECO only sizes cells, swaps their threshold voltage and adds buffers.
+# Clock tree, macros and every placed cell stay where they were (placement),
+# and the outline, pins and pin order with them. Fill is remade around the
+# new buffers. The power grid's special nets are compared by the ECO's own
+# change count.
+[frozen]
+start  = "build/dunnart_bce/final.def"
+keep   = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "fill and decap cells (FILLER_*) are removed around the ECO's cells and placed again"
