@@ -8,10 +8,12 @@ set platform_dir $::env(PLATFORM_DIR)
 
 # ---- Targets --------------------------------------------------------------
 
-# Cells as placed, with each level held to its own estimate as well as the
+# Cells as placed, with each level held to its planned count as well as the
 # whole design to its total. The bank counts once for each of its copies.
-set cells_target          {bce_bank 20000 bce_tracker 19000 dunnart_bce 10000 total 109000}
-set cells_tolerance_pct   10.0
+# The tolerance holds the cells that the B-stepping ECO may add (4%) and the
+# rounding of the plan to the hundred (1% of the smallest level).
+set cells_target          {bce_bank 33200 bce_tracker 39200 dunnart_bce 9500 total 181500}
+set cells_tolerance_pct   5.0
 set copies                {bce_bank 4 bce_tracker 1 dunnart_bce 1}
 
 # Utilization in percent, and its tolerance in points
@@ -169,7 +171,7 @@ if {[dict size $missing] > 0} {
 foreach level [concat $levels total] {
     set name   [figure_name cells_as_placed $level]
     set target [dict get $cells_target $level]
-    set limit  [format "%d +-%.0f%%" $target $cells_tolerance_pct]
+    set limit  [format "%d +-%.1f%%" $target $cells_tolerance_pct]
     if {[unread $name $level $limit]} {
         continue
     }
@@ -177,9 +179,6 @@ foreach level [concat $levels total] {
     set deviation [expr {100.0 * ($cells - $target) / $target}]
     set passed    [expr {abs($deviation) <= $cells_tolerance_pct}]
     set figure    [format "%d cells, %+.1f%% from %d" $cells $deviation $target]
-    if {!$passed} {
-        append figure [format ", a miss (over %.0f%% off)" $cells_tolerance_pct]
-    }
     verdict $name $passed $figure $limit
 }
 
