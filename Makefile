@@ -43,6 +43,7 @@ include tools/figures.mk
 include tools/sim.mk
 include tools/scan_sim.mk
 include tools/checks.mk
+include tools/handoff.mk
 include tools/units.mk
 
 ifeq ($(MAKELEVEL),0)

@@ -10,5 +10,6 @@ core, built in ASAP7 at 933.3 MHz. Its documents are listed below.
 
    specification
    interface
+   integration
    design_review
    layout/layout
