@@ -42,11 +42,10 @@ uncertainty_ns = [0.010, 0.030]
 
 # The ECO only sizes cells, swaps their threshold voltage and adds buffers.
 # Clock tree, macros and every placed cell stay where they were (placement),
-# and the outline, pins and pin order with them. Fill is remade around the
-# new buffers. The power grid's special nets are compared by the ECO's own
-# change count.
+# and the outline, pins and pin order with them. Fill and decap are remade
+# in the same places around the new buffers. The power grid's special nets
+# are compared by the ECO's own change count (make eco-count).
 [frozen]
 start  = "build/bce_tracker/final.def"
 keep   = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill and decap cells (FILLER_*) are removed around the ECO's cells and placed again"
+reason = "the B-stepping may only size cells, swap their threshold voltage and add buffers"
