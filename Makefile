@@ -89,6 +89,13 @@ early-bce_tracker: build/bce_tracker/synth.stamp
 early-dunnart_bce: build/dunnart_bce/synth.stamp
 	signoff run signoff/dunnart_bce.toml --early build/dunnart_bce/synth.v --out build/signoff-early/dunnart_bce
 
+# Every configuration of both steppings reads, with its includes
+.PHONY: signoff-validate
+signoff-validate:
+	@for config in $(LEVELS) $(addsuffix _b,$(LEVELS)); do \
+	    signoff validate signoff/$$config.toml || exit 1; \
+	done
+
 # What CI runs, in three independent groups side by side. Each check keeps
 # its log in build/ci, runs whatever the others gave, and the last line
 # counts them.
@@ -103,7 +110,8 @@ endef
 CI_LAYOUT := layout-ci equiv-bce_bank equiv-bad-bce_bank early-bce_bank
 CI_BENCH  := signoff-ci-bce_bank signoff-ci-bce_tracker
 CI_TOP    := signoff-ci-dunnart_bce
-CI_EARLY  := early-bce_tracker early-dunnart_bce reset-x reset-x-bad layout-figures-bad
+CI_EARLY  := early-bce_tracker early-dunnart_bce reset-x reset-x-bad layout-figures-bad \
+             signoff-validate eco-count-bad handoff-bad
 TESTS     := $(CI_TOP) $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY)
 
 .PHONY: ci-layout ci-bench ci-top ci-early
@@ -216,13 +224,15 @@ signoff-run-dunnart_bce:   signoff-run-bce_bank signoff-run-bce_tracker
 signoff-run-dunnart_bce_b: signoff-run-bce_bank_b signoff-run-bce_tracker_b
 
 # Partitions three at a time, then the tops; the own checks of both
-# steppings follow. The verdict counts every run and every check.
+# steppings and the hand-off views follow. The verdict counts every run,
+# every check and the views.
 signoff: layouts
 	@rm -rf $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-b || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    printf '%-16s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_LOGS)/$$config.log)"; \
 	    [ "$$(cat $(SIGNOFF_LOGS)/$$config.status)" = 0 ] || status=1; \

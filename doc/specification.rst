@@ -1052,15 +1052,16 @@ configuration, which includes the locked limits file of the same name. The
 table below lists the configurations and the main limits in those files.
 
 =======  ========================  ===============================  ========  =========  =======
-Level    Configuration             Limits file                      Cell cap  Top layer  IR drop
+Level    Configuration             Limits file                      Cells     Top layer  IR drop
 =======  ========================  ===============================  ========  =========  =======
 Top      signoff/dunnart_bce.toml  signoff/dunnart_bce.limits.toml  20,000    M7         1.5%
 Bank     signoff/bce_bank.toml     signoff/bce_bank.limits.toml     40,000    M6         1.0%
 Tracker  signoff/bce_tracker.toml  signoff/bce_tracker.limits.toml  38,000    M5         1.0%
 =======  ========================  ===============================  ========  =========  =======
 
-Every level is timed with the clocks of section 3.1 in func and shift, with
-maximum transition 200 ps on signal nets. The top also carries the port
+The cells setting bounds the synthesized cells, which may reach 1.5 times
+it. Every level is timed with the clocks of section 3.1 in func and shift,
+with maximum transition 200 ps on signal nets. The top also carries the port
 budgets of section 10.2 and the goals of 4.0 lookups and 4.0 updates per cycle
 in the sustained workload.
 

@@ -9,7 +9,8 @@ import hashlib
 import re
 import sys
 
-FILL = re.compile(r"^(FILLER|DECAP)")
+# Instances are cells and macros; fill, decap and taps are not counted
+FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 CONNECTION = re.compile(r"\(\s*[^\s\d*+-]\S*\s+\S+\s*\)")
 
