@@ -202,10 +202,11 @@ own-checks-b:
 # Every level of both steppings to GDS, the ECO included, then the command
 # on all six configurations, each in a folder of its own. A top starts once
 # both of its partitions' runs have ended, because its levels check reads
-# their reports. The runs record their figures in runs/signoff.csv.
+# their reports. A release compares its figures with runs/signoff.csv, which
+# a run with SIGNOFF_FLAGS=--record writes.
 SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix _b,$(LEVELS))
 SIGNOFF_CORES   ?= 5
-SIGNOFF_FLAGS   ?= --release --record
+SIGNOFF_FLAGS   ?= --release
 SIGNOFF_LOGS    := build/signoff-logs
 
 .PHONY: signoff layouts $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
