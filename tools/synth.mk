@@ -84,3 +84,15 @@ equiv-bad-bce_bank: $(SYNTH_BUILD)/bce_bank/synth.stamp
 
 # Part of the content digest, so that a new tool reruns the stages
 TOOL_VERSIONS = $(GATESYN) --version; eqcheck --version; laypnr -version; poppy --version; signoff --version
+
+# ---- Equivalence of the B-stepping ------------------------------------------------
+
+# Each B partition's routed netlist, after the ECO, against the unchanged RTL
+define equiv_b
+equiv-b-$(1):
+	tools/eqcheck.sh $(1) $(SYNTH_BUILD)/b/$(1)/final.v $(SYNTH_BUILD)/$(1)/synth_stages \
+	    $(SYNTH_BUILD)/b/$(1)/eqcheck $(call design_files,$(1))
+endef
+$(foreach level,bce_bank bce_tracker,$(eval $(call equiv_b,$(level))))
+
+.PHONY: equiv-b-bce_bank equiv-b-bce_tracker
