@@ -143,7 +143,7 @@ test:
 # The project's own checks of the routed levels, each with the case that
 # must make it fail. Every check runs, and the target fails if any failed.
 OWN_CHECKS   := checks-flat checks-flat-bad layout-figures layout-figures-bad checks-sim checks-sim-bad
-OWN_CHECKS_B := checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad
+OWN_CHECKS_B := checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad equiv-b-bce_bank equiv-b-bce_tracker
 
 .PHONY: own-checks own-checks-b checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad
 
@@ -154,9 +154,10 @@ own-checks:
 	done; \
 	echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
-# The B-stepping's layouts through the same checks, with its constraints.
-# Their failing cases are those of the A-stepping; the reset check reads
-# the RTL, which both steppings share.
+# The B-stepping's layouts through the same checks, with its constraints,
+# and the B partitions' netlists proved equal to the RTL. The failing cases
+# are those of the A-stepping (equiv-bad-bce_bank for the proof); the reset
+# check reads the RTL, which both steppings share.
 B_CHECK_LOGS := build/checks/b
 
 checks-flat-b:
