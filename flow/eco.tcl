@@ -28,9 +28,10 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_reports 6_eco_before
 
 # Hold endpoints under the ECO's margin, at both corners, and pins over the
-# transition and capacitance limits. The margin covers the few picoseconds
-# by which flat timing reads hold inside a partition worse than alone.
-set eco_hold_margin 5.0
+# transition and capacitance limits. The margin is zero, so that a level
+# that meets the B rules is left as it is. The flat checks time every
+# partition in place with the same rules.
+set eco_hold_margin 0.0
 
 set hold_endpoints [llength [find_timing_paths -path_delay min -group_path_count 100000 \
                                  -endpoint_path_count 1 -slack_max $eco_hold_margin]]
