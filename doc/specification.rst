@@ -1106,3 +1106,10 @@ that margin of 5 ps at every corner. The flow repairs hold with a margin of
 15 ps in the partitions and 10 ps at the top, which covers it. The
 transition fixes then need at most 15 changes in the bank, about 1% of its
 budget.
+
+The ECO stage (make eco-LEVEL) repairs only the rules that a level misses,
+with no hold margin, so that a level that meets a rule is left as it
+stands. It added four buffers in the bank, one on each of the four nets over
+150 ps, and changed nothing in the tracker and the top (Runs, run 15). The
+top meets the B hold rule by 2.7 ps at sign-off, with its partitions timed
+by their B views.
