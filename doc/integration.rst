@@ -437,18 +437,25 @@ Outline, pins, power grid,      as section 2 to 5           unchanged
 clock tree, macros
 ==============================  ==========================  ==========================
 
-The ECO may add or move at most 4% of each partition's instances. The budgets
-below are those of the Dunnart-BCE Specification, section 11.1, and the counts
-are those of the ECO's change count on the B-stepping databases.
+The ECO may add or move at most 4% of each partition's instances (cells,
+ties and macros). The table below gives the budgets of the Dunnart-BCE
+Specification, section 11.1, and the changes that make eco-count finds
+between the A and B DEF files (Runs, run 15).
 
-===========  ========  =============  ==========  ==========  ==============
-Level        Budget    Cells resized  Vt swapped  Buffers     Share of
-                                                  inserted    instances
-===========  ========  =============  ==========  ==========  ==============
-bce_bank     1,340     see README     see README  see README  see README
-bce_tracker  1,574     see README     see README  see README  see README
-dunnart_bce  379       see README     see README  see README  see README
-===========  ========  =============  ==========  ==========  ==============
+===========  ========  =======  =======  ==========  =====  ==========
+Level        Budget    Added    Resized  Vt swapped  Moved  Share of
+                                                            instances
+===========  ========  =======  =======  ==========  =====  ==========
+bce_bank     1,340     4        0        0           0      0.01%
+bce_tracker  1,574     0        0        0           0      0%
+dunnart_bce  379       0        0        0           0      0%
+===========  ========  =======  =======  ==========  =====  ==========
+
+The four buffers of the bank drive the outputs of four write-buffer
+flip-flops whose nets reached 193.9 ps at SS. The tracker and the top meet
+both B rules as routed, so their B layouts equal their A layouts, and the B
+top differs from the A top only in the bank it places. The B top's hold
+slack at sign-off is 2.7 ps at 10 ps uncertainty.
 
 Because every bank is one master, the bank's counts hold for each of its four
 instances.
