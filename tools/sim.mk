@@ -25,7 +25,7 @@ define bench_verdict
 grep -v '^- ' $(1) | tail -n 1
 endef
 
-.PHONY: sim-verilator sim-poppy $(addprefix sim-poppy-,$(BENCH_TESTS))
+.PHONY: sim-verilator sim-poppy $(addprefix sim-poppy-,$(BENCH_TESTS)) sim-seeds sim-seeds-bad sim-crossing-bad sim-crossing-strict
 
 # ---- File list ------------------------------------------------------------------
 
@@ -36,9 +36,15 @@ $(SIM_BUILD)/files.f: $(wildcard rtl/*.v models/*.v) $(BENCH_SOURCES) $(ICG_MODE
 
 # ---- Verilator --------------------------------------------------------------------
 
+# The C++ is compiled at -O0. At -O1 one generated file of the bench takes
+# about 19 minutes to compile, against under 3 minutes for the whole bench at
+# -O0, and the runs are then about ten times slower but still short.
+VERILATOR_BUILD = $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module $(BENCH_TOP) \
+                  --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0'
+
 $(SIM_BUILD)/verilator/V$(BENCH_TOP): $(SIM_BUILD)/files.f
 	mkdir -p $(SIM_BUILD)/verilator
-	$(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module $(BENCH_TOP) -Mdir $(SIM_BUILD)/verilator \
+	$(VERILATOR_BUILD) -Mdir $(SIM_BUILD)/verilator \
 	    -f $< > $(SIM_BUILD)/verilator/build.log 2>&1 || { tail -n 40 $(SIM_BUILD)/verilator/build.log; exit 1; }
 
 sim-verilator: $(SIM_BUILD)/verilator/V$(BENCH_TOP)
@@ -67,3 +73,85 @@ $(addprefix sim-poppy-,$(BENCH_TESTS)): sim-poppy-%: $(SIM_BUILD)/files.f
 	@verdict=$$($(call bench_verdict,$(SIM_BUILD)/poppy/$*.log)); \
 	printf '%-16s %s\n' "$*" "$$verdict"; \
 	[ "$$verdict" = "BENCH PASS" ]
+
+# ---- Workload seeds -------------------------------------------------------------
+
+# Each seed runs the whole workload, with its checks of the model, latency and
+# drops. The window keeps its full length, because the flushes wear down the
+# pool of blocks, and a worn pool shows only late in the window.
+SEEDS        ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+SEED_CYCLES  ?= 3000
+SEED_JOBS    ?= 4
+
+# Arguments: bench binary, log folder. Prints one line a seed with the drops
+# per bank, and fails when any seed does not pass.
+define seed_sweep
+mkdir -p $(2); \
+printf '%s\n' $(SEEDS) | xargs -P $(SEED_JOBS) -I{} sh -c \
+    '$(1) +test=workload +seed={} +cycles=$(SEED_CYCLES) +period_ns=$(BENCH_PERIOD) > $(2)/seed_{}.log 2>&1'; \
+failed=0; \
+for seed in $(SEEDS); do \
+    log=$(2)/seed_$$seed.log; \
+    verdict=$$($(call bench_verdict,$$log)); \
+    drops=$$(sed -n 's/^status workload: .*dropped \([0-9 ]*\)$$/\1/p' $$log); \
+    printf 'seed %-4s %-14s dropped per bank %s\n' "$$seed" "$$verdict" "$${drops:-none read}"; \
+    [ "$$verdict" = "BENCH PASS" ] || { failed=1; grep -m 3 'BENCH ERROR' $$log; }; \
+done; \
+exit $$failed
+endef
+
+sim-seeds: $(SIM_BUILD)/verilator/V$(BENCH_TOP)
+	@$(call seed_sweep,$<,$(SIM_BUILD)/seeds)
+
+# ---- Bad cases ------------------------------------------------------------------
+
+# A model whose default vote table is high for vote value 0. Every seed must
+# then fail on the model's comparison of fe_conf_high.
+SEEDS_BAD_BUILD := $(SIM_BUILD)/seeds_bad
+
+$(SEEDS_BAD_BUILD)/V$(BENCH_TOP): $(SIM_BUILD)/files.f tests/cases/sim_seeds/vote_table_default.sed
+	rm -rf $(SEEDS_BAD_BUILD); mkdir -p $(SEEDS_BAD_BUILD)/tb
+	sed -f tests/cases/sim_seeds/vote_table_default.sed tb/bce_ref_model.sv > $(SEEDS_BAD_BUILD)/tb/bce_ref_model.sv
+	! cmp -s tb/bce_ref_model.sv $(SEEDS_BAD_BUILD)/tb/bce_ref_model.sv
+	sed 's|^tb/bce_ref_model.sv$$|$(SEEDS_BAD_BUILD)/tb/bce_ref_model.sv|' $< > $(SEEDS_BAD_BUILD)/files.f
+	$(VERILATOR_BUILD) -Mdir $(SEEDS_BAD_BUILD) -f $(SEEDS_BAD_BUILD)/files.f > $(SEEDS_BAD_BUILD)/build.log 2>&1 \
+	    || { tail -n 40 $(SEEDS_BAD_BUILD)/build.log; exit 1; }
+
+sim-seeds-bad: $(SEEDS_BAD_BUILD)/V$(BENCH_TOP)
+	! ( $(call seed_sweep,$<,$(SEEDS_BAD_BUILD)/seeds) ) > $(SEEDS_BAD_BUILD)/sweep.log 2>&1
+	cat $(SEEDS_BAD_BUILD)/sweep.log
+	! grep -q 'BENCH PASS' $(SEEDS_BAD_BUILD)/sweep.log
+	grep -q 'fe_conf_high' $(SEEDS_BAD_BUILD)/sweep.log
+
+# The handshake without its request synchronizer. The core then captures a
+# held configuration word at the first clk edge after it changes, and the
+# crossing check must report it at every instance. The run goes on past the
+# first report so that all instances show.
+CROSSING_BAD_BUILD := $(SIM_BUILD)/crossing_bad
+
+$(CROSSING_BAD_BUILD)/V$(BENCH_TOP): $(SIM_BUILD)/files.f tests/cases/crossing/no_request_sync.sed
+	rm -rf $(CROSSING_BAD_BUILD); mkdir -p $(CROSSING_BAD_BUILD)/rtl
+	sed -f tests/cases/crossing/no_request_sync.sed rtl/bce_cfg_xfer.v > $(CROSSING_BAD_BUILD)/rtl/bce_cfg_xfer.v
+	! cmp -s rtl/bce_cfg_xfer.v $(CROSSING_BAD_BUILD)/rtl/bce_cfg_xfer.v
+	sed 's|^rtl/bce_cfg_xfer.v$$|$(CROSSING_BAD_BUILD)/rtl/bce_cfg_xfer.v|' $< > $(CROSSING_BAD_BUILD)/files.f
+	$(VERILATOR_BUILD) -Mdir $(CROSSING_BAD_BUILD) -f $(CROSSING_BAD_BUILD)/files.f \
+	    > $(CROSSING_BAD_BUILD)/build.log 2>&1 || { tail -n 40 $(CROSSING_BAD_BUILD)/build.log; exit 1; }
+
+sim-crossing-bad: $(CROSSING_BAD_BUILD)/V$(BENCH_TOP)
+	-$< +test=ring +period_ns=$(BENCH_PERIOD) +verilator+error+limit+100000 > $(CROSSING_BAD_BUILD)/ring.log 2>&1
+	grep -m 5 'cfg_held .* captured at' $(CROSSING_BAD_BUILD)/ring.log
+	for instance in u_bank0 u_bank1 u_bank2 u_bank3 u_tracker; do \
+	    grep -q "dut\.$$instance\..*u_crossing_check: cfg_held" $(CROSSING_BAD_BUILD)/ring.log || exit 1; \
+	done
+
+# ---- Listed miss ----------------------------------------------------------------
+
+# The crossing check with no allowance at a core reset. It fails while a core
+# reset clears status_held under a capture by the ring, which the README lists
+# as an open item; it is run by hand and is in no passing target.
+sim-crossing-strict: $(SIM_BUILD)/verilator/V$(BENCH_TOP)
+	mkdir -p $(SIM_BUILD)/strict
+	$< +test=core_reset +crossing_strict +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/strict/core_reset.log 2>&1; \
+	status=$$?; grep -c 'status_held .* captured at' $(SIM_BUILD)/strict/core_reset.log; \
+	verdict=$$($(call bench_verdict,$(SIM_BUILD)/strict/core_reset.log)); echo "$$verdict"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]
