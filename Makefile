@@ -96,7 +96,7 @@ signoff-validate:
 	    signoff validate signoff/$$config.toml || exit 1; \
 	done
 
-# What CI runs, in three independent groups side by side. Each check keeps
+# What CI runs, in five independent groups side by side. Each check keeps
 # its log in build/ci, runs whatever the others gave, and the last line
 # counts them.
 CI_DIR := build/ci
@@ -112,9 +112,10 @@ CI_BENCH  := signoff-ci-bce_bank signoff-ci-bce_tracker
 CI_TOP    := signoff-ci-dunnart_bce
 CI_EARLY  := early-bce_tracker early-dunnart_bce reset-x reset-x-bad layout-figures-bad \
              signoff-validate eco-count-bad handoff-bad
-TESTS     := $(CI_TOP) $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY)
+CI_SIM    := sim-seeds sim-seeds-bad sim-crossing-bad
+TESTS     := $(CI_TOP) $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY) $(CI_SIM)
 
-.PHONY: ci-layout ci-bench ci-top ci-early
+.PHONY: ci-layout ci-bench ci-top ci-early ci-sim
 ci-layout:
 	@$(foreach check,$(CI_LAYOUT),$(call run_check,$(check)))
 ci-bench:
@@ -123,10 +124,12 @@ ci-top:
 	@$(foreach check,$(CI_TOP),$(call run_check,$(check)))
 ci-early:
 	@$(foreach check,$(CI_EARLY),$(call run_check,$(check)))
+ci-sim:
+	@$(foreach check,$(CI_SIM),$(call run_check,$(check)))
 
 test:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory -j4 ci-top ci-layout ci-bench ci-early
+	@$(MAKE) --no-print-directory -j5 ci-top ci-layout ci-bench ci-early ci-sim
 	@passed=0; failed=0; \
 	for check in $(TESTS); do \
 	    echo "==== $$check: last lines of $(CI_DIR)/$$check.log"; \

@@ -79,8 +79,9 @@ set_output_delay {*}$on_ring -min 0.0          $ring_outputs
 
 # Configuration and status cross between the clocks through a toggle
 # handshake. The held words are stable for two cycles of the receiving clock
-# before they are captured, so one clk period bounds every crossing path and
-# hold does not apply.
+# before they are captured, as the testbench asserts at every copy, so one
+# clk period bounds every crossing path and hold does not apply. A core reset
+# clears the held status word without a handshake, which is an open item.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Unrelated clocks have no hold relation

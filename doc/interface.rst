@@ -430,7 +430,9 @@ transfer the tracker computes fe_prio_order and fe_throttle with the reset
 values of PRIO_SHIFT (3) and THROTTLE_T0..T3 (0, no throttle), not with the
 ring registers. Status registers read over the ring during the reset return
 either the last snapshot or the cleared values, and the first transfer after
-the reset brings counts that restart from zero.
+the reset brings counts that restart from zero. A read whose capture by the
+ring falls within two ring_clk cycles of the reset's first clk edge can
+return a mix of the two, bit by bit. This is an open item.
 
 6.3 Ring Reset Alone
 --------------------

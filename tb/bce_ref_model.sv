@@ -162,6 +162,10 @@ package bce_ref_model_pkg;
       due[index] = due_ns;
     endfunction
 
+    function void set_written(int index, real time_ns);
+      written[index] = time_ns;
+    endfunction
+
     function int latest();
       return value.size() - 1;
     endfunction
@@ -950,24 +954,30 @@ package bce_ref_model_pkg;
           // registers return to defaults, and the core is told after release
           for (int b = 0; b < BANKS; b++) begin
             bank_cfg[b] = BANK_DEFAULTS;
-            bank_seen[b].push(BANK_DEFAULTS, edge_time, NEVER);
+            bank_seen[b].push(BANK_DEFAULTS, NEVER, NEVER);
             reset_entry_bank[b] = bank_seen[b].latest();
           end
           tracker_cfg = TRACKER_DEFAULTS;
-          tracker_seen.push(TRACKER_DEFAULTS, edge_time, NEVER);
+          tracker_seen.push(TRACKER_DEFAULTS, NEVER, NEVER);
           reset_entry_tracker = tracker_seen.latest();
           reset_due_pending   = 1;
         end
         ring_reset_state();
         return;
       end
+      // The held words keep their values through a ring reset, so the core
+      // can take the defaults only from the first running edge on.
       if (reset_due_pending) begin
         for (int b = 0; b < BANKS; b++) begin
           if (reset_entry_bank[b] <= bank_seen[b].latest() && reset_entry_bank[b] >= 0) begin
+            bank_seen[b].set_written(reset_entry_bank[b], edge_time);
             bank_seen[b].set_due(reset_entry_bank[b], edge_time + TRANSFER_LIMIT_NS);
           end
         end
-        if (reset_entry_tracker >= 0) tracker_seen.set_due(reset_entry_tracker, edge_time + TRANSFER_LIMIT_NS);
+        if (reset_entry_tracker >= 0) begin
+          tracker_seen.set_written(reset_entry_tracker, edge_time);
+          tracker_seen.set_due(reset_entry_tracker, edge_time + TRANSFER_LIMIT_NS);
+        end
         reset_due_pending = 0;
       end
       ring_in_reset = 0;

@@ -79,6 +79,7 @@ package bce_traffic_pkg;
     real         flush_rate;
     bit          flush_second_only;
     bit          flush_any_kind;
+    int          flush_floor;
     int          retire_age;
     int          resolve_delay;
     int          resolve_spread;
@@ -135,6 +136,7 @@ package bce_traffic_pkg;
       flush_rate         = 0.0;
       flush_second_only  = 0;
       flush_any_kind     = 0;
+      flush_floor        = 0;
       retire_age         = 16;
       resolve_delay      = 12;
       resolve_spread     = 0;
@@ -383,6 +385,7 @@ package bce_traffic_pkg;
           if (flush_second_only && !branches_of[i][1]) continue;
           if (best < 0 || issued_edge[i] > issued_edge[best]) best = i;
         end
+        if (best >= 0 && !flush_leaves_pool(best)) best = -1;
         if (best >= 0) begin
           int slot;
           slot = flush_second_only ? 1 : (branches_of[best] == 2'b11 ? int'($urandom % 2) :
@@ -417,6 +420,23 @@ package bce_traffic_pkg;
           end
         end
       end
+    endfunction
+
+    // A flush squashes the younger blocks of its thread. At full rate fetch
+    // cannot replace them while two blocks retire every cycle, so each flush
+    // shrinks the pool for good. A flush that would leave either array fewer
+    // blocks than flush_floor is not sent.
+    function bit flush_leaves_pool(int flushed);
+      int kept [2];
+      if (flush_floor <= 0) return 1;
+      kept[0] = 0;
+      kept[1] = 0;
+      for (int i = 0; i < BLOCKS; i++) begin
+        if (state[i] != ID_ISSUED && state[i] != ID_RECORDED) continue;
+        if (i != flushed && thread_of[i] == thread_of[flushed] && issued_edge[i] >= issued_edge[flushed]) continue;
+        kept[i % 2]++;
+      end
+      return kept[0] >= flush_floor && kept[1] >= flush_floor;
     endfunction
 
     function int oldest_retirable(int edge_number, int parity, int other, int flushed_id);

@@ -117,6 +117,8 @@ module dunnart_bce_tb;
   int           capture_edge [$];
   int           capture_tag [$];
   bit [15:0]    read_value [int];
+  bit           timed_reads;
+  real          read_entry_ns [int];
   int           next_tag;
   int           ring_release_edge;
 
@@ -345,6 +347,7 @@ module dunnart_bce_tb;
     if (tag >= 0) begin
       capture_edge.push_back(model.ring_edge_count + 5);
       capture_tag.push_back(tag);
+      if (timed_reads) read_entry_ns[tag] = $realtime + ring_period_ns / 2.0;
     end
   endfunction
 
@@ -746,8 +749,8 @@ module dunnart_bce_tb;
     real       lookups_rate;
     real       updates_rate;
 
-    window = 3000;
-    min_checks = 4000;
+    if (!$value$plusargs("cycles=%d", window)) window = 3000;
+    min_checks = window + 1000;
     random_aim_set(1024, 4, 4, 128);
     traffic.aim_rate          = 0.5;
     traffic.full_rate         = 1;
@@ -771,6 +774,7 @@ module dunnart_bce_tb;
     traffic.retire_on         = 1;
     traffic.retire_pairs_only = 1;
     traffic.flush_rate        = 0.0015;
+    traffic.flush_floor       = traffic.retire_age + 8;
     full_before = traffic.retire_cycles_full;
     start_ns = $realtime;
     cycles(6);
@@ -2136,6 +2140,10 @@ module dunnart_bce_tb;
     settle_config();
     drain();
 
+    status_age(1, 8'h10, "bank 0 LOOKUPS_LOST");
+    status_age(3, 8'h21, "tracker LOWCONF_T1");
+    drain();
+
     // configuration writes during traffic
     random_aim_set(200, 4, 4, 64);
     traffic.aim_rate     = 0.5;
@@ -2157,6 +2165,65 @@ module dunnart_bce_tb;
     end
     drain();
     check_status("ring");
+  endtask
+
+  // A status word reaches the ring through two synchronizers after the core
+  // counts an event, so a read that passes its node less than three ring
+  // cycles after the event must still show the count before it. A read
+  // ten ring cycles or more after the event must show it. The event is a
+  // lookup of thread 1 that loses bank 0's array 0 to slot 0 and answers low.
+  task automatic status_age(int node, bit [7:0] addr, string what);
+    bit [15:0] old_count;
+    bit [15:0] new_count;
+    bit [15:0] values [$];
+    bit [14:0] indices [SLOTS];
+    int        tags [$];
+    int        edge_number;
+    real       event_ns;
+    real       node_ns;
+
+    quiesce();
+    for (int trial = 0; trial < 16; trial++) begin
+      ring_read(node, addr, old_count);
+
+      // back-to-back reads around the event
+      tags.delete();
+      values.delete();
+      timed_reads = 1;
+      for (int i = 0; i < 14; i++) tags.push_back(ring_read_start(node, addr));
+      cycles(20 + $urandom % 40);
+      for (int k = 0; k < SLOTS; k++) indices[k] = make_index(0, 0, 4 * trial + k, 0);
+      present(lookup_cycle(indices, 4'b0011), edge_number);
+      event_ns = $realtime + period_ns / 2.0;
+      foreach (tags[i]) begin
+        bit [15:0] value;
+        ring_read_wait(tags[i], value);
+        values.push_back(value);
+      end
+      timed_reads = 0;
+      repeat (12) @(ring_done);
+      ring_read(node, addr, new_count);
+      directed_checks++;
+      if (new_count == old_count) fail($sformatf("%s: trial %0d counted no event", what, trial));
+
+      foreach (tags[i]) begin
+        node_ns = read_entry_ns[tags[i]] + real'(node) * ring_period_ns;
+        read_entry_ns.delete(tags[i]);
+        directed_checks++;
+        if (node_ns <= event_ns + 3.0 * ring_period_ns && values[i] != old_count) begin
+          fail($sformatf("%s: read at %0.1f ns shows %0h, %0.1f ns after the event at %0.1f ns (count before %0h)", what,
+                         node_ns, values[i], node_ns - event_ns, event_ns, old_count));
+        end
+        if (node_ns >= event_ns + 10.0 * ring_period_ns && values[i] != new_count) begin
+          fail($sformatf("%s: read at %0.1f ns shows %0h, %0.1f ns after the event at %0.1f ns (count after %0h)", what,
+                         node_ns, values[i], node_ns - event_ns, event_ns, new_count));
+        end
+      end
+
+      // retire the event's block alone, so its updates never crowd one array
+      drain();
+      quiesce();
+    end
   endtask
 
   // ---- conflict: arbitration, update and lookup, full buffer ----------------
@@ -3322,3 +3389,98 @@ module dunnart_bce_tb;
   end
 
 endmodule
+
+// ---- Crossing check ---------------------------------------------------------
+
+// The crossing constraints of every level rest on this rule: a held word is
+// unchanged at the two edges of the receiving clock before the edge that
+// captures it. The check binds to every RTL copy of bce_cfg_xfer, so a level
+// that is simulated as a netlist drops out of it. It judges only after both
+// resets have acted, because gate-level runs start from random states.
+module bce_cfg_xfer_check #(
+  parameter int CFG_WIDTH    = 16,
+  parameter int STATUS_WIDTH = 16
+) (
+  input logic                    clk,
+  input logic                    ring_clk,
+  input logic                    rst_n,
+  input logic                    ring_rst_n,
+  input logic                    core_capture,
+  input logic                    ring_capture,
+  input logic [CFG_WIDTH-1:0]    cfg_held,
+  input logic [STATUS_WIDTH-1:0] status_held
+);
+
+  logic [CFG_WIDTH-1:0]    cfg_before [2];
+  logic [STATUS_WIDTH-1:0] status_before [2];
+  realtime                 reset_ns = -1.0;
+  bit                      core_reset_seen = 1'b0;
+  bit                      ring_reset_seen = 1'b0;
+  bit                      judged;
+  realtime                 ring_edge_ns [2] = '{-1.0, -1.0};
+
+  assign judged = core_reset_seen && ring_reset_seen;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) core_reset_seen <= 1'b1;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b0) ring_reset_seen <= 1'b1;
+  end
+
+  // configuration, captured on clk
+  always @(posedge clk) begin
+    if (judged && core_capture === 1'b1 && (cfg_held !== cfg_before[0] || cfg_held !== cfg_before[1])) begin
+      $error("%m: cfg_held %h captured at %0t, held %h and %h at the two clk edges before", cfg_held, $realtime,
+             cfg_before[1], cfg_before[0]);
+    end
+    cfg_before[1] <= cfg_before[0];
+    cfg_before[0] <= cfg_held;
+  end
+
+  // A core reset clears status_held without a handshake, and the ring can
+  // capture it while it changes. A change with a core reset edge in the
+  // window is reported as a note and not as an error, because the rule holds
+  // only outside the core reset. +crossing_strict makes it an error, which
+  // the listed miss of make sim-crossing-strict shows.
+  bit strict;
+
+  initial strict = $test$plusargs("crossing_strict");
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) reset_ns <= $realtime;
+  end
+
+  // status, captured on ring_clk
+  always @(posedge ring_clk) begin
+    if (judged && ring_capture === 1'b1 && (status_held !== status_before[0] || status_held !== status_before[1])) begin
+      if (reset_ns >= ring_edge_ns[1] && !strict) begin
+        $display("CROSSING NOTE %m: status_held %h captured at %0t within two ring_clk edges of its clear by the core reset",
+                 status_held, $realtime);
+      end else begin
+        $error("%m: status_held %h captured at %0t, held %h and %h at the two ring_clk edges before", status_held,
+               $realtime, status_before[1], status_before[0]);
+      end
+    end
+    status_before[1] <= status_before[0];
+    status_before[0] <= status_held;
+    ring_edge_ns[1]  <= ring_edge_ns[0];
+    ring_edge_ns[0]  <= $realtime;
+  end
+
+endmodule
+
+bind bce_cfg_xfer bce_cfg_xfer_check #(
+  .CFG_WIDTH    (CFG_WIDTH),
+  .STATUS_WIDTH (STATUS_WIDTH)
+) u_crossing_check (
+  .clk          (clk),
+  .ring_clk     (ring_clk),
+  .rst_n        (rst_n),
+  .ring_rst_n   (ring_rst_n),
+  .core_capture (rst_n && core_capture),
+  .ring_capture (ring_rst_n && ring_done),
+  .cfg_held     (cfg_held),
+  .status_held  (status_held)
+);
