@@ -207,13 +207,15 @@ own-checks-b:
 # on all six configurations, each in a folder of its own. A top starts once
 # both of its partitions' runs have ended, because its levels check reads
 # their reports. A release compares its figures with runs/signoff.csv, which
-# a run with SIGNOFF_FLAGS=--record writes.
+# a run with SIGNOFF_FLAGS=--record writes. A missing status file counts as
+# a failure.
 SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix _b,$(LEVELS))
-SIGNOFF_CORES   ?= 5
+SIGNOFF_CORES   ?= 4
+SIGNOFF_JOBS    ?= 4
 SIGNOFF_FLAGS   ?= --release
 SIGNOFF_LOGS    := build/signoff-logs
 
-.PHONY: signoff layouts $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+.PHONY: signoff layouts own-checks-all $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
 layouts: $(addprefix finish-,$(LEVELS)) $(addprefix eco-,$(LEVELS))
 
@@ -221,25 +223,32 @@ define signoff_run
 signoff-run-$(1):
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
-	    status=$$$$?; tail -n 1 $(SIGNOFF_LOGS)/$(1).log; echo $$$$status > $(SIGNOFF_LOGS)/$(1).status
+	    echo $$$$? > $(SIGNOFF_LOGS)/$(1).status; tail -n 1 $(SIGNOFF_LOGS)/$(1).log
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
 
 signoff-run-dunnart_bce:   signoff-run-bce_bank signoff-run-bce_tracker
 signoff-run-dunnart_bce_b: signoff-run-bce_bank_b signoff-run-bce_tracker_b
 
-# Partitions three at a time, then the tops; the own checks of both
-# steppings and the hand-off views follow. The verdict counts every run,
-# every check and the views.
+# The own checks of both revisions, beside the runs
+own-checks-all:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/own-checks.status; tail -n 1 $(SIGNOFF_LOGS)/own-checks.log
+	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/own-checks-b.status; tail -n 1 $(SIGNOFF_LOGS)/own-checks-b.log
+
+# The partitions' runs four at a time, the tops after them and the own
+# checks in a free slot; the hand-off views follow. The verdict counts every
+# run, both sets of own checks and the views.
 signoff: layouts
 	@rm -rf $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) own-checks-all
+	$(MAKE) --no-print-directory handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/handoff.status; tail -n 1 $(SIGNOFF_LOGS)/handoff.log
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-b || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    printf '%-16s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_LOGS)/$$config.log)"; \
-	    [ "$$(cat $(SIGNOFF_LOGS)/$$config.status)" = 0 ] || status=1; \
+	for item in $(SIGNOFF_CONFIGS) own-checks own-checks-b handoff; do \
+	    printf '%-16s exit %s  %s\n' $$item "$$(cat $(SIGNOFF_LOGS)/$$item.status)" "$$(tail -n 1 $(SIGNOFF_LOGS)/$$item.log)"; \
+	    [ "$$(cat $(SIGNOFF_LOGS)/$$item.status)" = 0 ] || status=1; \
 	done; \
 	exit $$status
