@@ -34,11 +34,20 @@ make-4     08      dunnart_bce  GDS         +152.6    0         +8.5   205      
 make-5     10      bce_bank     GDS         +43.0     0         +10.9  1,348     0    4,385.1    33,239
 make-5     10      bce_tracker  GDS         +36.7     0         +14.2  4,130     0    5,588.4    39,189
 make-5     10      dunnart_bce  GDS         +160.6    0         +6.4   95        0    1,166.4    9,476
+make-6     13      bce_bank     GDS         +43.0     0         +10.9  1,348     0    4,385.1    33,239
+make-6     13      bce_tracker  GDS         +36.7     0         +14.2  4,130     0    5,588.4    39,189
+make-6     13      dunnart_bce  GDS         +160.6    0         +6.4   95        0    1,166.4    9,476
+eco-1      15      dunnart_bce  ECO         +160.6    0         +8.2   n/a       0    1,177.0    9,607
+eco-2      15      bce_bank     ECO         +43.0     0         +5.9   373       0    4,385.4    33,243
+eco-2      15      bce_tracker  ECO         +36.7     0         +9.2   n/a       0    5,588.4    39,189
+eco-2      15      dunnart_bce  ECO         +160.6    0         +1.4   n/a       0    1,166.4    9,476
 =========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
 bank. Cells are counted without fill, decap, taps and ties.
 
 From make-5 on, overflow is the total of the router's final congestion
-report. The whole runs of the sign-off command are in signoff.csv (written
+report. The ECO rows (eco-1 with a hold margin of 5 ps, eco-2 with none) are
+timed with the B constraints, at 10 ps hold uncertainty, and a level that
+the ECO left unrouted has no overflow figure. The whole runs of the sign-off command are in signoff.csv (written
 by its --record option) and in run 09 and run 11.
