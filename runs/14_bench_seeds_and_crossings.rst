@@ -150,7 +150,7 @@ bank     92       WB_IDLE bit 0 inverted when an entry loads its    not caught
 bank     94       cfg_held loaded while the handshake waits        not caught, free
 bank     99       request toggled in every ring cycle              ring, status age
 tracker  11       ring_done held at 1                              ring, status age
-tracker  23       a squashed branch stays live at one block id     not caught
+tracker  23       a squashed branch stays live at one block id     rules, reuse and squash sweep
 tracker  101      status_held loaded while nothing is captured     ring, status age
 =======  =======  ===============================================  ===========================
 
@@ -176,13 +176,37 @@ core take the reset values only from the first running ring edge after a
 ring reset, as the interface document states, and mutant 94 passes that
 check too.
 
+Mutant 23 keeps branch 0 of one block id live through a squash from slot 0
+when the same id is recorded again at the squash's edge, because the
+block's own squash then gives way to the new record and only the flush kill
+ends the branch. The rules run now ends with a sweep over all 128 block ids
+that reaches that edge: thread t records a block, thread t+1 looks up the
+same id before it retires (rule 5 broken), and thread t squashes it from
+slot 0 six cycles after that lookup (rule 3 broken), with every branch low
+and the thread thresholds at 1, so that a branch left live shows in
+fe_throttle at once. On scratch copies with the mutant at ids 0, 37 and 126
+the rules run failed (throttle 4 where the model expects 0, at id 37); the
+unmodified RTL passes all eleven runs with the workload's figures unchanged.
+In this case the model ends the new block invalid and the RTL keeps it
+valid with both branches dead. The ports show the same, and the interface
+document (section 5.7) does not fix the block's state; the two would differ
+only if a later flush of thread t+1 named that block.
+
 Mutant 92 changes the idle count of a write buffer entry by one cycle. The
 interface document fixes that a lookup sees every earlier update wherever
 the counter is held, so the writeback time shows only in the count of free
 entries, and from there only in UPDATES_DROPPED when the buffer is full at
 that cycle. Forced writeback starts below eight free entries, so a full
 buffer needs a burst of more than four allocations a cycle into one array,
-and no test yet times such a burst to the cycle of an idle writeback.
+and no test yet times such a burst to the cycle of an idle writeback. A
+second way to see it is a later update of the same word, which hits the
+entry or needs a new fill depending on whether the entry was written back;
+with the array's read port kept busy, the fill turns urgent after 4 cycles
+and one lookup is lost (LOOKUPS_LOST_TO_FILL). A test that measures the
+delay at which that loss first appears at WB_IDLE = 2 and at 3, and requires
+the two to differ by exactly 1, would catch the mutant without fixing a
+cycle that the interface leaves free. It was not built, and survivor 92
+stays open.
 
 4 Run Times
 ===========
@@ -227,4 +251,4 @@ checker does not see the bank's four copies there, and the status age test
 carries the bank's handshake survivors alone. Mutant 14 failed one of the 16
 status age trials in the ring run, which is a narrow margin. No whole
 mutants run of either level has measured the new bench, and the four-state
-simulator ran only the core reset run. Survivors 92 and 23 have no test yet.
+simulator ran only the core reset run. Survivor 92 has no test yet.

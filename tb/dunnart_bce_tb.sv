@@ -2763,7 +2763,82 @@ module dunnart_bce_tb;
       traffic.hold[reused] = 0;
       drain();
     end
+
+    reuse_flush_sweep();
     check_status("rules");
+  endtask
+
+  // Rules 3 and 5 broken together at every block id. Block id x of thread t
+  // is looked up again by thread t+1 before it retires, and thread t squashes
+  // the first block from slot 0 six cycles after the second lookup, so the
+  // squash meets the second record at one edge. The record wins the block,
+  // and the squash must still end both of its branches. Every branch aims at
+  // an untrained counter and is low, so a branch left live shows in the
+  // throttle at a threshold of 1 and trains at retirement.
+  task automatic reuse_flush_sweep();
+    int period;
+    int pending [$];
+    period = 32;
+    traffic.fetch_on   = 0;
+    traffic.backend_on = 0;
+    for (int t = 0; t < THREADS; t++) ring_write(3, 8'h01 + t, 16'h0001);
+    settle_config();
+
+    for (int cycle = 0; cycle < period * BLOCKS; cycle++) begin
+      bce_fetch_cycle c;
+      int             id;
+      int             offset;
+      int             first;
+      int             second;
+      id     = cycle / period;
+      offset = cycle % period;
+      first  = id % THREADS;
+      second = (id + 1) % THREADS;
+
+      case (offset)
+        0: begin
+          if (!traffic.take_specific_id(id)) fail($sformatf("reuse flush sweep: block %0d in use", id));
+          traffic.hold[id] = 1;
+          c = new();
+          c.block_id[0] = id;
+          c.block_id[1] = id ^ 1;
+          c.aim(0, first, make_index(id % 4, 1, 100, 5), 1'($urandom), 3'd0, 8'd0);
+          c.aim(1, first, make_index((id + 1) % 4, 1, 100, 6), 1'($urandom), 3'd0, 8'd0);
+          traffic.fetch_queue.push_back(c);
+        end
+        12: begin
+          c = new();
+          c.block_id[0] = id;
+          c.block_id[1] = id ^ 1;
+          c.aim(0, second, make_index(id % 4, 1, 101, 7), 1'($urandom), 3'd0, 8'd0);
+          c.aim(1, second, make_index((id + 1) % 4, 1, 101, 8), 1'($urandom), 3'd0, 8'd0);
+          traffic.fetch_queue.push_back(c);
+          traffic.expected_violations[5]++;
+        end
+        18: begin
+          traffic.backend_queue.push_back(squash_of(first, id, 0, 1));
+          traffic.expected_violations[3]++;
+        end
+        26: begin
+          expect_equal($sformatf("reuse flush sweep: count of thread %0d for block %0d", second, id),
+                       model.count_reg[second], 0);
+        end
+        30: begin
+          traffic.backend_queue.push_back(retire_of(id, -1));
+          pending.push_back(id);
+        end
+        default: ;
+      endcase
+
+      @(cycle_done);
+      if (offset == 31) begin
+        while (pending.size() > 0) begin
+          traffic.hold[pending[0]] = 0;
+          traffic.release_id(pending.pop_front());
+        end
+      end
+    end
+    drain();
   endtask
 
   // ---- buffer: fill timing, urgent fills and free entries of bank 0 ---------
