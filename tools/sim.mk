@@ -10,7 +10,9 @@ POPPY         ?= poppy
 SIM_SEED      ?= 1
 
 BENCH_TOP     := dunnart_bce_tb
-BENCH_SOURCES := tb/bce_ref_model.sv tb/bce_traffic.sv tb/dunnart_bce_tb.sv
+# The crossing check binds inside the design, which the sign-off bench must
+# not, so only these rules read it
+BENCH_SOURCES := tb/bce_ref_model.sv tb/bce_traffic.sv tb/dunnart_bce_tb.sv tb/bce_crossing_check.sv
 BENCH_PERIOD  := 1.0714
 
 # One entry a run, test and optional seed, as in the bench entry of design.json
