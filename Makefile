@@ -112,7 +112,7 @@ CI_BENCH  := signoff-ci-bce_bank signoff-ci-bce_tracker
 CI_TOP    := signoff-ci-dunnart_bce
 CI_EARLY  := early-bce_tracker early-dunnart_bce reset-x reset-x-bad layout-figures-bad \
              signoff-validate eco-count-bad handoff-bad
-CI_SIM    := sim-seeds sim-seeds-bad sim-crossing-bad
+CI_SIM    := sim-verilator sim-seeds sim-seeds-bad sim-crossing-bad
 TESTS     := $(CI_TOP) $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY) $(CI_SIM)
 
 .PHONY: ci-layout ci-bench ci-top ci-early ci-sim

@@ -93,8 +93,14 @@ open.
 The crossing constraints of every level set a maximum delay of one clk
 period between clk and ring_clk and no hold check, because the held words of
 bce_cfg_xfer are unchanged at the two edges of the receiving clock before
-the edge that captures them. The testbench binds a checker to every RTL
-copy of bce_cfg_xfer (four banks and the tracker, both directions). It
+the edge that captures them. The testbench's make rules bind a checker to
+every RTL copy of bce_cfg_xfer (four banks and the tracker, both
+directions), from tb/bce_crossing_check.sv. The sign-off bench leaves that
+file out, because its design check allows no bench to reach inside the
+design (a first version in the bench itself failed it:
+``fail bench/inside: ... tb/dunnart_bce_tb.sv:3474 bind bce_cfg_xfer``), so
+the check runs in make sim-verilator, sim-seeds and CI, not in the sign-off
+command's bench, gatesim or mutants checks. It
 samples the held word at each edge of the receiving clock and reports an
 error when a capture takes a word that differs from either of the two
 samples before it.
@@ -111,18 +117,16 @@ the core reset run. The interface document (section 6.2) and the README
 list the case as open. The RTL was not changed for it, because it is frozen
 and the case touches only status reads during a core reset.
 
-The checker judges only after both resets have acted. A first version
-judged from time zero, and the gatesim check of the bank failed all 22
-items on it, because the gate-level runs start the tracker's RTL copy from
-random states::
+The checker judges only after both resets have acted. While it stood in
+the bench, a first version judged from time zero, and the gatesim check of
+the bank failed all 22 items on it, because the gate-level runs start the
+tracker's RTL copy from random states::
 
     fail synth/test=workload: fails from seed3: %Error: dunnart_bce_tb.sv:3420: Assertion failed in
         dunnart_bce_tb.dut.u_tracker.u_ring.u_xfer.u_crossing_check: ... cfg_held 276dc3b38c captured at 536
 
-With the reset condition the check passes on both netlists of the bank,
-where the four banks are gates and the tracker's copy is still checked::
-
-    PASS  gatesim      22 of 22 items passed, 610 s
+With the reset condition that check passed (22 of 22). The checker has
+since left the sign-off bench, as said above.
 
 ``make sim-crossing-bad`` builds the bench with a copy of bce_cfg_xfer whose
 core side captures without the request synchronizer, and must find reports
