@@ -17,6 +17,24 @@ bce_bank,setup_slack_ns,0.060704
 bce_bank,synth_cells,28384
 bce_bank,timed_endpoints,10850
 bce_bank,wire_length_um,295865
+bce_bank_b,bench_cycles,5468
+bce_bank_b,bench_lookups_per_cycle,4
+bce_bank_b,bench_steady_end_ns,3982.5
+bce_bank_b,bench_steady_start_ns,766.5
+bce_bank_b,bench_updates_per_cycle,4
+bce_bank_b,cell_area_um2,4396.74
+bce_bank_b,core_area_um2,10241.9
+bce_bank_b,die_area_um2,10462.6
+bce_bank_b,excepted_endpoints,388
+bce_bank_b,exceptions,10
+bce_bank_b,hold_slack_ns,0.005296
+bce_bank_b,max_delays_ns,11.0714
+bce_bank_b,period_ns,1.0714
+bce_bank_b,power_mw,17.2981
+bce_bank_b,setup_slack_ns,0.060704
+bce_bank_b,synth_cells,28384
+bce_bank_b,timed_endpoints,10850
+bce_bank_b,wire_length_um,295865
 bce_tracker,bench_cycles,5468
 bce_tracker,bench_lookups_per_cycle,4
 bce_tracker,bench_steady_end_ns,3982.5
@@ -35,6 +53,24 @@ bce_tracker,setup_slack_ns,0.045002
 bce_tracker,synth_cells,33333
 bce_tracker,timed_endpoints,24348
 bce_tracker,wire_length_um,290020
+bce_tracker_b,bench_cycles,5468
+bce_tracker_b,bench_lookups_per_cycle,4
+bce_tracker_b,bench_steady_end_ns,3982.5
+bce_tracker_b,bench_steady_start_ns,766.5
+bce_tracker_b,bench_updates_per_cycle,4
+bce_tracker_b,cell_area_um2,5596.3
+bce_tracker_b,core_area_um2,11912.4
+bce_tracker_b,die_area_um2,12152.7
+bce_tracker_b,excepted_endpoints,436
+bce_tracker_b,exceptions,10
+bce_tracker_b,hold_slack_ns,0.008019
+bce_tracker_b,max_delays_ns,11.0714
+bce_tracker_b,period_ns,1.0714
+bce_tracker_b,power_mw,18.456
+bce_tracker_b,setup_slack_ns,0.045002
+bce_tracker_b,synth_cells,33333
+bce_tracker_b,timed_endpoints,24348
+bce_tracker_b,wire_length_um,290020
 dunnart_bce,bench_cycles,5468
 dunnart_bce,bench_lookups_per_cycle,4
 dunnart_bce,bench_steady_end_ns,3982.5
