@@ -227,8 +227,10 @@ signoff-run-$(1):
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
 
+# The tops run one after the other: the mutants check of a top held up to
+# four processes of 7 to 9 GB each, and two tops at once ran out of memory.
 signoff-run-dunnart_bce:   signoff-run-bce_bank signoff-run-bce_tracker
-signoff-run-dunnart_bce_b: signoff-run-bce_bank_b signoff-run-bce_tracker_b
+signoff-run-dunnart_bce_b: signoff-run-bce_bank_b signoff-run-bce_tracker_b signoff-run-dunnart_bce
 
 # The own checks of both revisions, beside the runs
 own-checks-all:
@@ -238,8 +240,8 @@ own-checks-all:
 	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/own-checks-b.status; tail -n 1 $(SIGNOFF_LOGS)/own-checks-b.log
 
-# The partitions' runs four at a time, the tops after them and the own
-# checks in a free slot; the hand-off views follow. The verdict counts every
+# The partitions' runs four at a time, the tops after them, one by one, and
+# the own checks in a free slot; the hand-off views follow. The verdict counts every
 # run, both sets of own checks and the views.
 signoff: layouts
 	@rm -rf $(SIGNOFF_LOGS)
