@@ -89,3 +89,21 @@ dunnart_bce,setup_slack_ns,0.161641
 dunnart_bce,synth_cells,3286
 dunnart_bce,timed_endpoints,7240
 dunnart_bce,wire_length_um,160219
+dunnart_bce_b,bench_cycles,5468
+dunnart_bce_b,bench_lookups_per_cycle,4
+dunnart_bce_b,bench_steady_end_ns,3982.5
+dunnart_bce_b,bench_steady_start_ns,766.5
+dunnart_bce_b,bench_updates_per_cycle,4
+dunnart_bce_b,cell_area_um2,1167.01
+dunnart_bce_b,core_area_um2,68470.2
+dunnart_bce_b,die_area_um2,68889
+dunnart_bce_b,excepted_endpoints,28
+dunnart_bce_b,exceptions,7
+dunnart_bce_b,hold_slack_ns,0.002749
+dunnart_bce_b,max_delays_ns,11.0714
+dunnart_bce_b,period_ns,1.0714
+dunnart_bce_b,power_mw,92.3502
+dunnart_bce_b,setup_slack_ns,0.161641
+dunnart_bce_b,synth_cells,3286
+dunnart_bce_b,timed_endpoints,7240
+dunnart_bce_b,wire_length_um,160219
