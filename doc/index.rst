@@ -12,4 +12,5 @@ core, built in ASAP7 at 933.3 MHz. Its documents are listed below.
    interface
    integration
    design_review
+   release
    layout/layout
