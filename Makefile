@@ -64,10 +64,12 @@ views:     $(addprefix views-,bce_bank bce_tracker)
 
 # Lock, design description, testbench and coverage at each level; the
 # mutants are drawn over all modules at the top, whose design holds every
-# partition's RTL too
+# partition's RTL too. The goals stay out: they include the die area, which
+# only a run with the layout measures, and the bench itself fails below 4.0
+# lookups or updates per cycle.
 CI_CHECKS_bce_bank    := lock,design,bench,coverage
 CI_CHECKS_bce_tracker := lock,design,bench,coverage
-CI_CHECKS_dunnart_bce := lock,design,bench,coverage,mutants,goals
+CI_CHECKS_dunnart_bce := lock,design,bench,coverage,mutants
 CI_CORES_bce_bank     := 2
 CI_CORES_bce_tracker  := 2
 CI_CORES_dunnart_bce  := 8

@@ -166,7 +166,8 @@ The test command, which CI runs on every landing, is
     make test
 
 It runs, in five groups side by side, the sign-off command's lock, design,
-bench, coverage and mutant checks at every level, the bank from synthesis
+bench, coverage and mutant checks at every level (the goals, which include
+the layout's die area, only in the full sign-off), the bank from synthesis
 through placement with the floorplan and scan check and its failing case, an
 equivalence proof of the placed bank against the RTL with its failing case,
 the sign-off command's early checks of every level, a check that every
