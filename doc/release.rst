@@ -2,8 +2,8 @@
 Dunnart-BCE Release 1.0
 =======================
 
-Release 1.0 of Dunnart-BCE is commit x. It holds two revisions of
-the block. The A-stepping is closed at 933.3 MHz at SS, 0.63 V and 100 C.
+Release 1.0 of Dunnart-BCE is the commit that adds this note. It holds two
+revisions of the block. The A-stepping is closed at 933.3 MHz at SS, 0.63 V and 100 C.
 The B-stepping is the A-stepping's routed layout re-closed by an ECO to a
 hold uncertainty of 10 ps and a maximum transition of 150 ps, with four
 buffers added in the bank and no change in the tracker and the top. Both
@@ -70,7 +70,7 @@ three also stand in ``signoff/pending``.
   and the cleared values, bit by bit, because the reset clears the held
   status word without a handshake. The strict crossing check (make
   sim-crossing-strict) fails on it (Runs, run 14).
-- eqcheck has no job for the top's netlists. The sign-off command's
+- The equivalence checker has no job for the top's netlists. The sign-off command's
   equivalence check proves them.
 - Bank mutant survivor 92 has no test (Runs, run 14). The mutants checks
   pass at every level.

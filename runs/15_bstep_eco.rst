@@ -59,6 +59,6 @@ dunnart_bce  +1.4 ps      0                  unchanged
 ===========  ===========  =================  ==================
 
 Setup is unchanged at every level (+43.0, +36.7 and +160.6 ps). The B
-netlists of the bank and the tracker are proved equal to the RTL by eqcheck
+netlists of the bank and the tracker are proved equal to the RTL by the equivalence checker
 (make equiv-b-bce_bank, equiv-b-bce_tracker), and every level's by the
 sign-off command's equivalence check.

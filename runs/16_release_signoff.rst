@@ -145,7 +145,7 @@ Top, B-stepping (still running at the commit of this record; the lines it had pr
 Not Run
 =======
 
-The B top has no eqcheck job (signoff/pending, top_eqcheck). The strict
+The B top has no job of the equivalence checker (signoff/pending, top_equivalence_proof). The strict
 crossing check (make sim-crossing-strict) fails and stays a listed miss.
 CI's test command was not run in full on the release commit before it
 landed; its groups ran on earlier commits of this session, and the sign-off

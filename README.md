@@ -92,7 +92,7 @@ A layouts after the ECO; every other limit is the A-stepping's:
 | B-stepping count on the B layouts (own check) | no hold endpoint below 0, no pin above 150 ps | 0, 0 | 0, 0 | 0, 0 | met |
 | ECO changes (own check) | at most 4% of instances | 4 of 33,503 | 0 of 39,371 | 0 of 9,496 | met |
 | Frozen against the A layout | clock tree, placement, pins, pin order, outline, logic | passed (4 cells added) | passed (before fill) | passed (before fill) | met |
-| Equivalence with the RTL | sign-off equiv, and eqcheck of each B netlist | equiv passed, eqcheck proved | equiv passed, eqcheck proved | equiv passed; no eqcheck job | met, top eqcheck open |
+| Equivalence with the RTL | sign-off equiv, and a proof of each B netlist by the equivalence checker | equiv passed, proved | equiv passed, proved | equiv passed; no proof job | met, top proof open |
 | Static IR drop, power (estimates) | as A | 0.105%, 17.3 mW | 0.203%, 18.5 mW | IR passed, 92.4 mW | met |
 | Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | running at landing | not signed off at the top |
 
@@ -143,9 +143,10 @@ run judges with the B bank's views.
   fill logic survive (98, 99, 102, 103 and 107; 15 of 20 caught, against 14
   needed), and were not analysed. The mutants check of the bank flattens it,
   so the crossing check does not see the bank's copies there.
-- eqcheck has no job for the top's netlists, because the layout's scan port
-  registers drive the partitions' scan inputs, which the RTL ties to ports;
-  the top's equivalence rests on the sign-off command's equiv check.
+- The equivalence checker has no job for the top's netlists, because the
+  layout's scan port registers drive the partitions' scan inputs, which the
+  RTL ties to ports; the top's equivalence rests on the sign-off command's
+  equiv check.
 - The B rule of 150 ps is carried by the B SDCs (`set_max_transition 150`),
   which the electrical check reads. No limits entry can hold a B
   configuration to it, because the locked limits already set 200 ps and an
