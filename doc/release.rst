@@ -2,8 +2,7 @@
 Dunnart-BCE Release 1.0
 =======================
 
-Release 1.0 of Dunnart-BCE is the commit that adds this note. It holds two
-revisions of the block. The A-stepping is closed at 933.3 MHz at SS, 0.63 V and 100 C.
+Release 1.0 of Dunnart-BCE holds two revisions of the block. The A-stepping is closed at 933.3 MHz at SS, 0.63 V and 100 C.
 The B-stepping is the A-stepping's routed layout re-closed by an ECO to a
 hold uncertainty of 10 ps and a maximum transition of 150 ps, with four
 buffers added in the bank and no change in the tracker and the top. Both

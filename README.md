@@ -21,8 +21,7 @@ and `u_bank3` (`make pictures`, from the A-stepping layout of run 10, which runs
 
 ## Status
 
-Release 1.0 is the commit that adds `doc/release.rst`, and holds both
-revisions.
+Release 1.0 (`doc/release.rst`) holds both revisions.
 
 The A-stepping is signed off: its release runs give SIGNOFF PASS at every
 level and its own checks pass. In the B-stepping the bank and the tracker
