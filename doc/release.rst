@@ -43,17 +43,12 @@ Level           A-stepping     B-stepping     Own checks
 ==============  =============  =============  ===============
 bce_bank        SIGNOFF PASS   SIGNOFF PASS   passed (A and B)
 bce_tracker     SIGNOFF PASS   SIGNOFF PASS   passed (A and B)
-dunnart_bce     SIGNOFF PASS   running        passed (A and B)
+dunnart_bce     SIGNOFF PASS   SIGNOFF PASS   passed (A and B)
 ==============  =============  =============  ===============
 
-The A-stepping is signed off: its release runs give SIGNOFF PASS at every
-level and its own checks pass. In the B-stepping the bank and the tracker
-give SIGNOFF PASS in their release runs and the own checks of the B layouts
-pass, but the B top's release run had not ended when this release was
-committed, so the B-stepping is not signed off at the top. A run of the B
-top's figure-giving checks, made before the B tracker's repeat, passed all
-of them but levels, which found the first B tracker run failed (setup +161.6
-ps, hold +2.7 ps at 10 ps, 92.4 mW).
+Both revisions are signed off: the sign-off command gives SIGNOFF PASS in a
+release run at every level of each revision, and the own checks of both
+pass.
 
 3 Open Items
 ============

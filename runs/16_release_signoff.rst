@@ -41,7 +41,7 @@ bce_tracker    PASS       +45.0 ps    +13.0 ps   0.203%   18.5 mW   30/30, 20/20
 dunnart_bce    PASS       +161.6 ps   +7.7 ps    0.673%   92.4 mW   30/30, 15/20
 bce_bank_b     PASS       +60.7 ps    +5.3 ps    0.105%   17.3 mW   30/30, 18/20
 bce_tracker_b  PASS       +45.0 ps    +8.0 ps    0.203%   18.5 mW   30/30, 20/20
-dunnart_bce_b  running
+dunnart_bce_b  PASS       +161.6 ps   +2.7 ps    0.673%   92.4 mW   30/30, 15/20
 =============  =========  ==========  =========  =======  ========  ==========
 
 The own checks of both revisions passed (``own checks: 0 failed`` and
@@ -135,12 +135,17 @@ Top, A-stepping::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS dunnart_bce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Top, B-stepping (still running at the commit of this record; the lines it had printed)::
+Top, B-stepping::
 
     PASS  frozen       6 of 6 items passed, 86 s
     PASS  electrical   13 of 13 items passed, 92 s
     PASS  slack        42 of 42 items passed, 93 s
     PASS  equiv        6 of 6 items passed, 638 s
+    PASS  mutants      2 of 2 items passed, 3456 s
+    PASS  drc          3 of 3 items passed, 3473 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dunnart_bce_b: 31 passed; not applicable: antenna, rebuilt, faults
 
 Not Run
 =======

@@ -23,14 +23,9 @@ and `u_bank3` (`make pictures`, from the A-stepping layout of run 10, which runs
 
 Release 1.0 (`doc/release.rst`) holds both revisions.
 
-The A-stepping is signed off: its release runs give SIGNOFF PASS at every
-level and its own checks pass. In the B-stepping the bank and the tracker
-give SIGNOFF PASS in their release runs and the own checks of the B layouts
-pass, but the B top's release run had not ended when this release was
-committed, so the B-stepping is not signed off at the top. A run of the B
-top's figure-giving checks, made before the B tracker's repeat, passed all
-of them but levels, which found the first B tracker run failed (setup +161.6
-ps, hold +2.7 ps at 10 ps, 92.4 mW).
+Both revisions are signed off: the sign-off command gives SIGNOFF PASS in a
+release run at every level of each revision, and the own checks of both
+pass.
 
 The RTL is frozen (commit 3902e4c; one comment was added since), with the
 outline of every level. Later RTL changes need a reason from a report, a
@@ -92,8 +87,8 @@ A layouts after the ECO; every other limit is the A-stepping's:
 | ECO changes (own check) | at most 4% of instances | 4 of 33,503 | 0 of 39,371 | 0 of 9,496 | met |
 | Frozen against the A layout | clock tree, placement, pins, pin order, outline, logic | passed (4 cells added) | passed (before fill) | passed (before fill) | met |
 | Equivalence with the RTL | sign-off equiv, and a proof of each B netlist by the equivalence checker | equiv passed, proved | equiv passed, proved | equiv passed; no proof job | met, top proof open |
-| Static IR drop, power (estimates) | as A | 0.105%, 17.3 mW | 0.203%, 18.5 mW | IR passed, 92.4 mW | met |
-| Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | running at landing | not signed off at the top |
+| Static IR drop, power (estimates) | as A | 0.105%, 17.3 mW | 0.203%, 18.5 mW | 0.673%, 92.4 mW | met |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | PASS | signed off |
 
 ## B-Stepping ECO
 
