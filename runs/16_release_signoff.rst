@@ -152,6 +152,8 @@ Not Run
 
 The B top has no job of the equivalence checker (signoff/pending, top_equivalence_proof). The strict
 crossing check (make sim-crossing-strict) fails and stays a listed miss.
-CI's test command was not run in full on the release commit before it
-landed; its groups ran on earlier commits of this session, and the sign-off
-command's design check on the bank passed on the bench as released.
+CI's test command ran from a clean clone of commit 2111a79 with an empty
+HOME, beside the release runs: 18 of its 19 checks passed, and the top's
+sign-off check stopped in its goals check, on the locked die-area goal,
+which only a run with the layout measures. CI now leaves the goals out
+(commit 2ff7675); the whole test command was not run again after that.
