@@ -53,8 +53,8 @@ pass.
 3 Open Items
 ============
 
-The items below stay open in this release, each with its figure. The first
-three also stand in ``signoff/pending``.
+The items below stay open in this release, each with its figure. The second,
+under which a check fails, also stands in ``signoff/pending``.
 
 - Cells as placed are 181,621 (A) and 181,637 (B), against the
   requirements' estimate of about 109,000. The plan was corrected from the

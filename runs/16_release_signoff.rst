@@ -150,8 +150,8 @@ Top, B-stepping::
 Not Run
 =======
 
-The B top has no job of the equivalence checker (signoff/pending, top_equivalence_proof). The strict
-crossing check (make sim-crossing-strict) fails and stays a listed miss.
+The B top has no job of the equivalence checker. The strict crossing check
+(make sim-crossing-strict) fails and stays a listed miss (signoff/pending).
 CI's test command ran from a clean clone of commit 2111a79 with an empty
 HOME, beside the release runs: 18 of its 19 checks passed, and the top's
 sign-off check stopped in its goals check, on the locked die-area goal,

@@ -30,7 +30,8 @@ pass.
 The RTL is frozen (commit 3902e4c; one comment was added since), with the
 outline of every level. Later RTL changes need a reason from a report, a
 review finding or a failing test. The open items are listed below the
-tables, and in `signoff/pending`.
+tables. `signoff/pending` holds the one of them under which a check fails,
+the strict crossing check at a core reset.
 
 ## Results
 
