@@ -2799,19 +2799,11 @@ module dunnart_bce_tb;
         0: begin
           if (!traffic.take_specific_id(id)) fail($sformatf("reuse flush sweep: block %0d in use", id));
           traffic.hold[id] = 1;
-          c = new();
-          c.block_id[0] = id;
-          c.block_id[1] = id ^ 1;
-          c.aim(0, first, make_index(id % 4, 1, 100, 5), 1'($urandom), 3'd0, 8'd0);
-          c.aim(1, first, make_index((id + 1) % 4, 1, 100, 6), 1'($urandom), 3'd0, 8'd0);
+          c = low_block(id, first, make_index(id % 4, 1, 100, 5), make_index((id + 1) % 4, 1, 100, 6), 2'b11);
           traffic.fetch_queue.push_back(c);
         end
         12: begin
-          c = new();
-          c.block_id[0] = id;
-          c.block_id[1] = id ^ 1;
-          c.aim(0, second, make_index(id % 4, 1, 101, 7), 1'($urandom), 3'd0, 8'd0);
-          c.aim(1, second, make_index((id + 1) % 4, 1, 101, 8), 1'($urandom), 3'd0, 8'd0);
+          c = low_block(id, second, make_index(id % 4, 1, 101, 7), make_index((id + 1) % 4, 1, 101, 8), 2'b11);
           traffic.fetch_queue.push_back(c);
           traffic.expected_violations[5]++;
         end
