@@ -222,12 +222,4 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || $cap_pins > 0} {
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def
 
-write_verilog $build_dir/final_with_fill.v
-set channel [open $build_dir/final_with_fill.v]
-set text [read $channel]
-close $channel
-set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+\s+\S+\s*\(\);\s*$}]
-set channel [open $build_dir/final.v w]
-puts -nonewline $channel [join $kept "\n"]
-close $channel
-file delete $build_dir/final_with_fill.v
+write_netlist_without_fill $build_dir/final.v

@@ -46,15 +46,4 @@ write_summary 5_finish
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def
 
-# Fill, decap and taps have no timing view, so the writer cannot leave them
-# out by library cell. They have no pins either, and their one-line
-# instances are dropped from the text.
-write_verilog $build_dir/final_with_fill.v
-set channel [open $build_dir/final_with_fill.v]
-set text [read $channel]
-close $channel
-set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+\s+\S+\s*\(\);\s*$}]
-set channel [open $build_dir/final.v w]
-puts -nonewline $channel [join $kept "\n"]
-close $channel
-file delete $build_dir/final_with_fill.v
+write_netlist_without_fill $build_dir/final.v

@@ -55,26 +55,9 @@ if {$view eq "constraints"} {
 
 # ---- Timing view ----------------------------------------------------------
 
-# The port driver would be counted into every arc of the view, so the
-# constraints are read without set_driving_cell. A B-stepping file sources
-# the A-stepping's beside it, which is read in its place.
-proc view_lines {file} {
-    set channel [open $file]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set kept {}
-    foreach line $lines {
-        if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]} $line -> name]} {
-            lappend kept {*}[view_lines [file join [file dirname $file] $name]]
-        } elseif {![regexp {^\s*set_driving_cell\M} $line]} {
-            lappend kept $line
-        }
-    }
-    return $kept
-}
 set view_sdc $work_dir/${level}_view_$corner.sdc
 set channel [open $view_sdc w]
-puts $channel [join [view_lines $sdc] "\n"]
+puts $channel [join [view_constraint_lines $sdc] "\n"]
 close $channel
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]
@@ -91,15 +74,6 @@ if {$corner ne "slow"} {
 write_abstract_lef -bloat_occupied_layers $work_dir/$level.lef
 deliver $work_dir/$level.lef $level.lef "^MACRO $level\$"
 
-# Fill, decap and taps have no timing view, so they are taken out of the
-# text. Power pins are left out.
-write_verilog $work_dir/${level}_with_fill.v
-set channel [open $work_dir/${level}_with_fill.v]
-set text [read $channel]
-close $channel
-set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+\s+\S+\s*\(\);\s*$}]
-set channel [open $work_dir/$level.v w]
-puts -nonewline $channel [join $kept "\n"]
-close $channel
-file delete $work_dir/${level}_with_fill.v
+# Power pins are left out
+write_netlist_without_fill $work_dir/$level.v
 deliver $work_dir/$level.v $level.v "^module $level\\M"

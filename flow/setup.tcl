@@ -97,6 +97,41 @@ proc set_wire_values {} {
     set_wire_rc -clock -layer $clock_wire_layer
 }
 
+# ---- Files shared by the stages ---------------------------------------------
+
+# Fill, decap and taps have no timing view, so the netlist writer cannot
+# leave them out by library cell. They have no pins either, and their
+# one-line instances are dropped from the text.
+proc write_netlist_without_fill {file} {
+    write_verilog $file.with_fill
+    set channel [open $file.with_fill]
+    set text [read $channel]
+    close $channel
+    set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+\s+\S+\s*\(\);\s*$}]
+    set channel [open $file w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    file delete $file.with_fill
+}
+
+# Constraints for a timing view: the port driver would be counted into every
+# arc, so set_driving_cell is left out. A B-stepping file sources the
+# A-stepping's beside it, which is copied in its place.
+proc view_constraint_lines {file} {
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]} $line -> name]} {
+            lappend kept {*}[view_constraint_lines [file join [file dirname $file] $name]]
+        } elseif {![regexp {^\s*set_driving_cell\M} $line]} {
+            lappend kept $line
+        }
+    }
+    return $kept
+}
+
 # ---- Checks shared by the stages ------------------------------------------
 
 proc check_constrained {stage} {

@@ -22,25 +22,8 @@ read_views_liberty $corner
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 
-# The port driver would be counted into every arc of the view, so the
-# constraints are read without set_driving_cell.
-# A B-stepping file sources the A-stepping's, which is copied in its place.
-proc view_constraints {file} {
-    set channel [open $file]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set kept {}
-    foreach line $lines {
-        if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]} $line -> name]} {
-            lappend kept {*}[view_constraints [file join [file dirname $file] $name]]
-        } elseif {![regexp {^\s*set_driving_cell\M} $line]} {
-            lappend kept $line
-        }
-    }
-    return $kept
-}
 set channel [open $view_dir/view_$corner.sdc w]
-puts $channel [join [view_constraints $sdc_file] "\n"]
+puts $channel [join [view_constraint_lines $sdc_file] "\n"]
 close $channel
 read_constraints $view_dir/view_$corner.sdc
 set_propagated_clock [all_clocks]
