@@ -156,4 +156,6 @@ CI's test command ran from a clean clone of commit 2111a79 with an empty
 HOME, beside the release runs: 18 of its 19 checks passed, and the top's
 sign-off check stopped in its goals check, on the locked die-area goal,
 which only a run with the layout measures. CI now leaves the goals out
-(commit 2ff7675); the whole test command was not run again after that.
+(commit 2ff7675). The whole test command then ran from a clean clone of
+commit 288685b with an empty HOME: 19 passed, 0 failed, in 18 minutes 51
+seconds.
