@@ -80,6 +80,35 @@ equiv-bad-bce_bank: $(SYNTH_BUILD)/bce_bank/synth.stamp
 	    $(SYNTH_BUILD)/bce_bank/eqcheck_bad $(call design_files,bce_bank); \
 	    status=$$?; echo "eqcheck exit $$status, 1 expected"; [ $$status -eq 1 ]
 
+# ---- Equivalence of the top ------------------------------------------------------------
+
+.PHONY: equiv-dunnart_bce equiv-bad-dunnart_bce equiv-b-dunnart_bce
+
+# The routed top against its RTL, with the partitions as boxes. The rule
+# reads the layout as it stands and fails where it is missing.
+equiv-dunnart_bce:
+	tools/eqcheck.sh dunnart_bce $(SYNTH_BUILD)/dunnart_bce/final.v $(SYNTH_BUILD)/dunnart_bce/synth_stages \
+	    $(SYNTH_BUILD)/dunnart_bce/eqcheck $(call design_files,dunnart_bce)
+
+# The job must fail on the routed top with one gate of its own changed
+# (AND2 to OR2). Its log must also give the verdict, so that exit 1 cannot
+# come from anything but the proof.
+equiv-bad-dunnart_bce:
+	@mkdir -p $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/netlist
+	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(SYNTH_BUILD)/dunnart_bce/final.v \
+	    > $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/netlist/final.v
+	! cmp -s $(SYNTH_BUILD)/dunnart_bce/final.v $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/netlist/final.v
+	tools/eqcheck.sh dunnart_bce $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/netlist/final.v \
+	    $(SYNTH_BUILD)/dunnart_bce/synth_stages $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/work \
+	    $(call design_files,dunnart_bce); \
+	    status=$$?; echo "eqcheck exit $$status, 1 expected"; [ $$status -eq 1 ]
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/work/eqcheck.log
+
+# The B top's routed netlist, after the ECO, against the unchanged RTL
+equiv-b-dunnart_bce:
+	tools/eqcheck.sh dunnart_bce $(SYNTH_BUILD)/b/dunnart_bce/final.v $(SYNTH_BUILD)/dunnart_bce/synth_stages \
+	    $(SYNTH_BUILD)/b/dunnart_bce/eqcheck $(call design_files,dunnart_bce)
+
 # ---- Versions ---------------------------------------------------------------------------
 
 # Part of the content digest, so that a new tool reruns the stages
