@@ -419,8 +419,9 @@ logic leaves reset, unless the ring is held in reset, which delays it.
 6.2 Core Reset Alone
 --------------------
 
-A core reset alone clears every clk-domain register. The counter table is
-cleared to zero, the WCB and the retire queue are emptied, every block is
+A core reset alone clears every clk-domain register except the
+configuration copy and the handshake's acknowledge and held status word.
+The counter table is cleared to zero, the WCB and the retire queue are emptied, every block is
 freed, and the histories, epochs, counts, status counters and tie pointer
 return to zero. Lookups and events in flight are lost without an answer.
 The ring keeps running. Its registers keep their values, reads and writes are
@@ -428,11 +429,10 @@ served during the reset, and the core captures the ring-side configuration
 again, with any write made meanwhile, before fe_ready rises. Until that
 transfer the tracker computes fe_prio_order and fe_throttle with the reset
 values of PRIO_SHIFT (3) and THROTTLE_T0..T3 (0, no throttle), not with the
-ring registers. Status registers read over the ring during the reset return
-either the last snapshot or the cleared values, and the first transfer after
-the reset brings counts that restart from zero. A read whose capture by the
-ring falls within two ring_clk cycles of the reset's first clk edge can
-return a mix of the two, bit by bit. This is an open item.
+ring registers. The handshake goes on through the reset, so a status
+register read over the ring during the reset returns either the last
+snapshot or the cleared values, each word whole, and the first transfer
+after the reset brings counts that restart from zero.
 
 6.3 Ring Reset Alone
 --------------------

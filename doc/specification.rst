@@ -839,7 +839,14 @@ about 6 ring cycles old.
 
 The status counters (LOOKUPS_LOST, LOOKUPS_LOST_TO_FILL, UPDATES_APPLIED,
 UPDATES_DROPPED, RETIRES_QUEUED, RETIRES_DROPPED) and the low-confidence
-counts are clk-domain values cleared by the core reset.
+counts are clk-domain values cleared by the core reset. The acknowledge and
+the held status word take no core reset, and the clk side answers every
+request during a core reset, taking the status but not the configuration.
+The cleared counts therefore reach the ring in a transfer, and the held
+word never changes under a capture by the ring. A ring reset clears the
+request and the ring's status copy. The first round after it starts a
+transfer without ending one, so it takes no status, and a status read
+returns 0 until the first whole transfer.
 
 8 Floorplan
 ===========

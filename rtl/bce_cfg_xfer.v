@@ -20,6 +20,7 @@ module bce_cfg_xfer #(
 );
 
     reg                    request;
+    reg                    started;
     reg [CFG_WIDTH-1:0]    cfg_held;
     reg [STATUS_WIDTH-1:0] status_copy;
     wire                   ack_ring;
@@ -48,13 +49,19 @@ module bce_cfg_xfer #(
         end
     end
 
+    // The first round after a ring reset starts a transfer without ending
+    // one, so it takes no status.
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             request     <= 1'b0;
+            started     <= 1'b0;
             status_copy <= {STATUS_WIDTH{1'b0}};
         end else if (ring_done) begin
             request     <= !request;
-            status_copy <= status_held;
+            started     <= 1'b1;
+            if (started) begin
+                status_copy <= status_held;
+            end
         end
     end
 
@@ -78,15 +85,22 @@ module bce_cfg_xfer #(
         end
     end
 
+    // The acknowledge and the held status word take no core reset, because
+    // clearing either could change the word under a capture by the ring. The
+    // handshake goes on through the reset, which clears the status counters,
+    // so their reset values reach the ring in a transfer.
+    always @(posedge clk) begin
+        ack_reg     <= req_core;
+        if (core_capture) begin
+            status_held <= status_core;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            ack_reg     <= 1'b0;
-            valid_reg   <= 1'b0;
-            status_held <= {STATUS_WIDTH{1'b0}};
+            valid_reg <= 1'b0;
         end else if (core_capture) begin
-            ack_reg     <= req_core;
-            valid_reg   <= 1'b1;
-            status_held <= status_core;
+            valid_reg <= 1'b1;
         end
     end
 

@@ -27,11 +27,9 @@ module bce_cfg_xfer_check #(
 
   logic [CFG_WIDTH-1:0]    cfg_before [2];
   logic [STATUS_WIDTH-1:0] status_before [2];
-  realtime                 reset_ns = -1.0;
   bit                      core_reset_seen = 1'b0;
   bit                      ring_reset_seen = 1'b0;
   bit                      judged;
-  realtime                 ring_edge_ns [2] = '{-1.0, -1.0};
 
   assign judged = core_reset_seen && ring_reset_seen;
 
@@ -53,34 +51,14 @@ module bce_cfg_xfer_check #(
     cfg_before[0] <= cfg_held;
   end
 
-  // A core reset clears status_held without a handshake, and the ring can
-  // capture it while it changes. A change with a core reset edge in the
-  // window is reported as a note and not as an error, because the rule holds
-  // only outside the core reset. +crossing_strict makes it an error, which
-  // the listed miss of make sim-crossing-strict shows.
-  bit strict;
-
-  initial strict = $test$plusargs("crossing_strict");
-
-  always @(posedge clk) begin
-    if (rst_n !== 1'b1) reset_ns <= $realtime;
-  end
-
   // status, captured on ring_clk
   always @(posedge ring_clk) begin
     if (judged && ring_capture === 1'b1 && (status_held !== status_before[0] || status_held !== status_before[1])) begin
-      if (reset_ns >= ring_edge_ns[1] && !strict) begin
-        $display("CROSSING NOTE %m: status_held %h captured at %0t within two ring_clk edges of its clear by the core reset",
-                 status_held, $realtime);
-      end else begin
-        $error("%m: status_held %h captured at %0t, held %h and %h at the two ring_clk edges before", status_held,
-               $realtime, status_before[1], status_before[0]);
-      end
+      $error("%m: status_held %h captured at %0t, held %h and %h at the two ring_clk edges before", status_held,
+             $realtime, status_before[1], status_before[0]);
     end
     status_before[1] <= status_before[0];
     status_before[0] <= status_held;
-    ring_edge_ns[1]  <= ring_edge_ns[0];
-    ring_edge_ns[0]  <= $realtime;
   end
 
 endmodule
@@ -94,7 +72,7 @@ bind bce_cfg_xfer bce_cfg_xfer_check #(
   .rst_n        (rst_n),
   .ring_rst_n   (ring_rst_n),
   .core_capture (rst_n && core_capture),
-  .ring_capture (ring_rst_n && ring_done),
+  .ring_capture (ring_rst_n && ring_done && started),
   .cfg_held     (cfg_held),
   .status_held  (status_held)
 );
