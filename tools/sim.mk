@@ -27,7 +27,7 @@ define bench_verdict
 grep -v '^- ' $(1) | tail -n 1
 endef
 
-.PHONY: sim-verilator sim-poppy $(addprefix sim-poppy-,$(BENCH_TESTS)) sim-seeds sim-seeds-bad sim-crossing-bad sim-crossing-strict
+.PHONY: sim-verilator sim-poppy $(addprefix sim-poppy-,$(BENCH_TESTS)) sim-seeds sim-seeds-bad sim-crossing-bad sim-crossing-reset-bad sim-crossing-strict
 
 # ---- File list ------------------------------------------------------------------
 
@@ -146,14 +146,28 @@ sim-crossing-bad: $(CROSSING_BAD_BUILD)/V$(BENCH_TOP)
 	    grep -q "dut\.$$instance\..*u_crossing_check: cfg_held" $(CROSSING_BAD_BUILD)/ring.log || exit 1; \
 	done
 
-# ---- Listed miss ----------------------------------------------------------------
+# A core reset that clears the held status word and the acknowledge, as the
+# handshake once did. The ring then captures the word while it changes, and
+# the crossing check must report it in the core reset run.
+CROSSING_RESET_BUILD := $(SIM_BUILD)/crossing_reset_bad
 
-# The crossing check with no allowance at a core reset. It fails while a core
-# reset clears status_held under a capture by the ring, which the README lists
-# as an open item; it is run by hand and is in no passing target.
+$(CROSSING_RESET_BUILD)/V$(BENCH_TOP): $(SIM_BUILD)/files.f tests/cases/crossing/status_reset_clear.sed
+	rm -rf $(CROSSING_RESET_BUILD); mkdir -p $(CROSSING_RESET_BUILD)/rtl
+	sed -f tests/cases/crossing/status_reset_clear.sed rtl/bce_cfg_xfer.v > $(CROSSING_RESET_BUILD)/rtl/bce_cfg_xfer.v
+	! cmp -s rtl/bce_cfg_xfer.v $(CROSSING_RESET_BUILD)/rtl/bce_cfg_xfer.v
+	sed 's|^rtl/bce_cfg_xfer.v$$|$(CROSSING_RESET_BUILD)/rtl/bce_cfg_xfer.v|' $< > $(CROSSING_RESET_BUILD)/files.f
+	$(VERILATOR_BUILD) -Mdir $(CROSSING_RESET_BUILD) -f $(CROSSING_RESET_BUILD)/files.f \
+	    > $(CROSSING_RESET_BUILD)/build.log 2>&1 || { tail -n 40 $(CROSSING_RESET_BUILD)/build.log; exit 1; }
+
+sim-crossing-reset-bad: $(CROSSING_RESET_BUILD)/V$(BENCH_TOP)
+	-$< +test=core_reset +period_ns=$(BENCH_PERIOD) +verilator+error+limit+100000 > $(CROSSING_RESET_BUILD)/core_reset.log 2>&1
+	grep -m 5 'status_held .* captured at' $(CROSSING_RESET_BUILD)/core_reset.log
+
+# The core reset run with the crossing check, which once failed while a core
+# reset cleared the held status word under a capture by the ring
 sim-crossing-strict: $(SIM_BUILD)/verilator/V$(BENCH_TOP)
 	mkdir -p $(SIM_BUILD)/strict
-	$< +test=core_reset +crossing_strict +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/strict/core_reset.log 2>&1; \
-	status=$$?; grep -c 'status_held .* captured at' $(SIM_BUILD)/strict/core_reset.log; \
+	$< +test=core_reset +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/strict/core_reset.log 2>&1; \
+	status=$$?; echo "status_held captures reported: $$(grep -c 'status_held .* captured at' $(SIM_BUILD)/strict/core_reset.log)"; \
 	verdict=$$($(call bench_verdict,$(SIM_BUILD)/strict/core_reset.log)); echo "$$verdict"; \
 	[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]
