@@ -113,7 +113,7 @@ CI_LAYOUT := layout-ci equiv-bce_bank equiv-bad-bce_bank early-bce_bank
 CI_BENCH  := signoff-ci-bce_bank signoff-ci-bce_tracker
 CI_TOP    := signoff-ci-dunnart_bce
 CI_EARLY  := early-bce_tracker early-dunnart_bce reset-x reset-x-bad layout-figures-bad \
-             signoff-validate eco-count-bad handoff-bad
+             signoff-validate eco-count-bad handoff-bad sim-crossing-reset-bad
 CI_SIM    := sim-verilator sim-seeds sim-seeds-bad sim-crossing-bad
 TESTS     := $(CI_TOP) $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY) $(CI_SIM)
 
@@ -147,8 +147,10 @@ test:
 
 # The project's own checks of the routed levels, each with the case that
 # must make it fail. Every check runs, and the target fails if any failed.
-OWN_CHECKS   := checks-flat checks-flat-bad layout-figures layout-figures-bad checks-sim checks-sim-bad
-OWN_CHECKS_B := checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad equiv-b-bce_bank equiv-b-bce_tracker
+OWN_CHECKS   := checks-flat checks-flat-bad layout-figures layout-figures-bad checks-sim checks-sim-bad \
+                equiv-dunnart_bce equiv-bad-dunnart_bce
+OWN_CHECKS_B := checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad equiv-b-bce_bank equiv-b-bce_tracker \
+                equiv-b-dunnart_bce
 
 .PHONY: own-checks own-checks-b checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad
 
@@ -160,9 +162,9 @@ own-checks:
 	echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
 # The B-stepping's layouts through the same checks, with its constraints,
-# and the B partitions' netlists proved equal to the RTL. The failing cases
-# are those of the A-stepping (equiv-bad-bce_bank for the proof); the reset
-# check reads the RTL, which both steppings share.
+# and every B netlist proved equal to the RTL. The failing cases are those
+# of the A-stepping (equiv-bad-bce_bank and equiv-bad-dunnart_bce for the
+# proofs), and the reset check reads the RTL, which both steppings share.
 B_CHECK_LOGS := build/checks/b
 
 checks-flat-b:
@@ -213,26 +215,30 @@ own-checks-b:
 # a failure.
 SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix _b,$(LEVELS))
 SIGNOFF_CORES   ?= 4
-SIGNOFF_JOBS    ?= 4
+SIGNOFF_JOBS    ?= 5
 SIGNOFF_FLAGS   ?= --release
 SIGNOFF_LOGS    := build/signoff-logs
 
-.PHONY: signoff layouts own-checks-all $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+.PHONY: signoff layouts own-checks-all signoff-handoff $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
 layouts: $(addprefix finish-,$(LEVELS)) $(addprefix eco-,$(LEVELS))
 
 define signoff_run
 signoff-run-$(1):
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	    echo $$$$? > $(SIGNOFF_LOGS)/$(1).status; tail -n 1 $(SIGNOFF_LOGS)/$(1).log
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
 
-# The tops run one after the other: the mutants check of a top held up to
-# four processes of 7 to 9 GB each, and two tops at once ran out of memory.
+# The two tops run side by side with three threads each: the mutants check
+# of a top holds one equivalence process of 7 to 9 GB a thread, and two tops
+# at four threads each ran out of memory.
+SIGNOFF_CORES_TOP ?= 3
+signoff-run-dunnart_bce:   private SIGNOFF_CORES = $(SIGNOFF_CORES_TOP)
+signoff-run-dunnart_bce_b: private SIGNOFF_CORES = $(SIGNOFF_CORES_TOP)
 signoff-run-dunnart_bce:   signoff-run-bce_bank signoff-run-bce_tracker
-signoff-run-dunnart_bce_b: signoff-run-bce_bank_b signoff-run-bce_tracker_b signoff-run-dunnart_bce
+signoff-run-dunnart_bce_b: signoff-run-bce_bank_b signoff-run-bce_tracker_b
 
 # The own checks of both revisions, beside the runs
 own-checks-all:
@@ -242,14 +248,20 @@ own-checks-all:
 	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/own-checks-b.status; tail -n 1 $(SIGNOFF_LOGS)/own-checks-b.log
 
-# The partitions' runs four at a time, the tops after them, one by one, and
-# the own checks in a free slot; the hand-off views follow. The verdict counts every
-# run, both sets of own checks and the views.
-signoff: layouts
-	@rm -rf $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) own-checks-all
+# The hand-off views, beside the runs
+signoff-handoff:
+	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/handoff.status; tail -n 1 $(SIGNOFF_LOGS)/handoff.log
+
+# The partitions' runs four at a time with the own checks beside them, then
+# both tops and the hand-off views. The verdict counts every run, both sets
+# of own checks and the views.
+signoff: layouts
+	@rm -rf $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(LAYOUT_PARTITIONS)) \
+	    $(addsuffix _b,$(addprefix signoff-run-,$(LAYOUT_PARTITIONS))) own-checks-all signoff-handoff \
+	    signoff-run-dunnart_bce signoff-run-dunnart_bce_b
 	@status=0; \
 	for item in $(SIGNOFF_CONFIGS) own-checks own-checks-b handoff; do \
 	    printf '%-16s exit %s  %s\n' $$item "$$(cat $(SIGNOFF_LOGS)/$$item.status)" "$$(tail -n 1 $(SIGNOFF_LOGS)/$$item.log)"; \

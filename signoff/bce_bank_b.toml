@@ -45,7 +45,11 @@ uncertainty_ns = [0.010, 0.030]
 # and the outline, pins and pin order with them. Fill and decap are remade
 # in the same places around the new buffers. The power grid's special nets
 # are compared by the ECO's own change count (make eco-count).
+# The start is the A layout as routed, before fill. It holds every start
+# cell, the clock tree, pins and outline, and it differs from the B layout
+# even where the ECO changes nothing, which the command requires of a start.
+# Fill is in no frozen kind.
 [frozen]
-start  = "build/bce_bank/final.def"
+start  = "build/bce_bank/4_route.def"
 keep   = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the B-stepping may only size cells, swap their threshold voltage and add buffers"

@@ -45,11 +45,10 @@ uncertainty_ns = [0.010, 0.030]
 # and the outline, pins and pin order with them. Fill and decap are remade
 # in the same places around the new buffers. The power grid's special nets
 # are compared by the ECO's own change count (make eco-count).
-# The ECO changes nothing at this level, so its B layout equals the A
-# layout byte for byte, and the command refuses a start that is the final
-# layout itself. The start is the A layout as routed, before fill, which
-# holds every start cell, the clock tree, pins and outline; fill is in no
-# frozen kind.
+# The start is the A layout as routed, before fill. It holds every start
+# cell, the clock tree, pins and outline, and it differs from the B layout
+# even where the ECO changes nothing, which the command requires of a start.
+# Fill is in no frozen kind.
 [frozen]
 start  = "build/bce_tracker/4_route.def"
 keep   = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
