@@ -552,7 +552,8 @@ module dunnart_bce_tb;
     repeat (25) @(ring_done);
   endtask
 
-  task automatic drain();
+  // Without settle, the ring is not waited for and the back end is left off
+  task automatic drain(bit settle = 1);
     bit  saved_retire_on;
     real saved_flush_rate;
     int  saved_retire_age;
@@ -609,7 +610,11 @@ module dunnart_bce_tb;
     traffic.retire_age        = saved_retire_age;
     traffic.retire_pairs_only = saved_pairs;
     traffic.retire_odd_first  = saved_odd_first;
-    quiesce();
+    if (settle) begin
+      quiesce();
+    end else begin
+      traffic.backend_on = 0;
+    end
   endtask
 
   task automatic read_status();
@@ -3121,6 +3126,264 @@ module dunnart_bce_tb;
     check_status("buffer");
   endtask
 
+  // ---- Writeback timing of every buffer entry --------------------------------
+
+  localparam int SWEEP_PROBE_ROW  = 90;
+  localparam int SWEEP_TARGET_ROW = 91;
+  localparam int SWEEP_FILLER_ROW = 30;
+  localparam int SWEEP_CLEAR_ROW  = 64;
+  localparam int SWEEP_TAIL       = 10;
+  localparam int SWEEP_SEARCH     = 40;
+
+  int sweep_fill_loss;
+  int sweep_clears;
+
+  // One lookup of the probe counter in array 0 of a bank, from block 0 or 1
+  function automatic bce_fetch_cycle sweep_probe(int bank, int position);
+    bce_fetch_cycle c;
+    c = new();
+    c.block_id[position] = traffic.take_id(position);
+    if (c.block_id[position] < 0) fail("writeback sweep: no free block id");
+    c.aim(2 * position, 1, make_index(bank, 0, SWEEP_PROBE_ROW, 4), 1, 0, 0);
+    return c;
+  endfunction
+
+  function automatic bit sweep_probe_at(int k, int burst_cycle, int gap);
+    return (k >= burst_cycle - 1 && k <= burst_cycle + SWEEP_TAIL) || k >= burst_cycle + gap - 1;
+  endfunction
+
+  // The target row is the only one in array 0. Leaders of one cycle take the
+  // lowest, highest, second lowest and second highest free entries, so a
+  // burst of fillers in arrays 1 to 3 puts the target into the chosen entry.
+  // The probes hold array 0's read port, so the target's fill turns urgent
+  // and loses one probe. A reset of the target counter follows gap cycles
+  // after the target's allocation and loses a second probe only when the
+  // entry has been written back and the row must be read again.
+  task automatic writeback_run(int bank, int entry, int idle, int gap, output bit missed, output int first_loss);
+    int             burst_cycle;
+    int             rank;
+    int             fillers;
+    int             pair_ids [$];
+    int             reset_id;
+    int             edge_number;
+    int             retire_edge;
+    int             losses;
+    int             last;
+    bit [14:0]      target;
+    bce_fetch_cycle c;
+    bce_fetch_cycle idle_cycle;
+    core_inputs_t   be;
+    bit [3:0]       valid;
+    bit [3:0]       high;
+
+    writeback_clear(bank, idle);
+    target = make_index(bank, 0, SWEEP_TARGET_ROW, 9);
+    if (entry < 8) begin
+      burst_cycle = entry / 2;
+      rank        = 2 * (entry % 2);
+    end else begin
+      burst_cycle = (15 - entry) / 2;
+      rank        = 1 + 2 * ((15 - entry) % 2);
+    end
+
+    // burst blocks, one pair a cycle, then the reset's block
+    fillers = 0;
+    for (int cycle = 0; cycle <= burst_cycle; cycle++) begin
+      int ports;
+      ports = (cycle < burst_cycle) ? 4 : rank + 1;
+      c = new();
+      for (int b = 0; b < 2; b++) begin
+        int id;
+        id = -1;
+        if (2 * b < ports) begin
+          id = traffic.take_id(b);
+          if (id < 0) fail("writeback sweep: no free block id");
+          traffic.hold[id] = 1;
+          c.block_id[b] = id;
+        end
+        pair_ids.push_back(id);
+      end
+      for (int p = 0; p < ports; p++) begin
+        if (cycle == burst_cycle && p == rank) begin
+          c.aim(p, 2, target, 1, 0, 0);
+        end else begin
+          c.aim(p, 2, make_index(bank, 1 + fillers % 3, SWEEP_FILLER_ROW + fillers, 0), 1, 0, 0);
+          fillers++;
+        end
+      end
+      present(c, edge_number);
+    end
+    reset_id = traffic.take_id(0);
+    if (reset_id < 0) fail("writeback sweep: no free block id");
+    traffic.hold[reset_id] = 1;
+    c = new();
+    c.block_id[0] = reset_id;
+    c.aim(0, 2, target, 1, 0, 0);
+    present(c, edge_number);
+
+    wait_edge(edge_number + 12);
+    for (int cycle = 0; cycle <= burst_cycle; cycle++) begin
+      int ports;
+      ports = (cycle < burst_cycle) ? 4 : rank + 1;
+      be = '0;
+      for (int p = 0; p < ports; p++) add_resolution(be, p, pair_ids[2 * cycle + p / 2], p % 2, 0);
+      send(be, edge_number);
+    end
+    be = '0;
+    add_resolution(be, 0, reset_id, 0, 1);
+    send(be, edge_number);
+
+    // retirements from edge R, lookup cycle k at edge R+3+k
+    last = burst_cycle + gap + SWEEP_TAIL;
+    idle_cycle = new();
+    for (int cycle = 0; cycle <= burst_cycle; cycle++) begin
+      traffic.backend_queue.push_back(retire_of(pair_ids[2 * cycle], pair_ids[2 * cycle + 1]));
+    end
+    for (int k = burst_cycle + 1; k < burst_cycle + gap; k++) traffic.backend_queue.push_back('0);
+    traffic.backend_queue.push_back(retire_of(reset_id, -1));
+    repeat (3) traffic.fetch_queue.push_back(idle_cycle);
+    for (int k = 0; k <= last; k++) begin
+      traffic.fetch_queue.push_back(sweep_probe_at(k, burst_cycle, gap) ? sweep_probe(bank, k % 2) : idle_cycle);
+    end
+    @(cycle_done);
+    retire_edge = model.edge_count;
+
+    losses     = 0;
+    first_loss = -1;
+    for (int k = 0; k <= last; k++) begin
+      if (!sweep_probe_at(k, burst_cycle, gap)) continue;
+      answer_of(retire_edge + 3 + k, valid, high);
+      if (!valid[2 * (k % 2)]) fail($sformatf("writeback sweep: probe %0d of bank %0d not answered", k, bank));
+      if (!high[2 * (k % 2)]) begin
+        losses++;
+        if (first_loss < 0) first_loss = k - burst_cycle;
+      end
+    end
+    while (traffic.fetch_queue.size() > 0 || traffic.backend_queue.size() > 0) @(cycle_done);
+    foreach (pair_ids[i]) begin
+      if (pair_ids[i] >= 0) traffic.release_id(pair_ids[i]);
+    end
+    traffic.release_id(reset_id);
+
+    if (losses < 1 || losses > 2) begin
+      fail($sformatf("writeback sweep: bank %0d entry %0d WB_IDLE %0d gap %0d, %0d probes lost, expected 1 or 2", bank,
+                     entry, idle, gap, losses));
+    end
+    missed = losses == 2;
+
+    // A reset that met the entry in its writeback cycle must still reach the array
+    c = new();
+    c.block_id[0] = traffic.take_id(0);
+    c.aim(0, 1, target, 1, 0, 0);
+    present(c, edge_number);
+    answer_of(edge_number, valid, high);
+    expect_equal($sformatf("writeback sweep: bank %0d entry %0d WB_IDLE %0d gap %0d, counter after the reset", bank,
+                           entry, idle, gap), high[0], 0);
+
+    // the last retirement's row is written back by then, so the buffer is empty
+    drain(0);
+    cycles(idle + 14);
+  endtask
+
+  // Eight new rows in two cycles leave eight entries free. An entry that
+  // never left makes it seven, and the writeback for room that follows
+  // empties it, being the oldest of its array. Without this a stuck entry
+  // would hold a row of the last run and move the next target elsewhere.
+  // Two sets of rows take turns, so that no row of this step finds a stuck
+  // entry left by the step before.
+  task automatic writeback_clear(int bank, int idle);
+    bit [14:0]      indices [$];
+    int             ids [$];
+    int             retire_edge;
+    bce_fetch_cycle none [$];
+    sweep_clears++;
+    for (int i = 0; i < 8; i++) begin
+      indices.push_back(make_index(bank, 1 + i % 3, SWEEP_CLEAR_ROW + 8 * (sweep_clears % 2) + i, 5));
+    end
+    prepare_pairs(indices, 0, ids);
+    retire_and_look_up(ids, none, retire_edge);
+    cycles(idle + 14);
+  endtask
+
+  // Smallest gap at which the reset finds the entry written back, searched
+  // from the last one found. Both the gap and the one before it are run.
+  task automatic writeback_search(int bank, int entry, int idle, inout int start, output int first_miss);
+    bit missed;
+    int loss;
+    int gap;
+
+    first_miss = -1;
+    gap = start - 1;
+    writeback_run(bank, entry, idle, gap, missed, loss);
+    if (sweep_fill_loss < 0) sweep_fill_loss = loss;
+    expect_equal($sformatf("writeback sweep: bank %0d entry %0d, cycle of the urgent fill", bank, entry), loss,
+                 sweep_fill_loss);
+    if (missed) begin
+      while (missed && gap > 1) begin
+        gap--;
+        writeback_run(bank, entry, idle, gap, missed, loss);
+      end
+      if (!missed) first_miss = gap + 1;
+    end else begin
+      while (!missed && gap < start + SWEEP_SEARCH) begin
+        gap++;
+        writeback_run(bank, entry, idle, gap, missed, loss);
+      end
+      if (missed) first_miss = gap;
+    end
+    if (first_miss < 0) begin
+      fail($sformatf("writeback sweep: bank %0d entry %0d WB_IDLE %0d, no writeback seen", bank, entry, idle));
+    end else begin
+      start = first_miss;
+    end
+  endtask
+
+  // The interface leaves the writeback cycle free, so each entry is held
+  // only to a shift of exactly the change of WB_IDLE between two settings.
+  // The second setting has bits 0 and 5 set, which the first has not.
+  task automatic writeback_sweep();
+    int        idles [2];
+    int        first_miss [BANKS][16][2];
+    int        start;
+    bit [14:0] probes [$];
+    string     line;
+
+    idles = '{2, 35};
+    sweep_fill_loss = -1;
+    traffic.fetch_on        = 0;
+    traffic.backend_on      = 0;
+    traffic.mispredict_rate = 0.0;
+    probe_config();
+    for (int b = 0; b < BANKS; b++) probes.push_back(make_index(b, 0, SWEEP_PROBE_ROW, 4));
+    train(probes, 1, 1);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      write_banks(8'h04, 16'(idles[phase]));
+      settle_config();
+      start = idles[phase] + 8;
+      for (int b = 0; b < BANKS; b++) begin
+        line = "";
+        for (int e = 0; e < 16; e++) begin
+          writeback_search(b, e, idles[phase], start, first_miss[b][e][phase]);
+          line = {line, $sformatf(" %0d", first_miss[b][e][phase])};
+        end
+        $display("writeback sweep: WB_IDLE %0d bank %0d, first gap written back per entry:%s", idles[phase], b, line);
+      end
+    end
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < 16; e++) begin
+        expect_equal($sformatf("writeback sweep: bank %0d entry %0d, shift from WB_IDLE %0d to %0d", b, e, idles[0],
+                               idles[1]), first_miss[b][e][1] - first_miss[b][e][0], idles[1] - idles[0]);
+      end
+    end
+
+    write_banks(8'h04, 16'h0010);
+    settle_config();
+    drain();
+    check_status("writeback");
+  endtask
+
   // ---- Retirements dropped from a full retire queue -------------------------
 
   // Even blocks retire two a cycle, so every cycle serves one and queues or
@@ -3428,6 +3691,7 @@ module dunnart_bce_tb;
       "conflict": begin
         test_conflict();
         test_buffer();
+        writeback_sweep();
       end
       "rules": begin
         test_rules();
