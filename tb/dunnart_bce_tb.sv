@@ -1065,7 +1065,13 @@ module dunnart_bce_tb;
       ring_words.delete();
       ring_tags.delete();
 
-      // the first accepted ring word is sampled at the fifth edge after release
+      // the first accepted ring word is sampled at the fifth edge after
+      // release; a status read in it passes u_bank0 before any transfer ends
+      armed_ring_words.push_back(command(1, 0, 8'h12));
+      armed_ring_tags.push_back(-1);
+      armed_ring_words.push_back(16'h0000);
+      armed_ring_tags.push_back(next_tag);
+      tags.push_back(next_tag++);
       armed_ring_words.push_back(command(0, 0, 8'h00));
       armed_ring_tags.push_back(-1);
       armed_ring_words.push_back(16'h0000);
@@ -1089,10 +1095,12 @@ module dunnart_bce_tb;
       while (armed_ring_words.size() > 0) @(ring_done);
       scan_mode_request = 0;
       ring_read_wait(tags[0], value);
-      expect_equal("IDENT in the first accepted ring cycle", value, 16'hBCE1);
+      expect_equal("UPDATES_APPLIED before the first transfer after ring reset", value, 16'h0000);
       ring_read_wait(tags[1], value);
-      expect_equal("CTR_THRESHOLD written in the first ring cycles", value, 16'h0003);
+      expect_equal("IDENT in the first accepted ring cycles", value, 16'hBCE1);
       ring_read_wait(tags[2], value);
+      expect_equal("CTR_THRESHOLD written in the first ring cycles", value, 16'h0003);
+      ring_read_wait(tags[3], value);
       expect_equal("VOTE_TABLE default after ring reset", value, 16'h00E8);
       tags.delete();
       expect_equal("fe_ready through the ring reset", ready_state, 1);
