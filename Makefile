@@ -72,7 +72,7 @@ CI_CHECKS_bce_tracker := lock,design,bench,coverage
 CI_CHECKS_dunnart_bce := lock,design,bench,coverage,mutants
 CI_CORES_bce_bank     := 2
 CI_CORES_bce_tracker  := 2
-CI_CORES_dunnart_bce  := 8
+CI_CORES_dunnart_bce  := 10
 
 define signoff_ci
 signoff-ci-$(1):
@@ -231,10 +231,11 @@ signoff-run-$(1):
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
 
-# The two tops run side by side with three threads each: the mutants check
-# of a top holds one equivalence process of 7 to 9 GB a thread, and two tops
-# at four threads each ran out of memory.
-SIGNOFF_CORES_TOP ?= 3
+# The two tops run side by side. The mutants check of a top can hold one
+# equivalence process of 7 to 9 GB a thread, and two tops at four threads
+# each ran out of 47 GB of memory without swap, so SIGNOFF_CORES_TOP=3 suits
+# a machine without it.
+SIGNOFF_CORES_TOP ?= 4
 signoff-run-dunnart_bce:   private SIGNOFF_CORES = $(SIGNOFF_CORES_TOP)
 signoff-run-dunnart_bce_b: private SIGNOFF_CORES = $(SIGNOFF_CORES_TOP)
 signoff-run-dunnart_bce:   signoff-run-bce_bank signoff-run-bce_tracker
