@@ -41,13 +41,19 @@ eco-1      15      dunnart_bce  ECO         +160.6    0         +8.2   n/a      
 eco-2      15      bce_bank     ECO         +43.0     0         +5.9   373       0    4,385.4    33,243
 eco-2      15      bce_tracker  ECO         +36.7     0         +9.2   n/a       0    5,588.4    39,189
 eco-2      15      dunnart_bce  ECO         +160.6    0         +1.4   n/a       0    1,166.4    9,476
+make-7     17      bce_bank     GDS         +42.7     0         +14.8  86        0    4,377.4    33,239
+make-7     17      bce_tracker  GDS         +36.6     0         +5.3   3,384     0    5,588.8    38,898
+make-7     17      dunnart_bce  GDS         +128.7    0         +12.1  296       0    1,181.3    9,476
+eco-3      17      bce_bank     ECO         +42.7     0         +9.8   n/a       0    4,377.4    33,240
+eco-3      17      bce_tracker  ECO         +36.6     0         +0.3   n/a       0    5,589.0    38,901
+eco-3      17      dunnart_bce  ECO         +128.7    0         +7.1   n/a       0    1,181.3    9,476
 =========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
 bank. Cells are counted without fill, decap, taps and ties.
 
 From make-5 on, overflow is the total of the router's final congestion
-report. The ECO rows (eco-1 with a hold margin of 5 ps, eco-2 with none) are
+report. The ECO rows (eco-1 with a hold margin of 5 ps, eco-2 and eco-3 with none) are
 timed with the B constraints, at 10 ps hold uncertainty, and a level that
 the ECO left unrouted has no overflow figure. The whole runs of the sign-off command are in signoff.csv (written
 by its --record option) and in run 09 and run 11.

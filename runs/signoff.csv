@@ -4,106 +4,106 @@ bce_bank,bench_lookups_per_cycle,4
 bce_bank,bench_steady_end_ns,3982.5
 bce_bank,bench_steady_start_ns,766.5
 bce_bank,bench_updates_per_cycle,4
-bce_bank,cell_area_um2,4396.45
+bce_bank,cell_area_um2,4388.73
 bce_bank,core_area_um2,10241.9
 bce_bank,die_area_um2,10462.6
 bce_bank,excepted_endpoints,388
 bce_bank,exceptions,10
-bce_bank,hold_slack_ns,0.010296
+bce_bank,hold_slack_ns,0.014546
 bce_bank,max_delays_ns,11.0714
 bce_bank,period_ns,1.0714
-bce_bank,power_mw,17.2981
-bce_bank,setup_slack_ns,0.060704
-bce_bank,synth_cells,28384
-bce_bank,timed_endpoints,10850
-bce_bank,wire_length_um,295865
+bce_bank,power_mw,17.3011
+bce_bank,setup_slack_ns,0.056262
+bce_bank,synth_cells,28530
+bce_bank,timed_endpoints,10854
+bce_bank,wire_length_um,282207
 bce_bank_b,bench_cycles,5468
 bce_bank_b,bench_lookups_per_cycle,4
 bce_bank_b,bench_steady_end_ns,3982.5
 bce_bank_b,bench_steady_start_ns,766.5
 bce_bank_b,bench_updates_per_cycle,4
-bce_bank_b,cell_area_um2,4396.74
+bce_bank_b,cell_area_um2,4388.8
 bce_bank_b,core_area_um2,10241.9
 bce_bank_b,die_area_um2,10462.6
 bce_bank_b,excepted_endpoints,388
 bce_bank_b,exceptions,10
-bce_bank_b,hold_slack_ns,0.005296
+bce_bank_b,hold_slack_ns,0.009546
 bce_bank_b,max_delays_ns,11.0714
 bce_bank_b,period_ns,1.0714
-bce_bank_b,power_mw,17.2981
-bce_bank_b,setup_slack_ns,0.060704
-bce_bank_b,synth_cells,28384
-bce_bank_b,timed_endpoints,10850
-bce_bank_b,wire_length_um,295865
+bce_bank_b,power_mw,17.3011
+bce_bank_b,setup_slack_ns,0.056262
+bce_bank_b,synth_cells,28530
+bce_bank_b,timed_endpoints,10854
+bce_bank_b,wire_length_um,282208
 bce_tracker,bench_cycles,5468
 bce_tracker,bench_lookups_per_cycle,4
 bce_tracker,bench_steady_end_ns,3982.5
 bce_tracker,bench_steady_start_ns,766.5
 bce_tracker,bench_updates_per_cycle,4
-bce_tracker,cell_area_um2,5596.3
+bce_tracker,cell_area_um2,5596.68
 bce_tracker,core_area_um2,11912.4
 bce_tracker,die_area_um2,12152.7
 bce_tracker,excepted_endpoints,436
 bce_tracker,exceptions,10
-bce_tracker,hold_slack_ns,0.013019
+bce_tracker,hold_slack_ns,0.006162
 bce_tracker,max_delays_ns,11.0714
 bce_tracker,period_ns,1.0714
-bce_tracker,power_mw,18.456
-bce_tracker,setup_slack_ns,0.045002
-bce_tracker,synth_cells,33333
-bce_tracker,timed_endpoints,24348
-bce_tracker,wire_length_um,290020
+bce_tracker,power_mw,18.5348
+bce_tracker,setup_slack_ns,0.049866
+bce_tracker,synth_cells,33194
+bce_tracker,timed_endpoints,24352
+bce_tracker,wire_length_um,293632
 bce_tracker_b,bench_cycles,5468
 bce_tracker_b,bench_lookups_per_cycle,4
 bce_tracker_b,bench_steady_end_ns,3982.5
 bce_tracker_b,bench_steady_start_ns,766.5
 bce_tracker_b,bench_updates_per_cycle,4
-bce_tracker_b,cell_area_um2,5596.3
+bce_tracker_b,cell_area_um2,5596.88
 bce_tracker_b,core_area_um2,11912.4
 bce_tracker_b,die_area_um2,12152.7
 bce_tracker_b,excepted_endpoints,436
 bce_tracker_b,exceptions,10
-bce_tracker_b,hold_slack_ns,0.008019
+bce_tracker_b,hold_slack_ns,0.000874
 bce_tracker_b,max_delays_ns,11.0714
 bce_tracker_b,period_ns,1.0714
-bce_tracker_b,power_mw,18.456
-bce_tracker_b,setup_slack_ns,0.045002
-bce_tracker_b,synth_cells,33333
-bce_tracker_b,timed_endpoints,24348
-bce_tracker_b,wire_length_um,290020
+bce_tracker_b,power_mw,18.5348
+bce_tracker_b,setup_slack_ns,0.049866
+bce_tracker_b,synth_cells,33194
+bce_tracker_b,timed_endpoints,24352
+bce_tracker_b,wire_length_um,293634
 dunnart_bce,bench_cycles,5468
 dunnart_bce,bench_lookups_per_cycle,4
 dunnart_bce,bench_steady_end_ns,3982.5
 dunnart_bce,bench_steady_start_ns,766.5
 dunnart_bce,bench_updates_per_cycle,4
-dunnart_bce,cell_area_um2,1167.01
+dunnart_bce,cell_area_um2,1181.94
 dunnart_bce,core_area_um2,68470.2
 dunnart_bce,die_area_um2,68889
 dunnart_bce,excepted_endpoints,28
 dunnart_bce,exceptions,7
-dunnart_bce,hold_slack_ns,0.007749
+dunnart_bce,hold_slack_ns,0.011435
 dunnart_bce,max_delays_ns,11.0714
 dunnart_bce,period_ns,1.0714
 dunnart_bce,power_mw,92.3502
-dunnart_bce,setup_slack_ns,0.161641
-dunnart_bce,synth_cells,3286
+dunnart_bce,setup_slack_ns,0.139558
+dunnart_bce,synth_cells,3265
 dunnart_bce,timed_endpoints,7240
-dunnart_bce,wire_length_um,160219
+dunnart_bce,wire_length_um,159822
 dunnart_bce_b,bench_cycles,5468
 dunnart_bce_b,bench_lookups_per_cycle,4
 dunnart_bce_b,bench_steady_end_ns,3982.5
 dunnart_bce_b,bench_steady_start_ns,766.5
 dunnart_bce_b,bench_updates_per_cycle,4
-dunnart_bce_b,cell_area_um2,1167.01
+dunnart_bce_b,cell_area_um2,1181.94
 dunnart_bce_b,core_area_um2,68470.2
 dunnart_bce_b,die_area_um2,68889
 dunnart_bce_b,excepted_endpoints,28
 dunnart_bce_b,exceptions,7
-dunnart_bce_b,hold_slack_ns,0.002749
+dunnart_bce_b,hold_slack_ns,0.006435
 dunnart_bce_b,max_delays_ns,11.0714
 dunnart_bce_b,period_ns,1.0714
 dunnart_bce_b,power_mw,92.3502
-dunnart_bce_b,setup_slack_ns,0.161641
-dunnart_bce_b,synth_cells,3286
+dunnart_bce_b,setup_slack_ns,0.139558
+dunnart_bce_b,synth_cells,3265
 dunnart_bce_b,timed_endpoints,7240
-dunnart_bce_b,wire_length_um,160219
+dunnart_bce_b,wire_length_um,159822
