@@ -5,5 +5,5 @@
 
 # Flop 100 of chain 0 takes the input of flop 600 of chain 1, and the
 # other way round, so chain 0 grows to 1294 stages and chain 1 shrinks to 294
-/\\u_wcb\.entry_flag\[148\]\$_SDFF_PP0_ /,/;$/ s/\.SI(_01729_)/.SI(_00767_)/
-/\\u_wcb\.entry_tag\[36\]\$_DFFE_PP_ /,/;$/ s/\.SI(_00767_)/.SI(_01729_)/
+/\\u_wcb\.entry_data\[106\]\$_SDFF_PP0_ /,/;$/ s/\.SI(_02272_)/.SI(_02258_)/
+/\\u_wcb\.u_age\.allocated\[8\]\$_SDFF_PP0_ /,/;$/ s/\.SI(_02258_)/.SI(_02272_)/
