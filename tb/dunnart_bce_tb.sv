@@ -100,8 +100,10 @@ module dunnart_bce_tb;
 
   bit [31:0]    icount_value;
   bit           icount_random;
+  bit           icount_before_ready;
   bit           ready_state;
   int           release_edge;
+  int           ring_held_edge;
   int           ready_edge;
   int           answered_total;
   bit [7:0]     answers [int];
@@ -204,7 +206,7 @@ module dunnart_bce_tb;
     end
 
     // in-flight counts stay at zero until the core is up, so the first order is fixed
-    if (!ready_state) next.rn_icount = '0;
+    if (!ready_state && !icount_before_ready) next.rn_icount = '0;
     else if (icount_random) next.rn_icount = random_icount(drive.rn_icount);
     else next.rn_icount = icount_value;
 
@@ -281,6 +283,7 @@ module dunnart_bce_tb;
       release_edge = -1;
     end else begin
       if (release_edge < 0) release_edge = model.edge_count;
+      if (model.ring_in_reset) ring_held_edge = model.edge_count;
       if (fe_ready && !ready_state) begin
         ready_state = 1;
         ready_edge  = model.edge_count;
@@ -291,7 +294,8 @@ module dunnart_bce_tb;
         fail($sformatf("edge %0d: fe_ready fell outside reset", model.edge_count));
         ready_state = 0;
       end else if (!ready_state && !model.ring_in_reset && ring_release_edge >= 0 &&
-                   model.edge_count - release_edge > READY_LIMIT_CYCLES) begin
+                   model.edge_count - ((ring_held_edge > release_edge) ? ring_held_edge : release_edge) >
+                   READY_LIMIT_CYCLES) begin
         fail($sformatf("fe_ready still low %0d cycles after reset", model.edge_count - release_edge));
         release_edge = model.edge_count;
       end
@@ -1115,6 +1119,80 @@ module dunnart_bce_tb;
       expect_equal("THROTTLE_T1 default after ring reset", value, 16'h0000);
       drain();
       check_status($sformatf("ring reset %0d", round));
+    end
+
+    // Core and ring reset together, the core released first. The tracker's
+    // copy still holds PRIO_SHIFT 0, but until the first transfer the order
+    // must use the reset shift of 3. The icounts tie in pairs under shift 3
+    // and differ under shift 0, so every cycle tells the two apart.
+    begin
+      bit [7:0] expected;
+      bit [7:0] other;
+      int       held_cycles;
+      int       order_misses;
+      int       unseparated;
+      int       ready_high;
+
+      quiesce();
+      ring_write(3, 8'h00, 16'h0000);
+      settle_config();
+      icount_random       = 0;
+      icount_value        = {8'd8, 8'd15, 8'd0, 8'd7};
+      icount_before_ready = 1;
+      cycles(20);
+
+      // The core reset is held 12 ring cycles, because the ring reset can
+      // start one capture of the held word by clearing the request, and that
+      // capture must land while the core is still in reset.
+      core_reset_request = 1;
+      ring_reset_request = 1;
+      repeat (12) @(ring_done);
+      core_reset_request = 0;
+      while (model.in_reset) @(cycle_done);
+
+      // ring held in reset for 320 cycles, well past the table clear
+      held_cycles  = 0;
+      order_misses = 0;
+      unseparated  = 0;
+      ready_high   = 0;
+      for (int i = 0; i < 320; i++) begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+        if (model.order_from_reset || model.order_icount != icount_value) continue;
+        held_cycles++;
+        expected = priority_order(TRACKER_DEFAULTS, model.order_icount, model.order_count, model.order_pointer);
+        other    = priority_order(64'd0, model.order_icount, model.order_count, model.order_pointer);
+        if (other == expected) unseparated++;
+        if (fe_prio_order !== expected) order_misses++;
+        if (fe_ready !== 1'b0) ready_high++;
+      end
+      $display("ring_reset: %0d cycles out of core reset with the ring held", held_cycles);
+      directed_checks++;
+      if (held_cycles < 300) fail($sformatf("only %0d cycles out of core reset with the ring held", held_cycles));
+      expect_equal("ring held: cycles where shifts 0 and 3 give one order", unseparated, 0);
+      expect_equal("ring held: cycles not ordered with PRIO_SHIFT 3", order_misses, 0);
+      expect_equal("ring held: cycles with fe_ready high", ready_high, 0);
+
+      ring_reset_request = 0;
+      wait_ready();
+      icount_before_ready = 0;
+      settle_config();
+      ring_read(3, 8'h00, value);
+      expect_equal("PRIO_SHIFT after the joint reset", value, 16'h0003);
+
+      // a new write reaches the order again
+      ring_write(3, 8'h00, 16'h0000);
+      settle_config();
+      order_misses = 0;
+      for (int i = 0; i < 50; i++) begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+        expected = priority_order(64'd0, model.order_icount, model.order_count, model.order_pointer);
+        if (fe_prio_order !== expected) order_misses++;
+      end
+      expect_equal("cycles not ordered with PRIO_SHIFT 0 after the joint reset", order_misses, 0);
+      icount_random = 1;
+      check_status("joint reset");
     end
   endtask
 
@@ -3654,6 +3732,7 @@ module dunnart_bce_tb;
     icount_random  = 0;
     ready_state    = 0;
     release_edge   = -1;
+    ring_held_edge = -1;
     ready_edge     = -1;
     answered_total = 0;
     armed          = 0;
