@@ -193,41 +193,28 @@ from its constraints without ``set_driving_cell``.
 8 Results
 =========
 
-The figures below come from the routed and extracted layout of each level.
-Setup is the worst over SS and FF, hold the worst over both. Paths into and
-out of the SRAMs rest on their typical-only views and are estimates.
+The figures below come from the routed and extracted layout of each level,
+built at commit 67790aa (Runs, run 18, make-7 in the runs index). Setup is
+the worst over SS and FF, hold the worst over both, both from the layout
+flow's own timing at 5 ps of hold uncertainty. Paths into and out of the
+SRAMs rest on their typical-only views and are estimates.
 
 ===================  ==========  ==========  ===========
 Figure               Bank        Tracker     Top
 ===================  ==========  ==========  ===========
-Cells                33,239      37,699      9,450
-Cell area (um2)      4,385.1     5,369.3     1,174.6
-Utilization          54.1%       51.8%       partitions
-Setup WNS (ps)       +43.0       +38.5       +152.6
+Cells                33,239      38,898      9,476
+Cell area (um2)      4,377.4     5,588.8     1,181.3
+Utilization          54.1%       51.2%       partitions
+Setup WNS (ps)       +42.7       +36.6       +128.7
 Setup TNS (ps)       0           0           0
-Worst hold (ps)      +10.9       +14.1       +8.5
-Hold buffers         342         517         578
-Hold buffer area     0.6%        0.8%        4.4%
-SLVT share of cells  0.5%        0.3%        0.0%
+Worst hold (ps)      +14.8       +5.3        +12.1
+Hold buffers         344         533         868
+Hold buffer area     0.65%       0.87%       6.46%
+SLVT share of cells  0.35%       0.28%       0.0%
 Router violations    0           0           0
 ===================  ==========  ==========  ===========
 
-The clock trees of the partitions reach their registers at SS between 166
-and 172 ps (bank) and between 198 and 201 ps (tracker). The top's tree
-reaches the partitions' clk pins from 130 ps on, early by their insertion
-delay, and its own registers by 322 ps.
-
-These figures come from the layout flow's own timing. On an earlier bank
-netlist and outline (partitions 100.44 um high, bank 123.984 um and tracker
-114.912 um wide), sign-off's placement, macros, grid, routing, slack,
-electrical and clocks checks passed at every level, with the slack below.
-The top was timed with the partitions' routed views, not flat. Sign-off of
-the present layouts is not recorded here.
-
-=========  ==========  =========
-Level      Setup (ps)  Hold (ps)
-=========  ==========  =========
-Bank       +48.7       +12.4
-Tracker    +43.6       +13.1
-Top        +163.0      +8.9
-=========  ==========  =========
+The clock latency of each level at its clock pins is given in the
+Dunnart-BCE Integration Datasheet, section 5.2. Sign-off's figures for the
+same layouts (setup +56.3, +49.9 and +139.6 ps, hold +14.5, +6.2 and +11.4
+ps, the top timed with the partitions' views) are in run 18.
