@@ -145,7 +145,7 @@ The runs that cover the findings are listed below with their present state.
 The testbench, coverage and mutant runs, the reset simulation and the
 floorplan check of the placed bank are made in CI on every landing, and the
 other runs outside it. Every test keeps the name given in the findings. The
-layout figures are from the layouts of the frozen RTL (Runs, run 10).
+layout figures are from the layouts of release 1.1 (Runs, run 18).
 
 =======================================  ===================  ====================================
 Run                                      Findings             State
@@ -154,14 +154,14 @@ Testbench runs (test=NAME)               DR-01 to DR-06,      every run passes i
                                          DR-08 to DR-11,
                                          DR-15 to DR-17
 Line and branch coverage                 testbench            passes at all three levels
-Mutants at every level                   testbench            pass (Runs, run 11)
+Mutants at every level                   testbench            pass (Runs, run 18)
 Floorplan check of strips and channels   DR-07                passes (strips 11.88 um, channels
                                                               2.16 um)
 Global route of the top, per strip       DR-07                overflow of 0 to 3 tracks in the
                                                               north strip after the tracker's
                                                               pins were spread (Runs, run 02)
-Utilization of the routed partitions     DR-14                54.25% and 51.26% (own check)
-Cells as placed                          DR-14                181,621, within 5% of the corrected
+Utilization of the routed partitions     DR-14                54.17% and 51.26% (own check)
+Cells as placed                          DR-14                181,330, within 5% of the corrected
                                                               plan of 181,500 (own check); the
                                                               estimate of 109,000 is missed
 Placed timing of rn\_ and fe\_ ports     DR-09                setup met in all routed runs of the
@@ -169,7 +169,7 @@ Placed timing of rn\_ and fe\_ ports     DR-09                setup met in all r
 Scan shift simulation of every chain     DR-12                22 chains of the routed top and
                                                               every partition's chains pass
 Sign-off power and IR drop               DR-13                every level within its share (Runs,
-                                                              run 09)
+                                                              run 18)
 =======================================  ===================  ====================================
 
 The cell count stands above the estimate of 109,000 cells with WCB_ENTRIES at

@@ -154,12 +154,12 @@ partition's drop adds to the top's drop at its supply pins. The shares are
 those of the Dunnart-BCE Specification, section 9.2, counted at the SS supply
 of 0.63 V. The drop from the chip's bumps to the block's M7 pins is the chip's
 own and is not counted in them. The shares and the figures that sign-off
-measured on the A-stepping (Runs, run 11) are given below.
+measured on the A-stepping (Runs, run 18) are given below.
 
 =========  =====  ========  =========
 Level      Share  Drop      Measured
 =========  =====  ========  =========
-Top        1.5%   9.45 mV   0.163%
+Top        1.5%   9.45 mV   0.673%
 Bank       1.0%   6.3 mV    0.105%
 Tracker    1.0%   6.3 mV    0.203%
 =========  =====  ========  =========
@@ -171,7 +171,7 @@ Sign-off computes the power from the sustained workload at TT and adds a fixed
 figure for each register file, 1.6 mW for a 128x64 array and 0.9 mW for a
 64x64 array (Dunnart-BCE Specification, section 9.2). The arrays count 6.4 mW
 in a bank, 1.8 mW in the tracker and 27.4 mW in the block. The power of each
-level (Runs, run 11) is given below. The top's run counts each partition
+level (Runs, run 18) is given below. The top's run counts each partition
 instance with its own run's power.
 
 ===========  ==========  ================
@@ -179,7 +179,7 @@ Level        Own power   With partitions
 ===========  ==========  ================
 bce_bank     17.3 mW
 bce_tracker  18.5 mW
-dunnart_bce  4.7 mW      92.4 mW
+dunnart_bce  4.7 mW      92.5 mW
 ===========  ==========  ================
 
 5 Clocks
@@ -209,17 +209,17 @@ Each level builds its own trees, so the chip's tree ends at the clk and
 ring_clk pins of the top. The latency from each pin to the block's registers
 is given below for a rising edge with a transition of 20 ps at the pin. The
 figures are read from the min_clock_tree_path and max_clock_tree_path arcs of
-the hand-off Liberty files, and are the same in both revisions.
+the hand-off Liberty files of run 18, and are the same in both revisions.
 
 ===========  ========  ===========  ===========  ===========  ===========
 Level        Clock     SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
 ===========  ========  ===========  ===========  ===========  ===========
-dunnart_bce  clk       278.9        330.4        171.8        207.3
-dunnart_bce  ring_clk  278.2        321.3        175.9        209.3
-bce_bank     clk       130.5        152.6        76.8         94.1
-bce_bank     ring_clk  89.4         95.8         55.0         59.9
-bce_tracker  clk       173.7        194.1        104.7        117.7
-bce_tracker  ring_clk  100.1        108.6        66.1         71.8
+dunnart_bce  clk       274.9        318.4        163.0        200.0
+dunnart_bce  ring_clk  262.9        283.7        162.8        183.4
+bce_bank     clk       130.4        152.7        76.7         93.4
+bce_bank     ring_clk  55.2         60.1         34.1         37.0
+bce_tracker  clk       167.4        187.2        101.5        114.4
+bce_tracker  ring_clk  120.6        130.6        79.2         85.9
 ===========  ========  ===========  ===========  ===========  ===========
 
 The port budgets of section 9 count from the mean clock arrival at the block's
@@ -288,9 +288,9 @@ Chains      Partition                  Clock     Scan flops   Length at pins
 ==========  =========================  ========  ===========  ===============
 4p+0, 4p+1  bank p (p = 0 to 3)        clk       794          796
 4p+2        bank p                     clk       793          795
-4p+3        bank p                     ring_clk  157          159
+4p+3        bank p                     ring_clk  158          160
 16, 17, 18  tracker                    clk       1,932        1,934
-19          tracker                    ring_clk  177          179
+19          tracker                    ring_clk  178          180
 20          top                        clk       1,218        1,220
 21          top                        ring_clk  45           47
 ==========  =========================  ========  ===========  ===============
@@ -335,8 +335,8 @@ The constraints drive every input from a BUFx2_ASAP7_75t_R and load every
 output with 5 fF. The raw resets are bounded by one period of their own clock
 (section 6). rn_icount goes straight to the tracker's registers, and
 fe_prio_order and fe_throttle come straight from them, across the 11.88 um
-strip and a port buffer. Sign-off's worst hold slack at the top, +7.7 ps, lies
-on rn_icount (Runs, run 11).
+strip and a port buffer. Sign-off's worst hold slack at the top, +11.4 ps at
+FF, lies on the input fe_block_id[0] (Runs, run 18).
 
 The budgets inside the block are given in the Dunnart-BCE Specification,
 sections 10.2 and 10.3. Timing uses 5% OCV on cells and nets, and uncertainty
@@ -440,22 +440,27 @@ clock tree, macros
 The ECO may add or move at most 4% of each partition's instances (cells,
 ties and macros). The table below gives the budgets of the Dunnart-BCE
 Specification, section 11.1, and the changes that make eco-count finds
-between the A and B DEF files (Runs, run 15).
+between the A and B DEF files (Runs, run 17).
 
 ===========  ========  =======  =======  ==========  =====  ==========
 Level        Budget    Added    Resized  Vt swapped  Moved  Share of
                                                             instances
 ===========  ========  =======  =======  ==========  =====  ==========
-bce_bank     1,340     4        0        0           0      0.01%
-bce_tracker  1,574     0        0        0           0      0%
+bce_bank     1,340     1        0        1           0      0.01%
+bce_tracker  1,563     3        3        1           1      0.02%
 dunnart_bce  379       0        0        0           0      0%
 ===========  ========  =======  =======  ==========  =====  ==========
 
-The four buffers of the bank drive the outputs of four write-buffer
-flip-flops whose nets reached 193.9 ps at SS. The tracker and the top meet
-both B rules as routed, so their B layouts equal their A layouts, and the B
-top differs from the A top only in the bank it places. The B top's hold
-slack at sign-off is 2.7 ps at 10 ps uncertainty.
+No level has a hold endpoint below zero at 10 ps before the ECO, so every
+change mends a transition above 150 ps at SS. In the bank 7 pins reached
+165.4 ps, and the ECO added one buffer and swapped one inverter from RVT to
+LVT. In the tracker 13 pins reached 187.9 ps, and the ECO added three
+buffers, resized three cells and swapped one. One of
+the resized inverters moved 0.486 um along its row when it was legalized,
+which the B tracker's frozen check allows by name. The top meets both B
+rules as routed, so its B layout differs from the A layout only in the
+partitions it places. The B top's hold slack at sign-off is 6.4 ps
+at 10 ps uncertainty.
 
 Because every bank is one master, the bank's counts hold for each of its four
 instances.

@@ -1094,16 +1094,16 @@ limits, a frozen table and the B-stepping rules.
 
 The A-stepping database is closed with the margin that the ECO needs to stay
 within 4% of each partition's instances. That margin is sized from the
-B-stepping violations counted on the routed database of the frozen RTL
-(make bstep-count), as the next table gives.
+B-stepping violations counted on the routed database (make bstep-count, run
+18), as the next table gives.
 
 ===========  =========  ================  ===================  ===========
 Level        Budget     Hold below 0 at   Pins above 150 ps    Worst hold
              (4%)       10 ps, SS and FF  (SS, FF)             at 5 ps, FF
 ===========  =========  ================  ===================  ===========
-bce_bank     1,340      0                 15 on 4 nets, 0      14.0 ps
-bce_tracker  1,574      0                 0, 0                 14.5 ps
-dunnart_bce  379        0                 0, 0                 14.6 ps
+bce_bank     1,340      0                 7, 0                 15.3 ps
+bce_tracker  1,563      0                 13, 0                14.2 ps
+dunnart_bce  379        0                 0, 0                 6.0 ps
 ===========  =========  ================  ===================  ===========
 
 Raising the hold uncertainty from 5 to 10 ps lowered every worst hold slack
@@ -1111,12 +1111,12 @@ by exactly 5 ps, so a level whose worst hold slack at 5 ps uncertainty is at
 least 5 ps needs no hold buffer at B-stepping. The A-stepping closure keeps
 that margin of 5 ps at every corner. The flow repairs hold with a margin of
 15 ps in the partitions and 10 ps at the top, which covers it. The
-transition fixes then need at most 15 changes in the bank, about 1% of its
-budget.
+transition fixes then need at most 13 changes in the tracker, about 1% of
+its budget.
 
 The ECO stage (make eco-LEVEL) repairs only the rules that a level misses,
 with no hold margin, so that a level that meets a rule is left as it
-stands. It added four buffers in the bank, one on each of the four nets over
-150 ps, and changed nothing in the tracker and the top (Runs, run 15). The
-top meets the B hold rule by 2.7 ps at sign-off, with its partitions timed
-by their B views.
+stands. It added one buffer and swapped one cell in the bank, added three
+buffers, resized three cells and swapped one in the tracker, and changed
+nothing in the top (Runs, runs 17 and 18). The top meets the B hold rule by
+6.4 ps at sign-off.

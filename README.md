@@ -16,63 +16,68 @@ maximum transition of 150 ps.
 
 The picture shows the routed top level, with its north and south strips and,
 between them, from west to east, `u_bank0`, `u_bank1`, `u_tracker`, `u_bank2`
-and `u_bank3` (`make pictures`, from the A-stepping layout of run 10, which runs 13 and
-16 rebuilt to the byte).
+and `u_bank3` (`make pictures`, from the A-stepping layout of run 18, built
+at commit 67790aa).
 
 ## Status
 
-Release 1.0 (`doc/release.rst`) holds both revisions.
+Release 1.1 (`doc/release.rst`) holds both revisions.
 
 Both revisions are signed off: the sign-off command gives SIGNOFF PASS in a
-release run at every level of each revision, and the own checks of both
-pass.
+release run at every level of each revision (run 18), and the own checks of
+both pass. The A-stepping's own checks passed in a second run on the same
+build, after a stale failing case of the scan shift simulation was mended.
 
-The RTL is frozen (commit 3902e4c; one comment was added since), with the
-outline of every level. Later RTL changes need a reason from a report, a
-review finding or a failing test. The open items are listed below the
-tables. `signoff/pending` holds the one of them under which a check fails,
-the strict crossing check at a core reset.
+The RTL was frozen at commit 3902e4c with the outline of every level. It
+changed once since, in the configuration handshake, whose acknowledge and
+held status word no longer take the core reset (commit fac8e4f, for the
+failing strict crossing check of run 14; `runs/17_handshake_core_reset.rst`).
+The outlines did not change. Later RTL changes need a reason from a report,
+a review finding or a failing test. The open items are listed below the
+tables, and `signoff/pending` is empty.
 
 ## Results
 
 The next tables hold the requirements' targets against the measured
 results of both revisions. The sign-off figures come from the release build
-of run 16 (`runs/16_release_signoff.rst`): `make signoff` from a clean clone
-into an empty build folder, whose layouts were built at commit 2468846 and
-whose sign-off runs (`signoff run signoff/CONFIG.toml --release`) ran at
-commits 8cd11ff to 2111a79, which change no layout input. The own checks'
-figures come from the same build, and the figures that a release compares
-are recorded in `runs/signoff.csv`. Figures on paths through the register
-files, and the power and IR drop, rest on the macros' typical-only views and
-are estimates.
+of run 18 (`runs/18_release_1_1.rst`): `make -j3 signoff` at commit 67790aa
+from a clean clone into an empty build folder, with every configuration run
+as a release (`signoff run signoff/CONFIG.toml --release`). The own checks'
+figures come from the same build, those of the A-stepping from their run at
+commit d0d8055, which mends a stale failing case and changes no layout
+input. The figures that a release compares are recorded in
+`runs/signoff.csv` (run 17). Figures on paths through the register files,
+and the power and IR drop, rest on the macros' typical-only views and are
+estimates.
 
 A-stepping, at 5 ps hold uncertainty and 200 ps maximum transition:
 
 | Target | Required | Bank | Tracker | Top | Status |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps | slack >= 0 at 1071.4 ps | +60.7 ps | +45.0 ps | +161.6 ps (partitions by their views) | met |
-| Hold at SS and FF, 5 ps | slack >= 0, and 5 ps kept for the B-stepping | +10.3 ps | +13.0 ps | +7.7 ps | met |
-| Flat timing across the hierarchy (own check) | slack >= 0 at SS and FF | | | setup +36.7 ps, hold +36.9 ps (SS), +14.0 ps (FF) | met |
-| Flat skew, top to partition registers (own check) | within 50 ps | | | 38.3 ps (u_bank0) | met |
+| Setup at SS, 5% OCV, 30 ps | slack >= 0 at 1071.4 ps | +56.3 ps | +49.9 ps | +139.6 ps (partitions by their views) | met |
+| Hold at SS and FF, 5 ps | slack >= 0, and 5 ps kept for the B-stepping | +14.5 ps | +6.2 ps | +11.4 ps | met |
+| Flat timing across the hierarchy (own check) | slack >= 0 at SS and FF | | | setup +36.6 ps, hold +35.1 ps (SS), +6.0 ps (FF) | met |
+| Flat skew, top to partition registers (own check) | within 50 ps | | | 30.4 ps (26.1 ps worst partition, u_bank1) | met |
 | Lookups per cycle | 4.0 | | | 4.000 (bench) | met |
 | Training updates per cycle | 4.0, none dropped | | | 4.000, 0 dropped (bench; 16 seeds by `make sim-seeds`) | met |
 | Confidence latency | 7 cycles | | | 7 (checked on every answer) | met |
-| Cells as placed, requirements' estimate (no fill, decap, taps or ties) | about 109,000 | 20,000 each | 19,000 | 10,000 | missed: 181,621 |
-| Cells as placed, corrected plan (own check) | 181,500 within 5% | 4 x 33,239 (plan 33,200) | 39,189 (plan 39,200) | 9,476 (plan 9,500) | met |
+| Cells as placed, requirements' estimate (no fill, decap, taps or ties) | about 109,000 | 20,000 each | 19,000 | 10,000 | missed: 181,330 |
+| Cells as placed, corrected plan (own check) | 181,500 within 5% | 4 x 33,239 (plan 33,200) | 38,898 (plan 39,200) | 9,476 (plan 9,500) | met |
 | SRAMs | 18 | 4 x 4 | 2 | | met |
-| Utilization (own check) | bank 54%, tracker 52% | 54.25% | 51.26% | | met |
+| Utilization (own check) | bank 54%, tracker 52% | 54.17% | 51.26% | | met |
 | Outline, frozen (die area goal) | about 5:1 | 112.32 x 93.15 um | 130.46 x 93.15 um | 589.25 x 116.91 um (5.04:1) | met |
 | Strips and channels (own check) | at most 12 um | | | strips 11.61 um to the core edge, channels 2.16 um | met |
 | Routing layers | bank M6, tracker M5, top M7 | routing check passed | routing check passed | routing check passed | met |
 | Max transition | 200 ps | electrical passed | electrical passed | electrical passed | met |
 | Static IR drop (estimate) | 1.0% / 1.0% / 1.5% per rail | 0.105% | 0.203% | 0.673% | met |
-| Power at TT, workload (estimate) | | 17.3 mW | 18.5 mW | 92.4 mW with the partitions | recorded |
-| SLVT share (own check) | at most 25% of cells | 0.51% | 0.27% | 0% | met (0.43% in all) |
-| Hold buffers (own check) | under 10% of cell area | 0.65% | 0.85% | 3.85% | met (0.85% in all) |
+| Power at TT, workload (estimate) | | 17.3 mW | 18.5 mW | 92.5 mW with the partitions | recorded |
+| SLVT share (own check) | at most 25% of cells | 0.35% | 0.28% | 0% | met (0.31% in all) |
+| Hold buffers (own check) | under 10% of cell area | 0.65% | 0.87% | 6.46% | met (0.98% in all) |
 | DRC and LVS | no class beyond a stock block's | passed | passed | passed | met |
 | Scan shift simulation (own check) | every chain shifts | 4 chains | 4 chains | 22 chains, flat | met |
 | Four-state reset simulation (own check) | no control output unknown | | | 7 outputs known after reset | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | 30 of 30, 20 of 20 | 30 of 30, 15 of 20 | met |
+| Crossing check of the testbench | every held word stable two receiving edges before capture | | | every run, 0 reports | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20 | met |
 | Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | PASS | signed off |
 
 B-stepping, at 10 ps hold uncertainty and 150 ps maximum transition, on the
@@ -80,15 +85,15 @@ A layouts after the ECO; every other limit is the A-stepping's:
 
 | Target | Required | Bank | Tracker | Top | Status |
 |---|---|---|---|---|---|
-| Setup at SS | slack >= 0 | +60.7 ps | +45.0 ps | +161.6 ps | met |
-| Hold at SS and FF, 10 ps | slack >= 0 | +5.3 ps | +8.0 ps | +2.7 ps | met |
-| Flat timing, B constraints (own check) | slack >= 0 at SS and FF | | | setup +36.7 ps, hold +31.9 ps (SS), +9.0 ps (FF) | met |
+| Setup at SS | slack >= 0 | +56.3 ps | +49.9 ps | +139.6 ps | met |
+| Hold at SS and FF, 10 ps | slack >= 0 | +9.5 ps | +0.9 ps | +6.4 ps | met |
+| Flat timing, B constraints (own check) | slack >= 0 at SS and FF | | | setup +36.6 ps, hold +30.1 ps (SS), +1.0 ps (FF) | met |
 | Max transition | 150 ps | electrical passed | electrical passed | electrical passed | met |
 | B-stepping count on the B layouts (own check) | no hold endpoint below 0, no pin above 150 ps | 0, 0 | 0, 0 | 0, 0 | met |
-| ECO changes (own check) | at most 4% of instances | 4 of 33,503 | 0 of 39,371 | 0 of 9,496 | met |
-| Frozen against the A layout | clock tree, placement, pins, pin order, outline, logic | passed (4 cells added) | passed (before fill) | passed (before fill) | met |
-| Equivalence with the RTL | sign-off equiv, and a proof of each B netlist by the equivalence checker | equiv passed, proved | equiv passed, proved | equiv passed; no proof job | met, top proof open |
-| Static IR drop, power (estimates) | as A | 0.105%, 17.3 mW | 0.203%, 18.5 mW | 0.673%, 92.4 mW | met |
+| ECO changes (own check) | at most 4% of instances | 2 of 33,503 | 7 of 39,080 | 0 of 9,496 | met |
+| Frozen against the A layout | clock tree, placement, pins, pin order, outline, logic | passed (1 cell added) | passed (3 added, 1 resized cell moved, allowed by name) | passed (no change) | met |
+| Equivalence with the RTL | sign-off equiv, and a proof of each B netlist by the equivalence checker | equiv passed, proved | equiv passed, proved | equiv passed, proved | met |
+| Static IR drop, power (estimates) | as A | 0.105%, 17.3 mW | 0.203%, 18.5 mW | 0.673%, 92.5 mW | met |
 | Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | PASS | signed off |
 
 ## B-Stepping ECO
@@ -98,19 +103,21 @@ layout with the B constraints, repairs transition and capacitance and then
 hold, each only where the level misses the rule, with every start cell
 locked, and routes the touched nets again. The table gives its changes as
 `make eco-count` counts them between the A and B DEF files, against 4% of
-each level's instances (`runs/15_bstep_eco.rst`).
+each level's instances (`runs/17_handshake_core_reset.rst`, run 18).
 
 | Level | Instances | Budget (4%) | Added | Resized | Vt swapped | Moved | Share |
 |---|---|---|---|---|---|---|---|
-| bce_bank | 33,503 | 1,340 | 4 | 0 | 0 | 0 | 0.01% |
-| bce_tracker | 39,371 | 1,574 | 0 | 0 | 0 | 0 | 0% |
+| bce_bank | 33,503 | 1,340 | 1 | 0 | 1 | 0 | 0.01% |
+| bce_tracker | 39,080 | 1,563 | 3 | 3 | 1 | 1 (resized) | 0.02% |
 | dunnart_bce | 9,496 | 379 | 0 | 0 | 0 | 0 | 0% |
 
-The bank's four buffers drive four write-buffer flip-flops whose nets
-reached 193.9 ps at SS. The tracker and the top meet both B rules as routed
-(hold +8.0 ps and +2.7 ps at 10 ps at sign-off), so the ECO runs there and
-reports no change. One B bank serves all four placements, which the B top's
-run judges with the B bank's views.
+No level had a hold endpoint below zero at 10 ps before the ECO, so every
+change mends a transition above 150 ps at SS: 7 pins in the bank (up to
+165.4 ps) and 13 in the tracker (up to 187.9 ps). One of the tracker's
+resized inverters moved 0.486 um along its row when it was legalized, which
+the B tracker's frozen check allows by name. The top meets both B rules as
+routed, so the ECO runs there and reports no change. One B bank serves all
+four placements, which the B top's run judges with the B bank's views.
 
 ## Open Items
 
@@ -122,26 +129,30 @@ run judges with the B bank's views.
   (`runs/07_wcb_entries.rst`). The plan was corrected from the design as
   built, by level and unit (`doc/specification.rst`, section 2,
   `runs/12_planned_size.rst`), and the own check holds every level to it.
-- A core reset clears the held status word of the configuration handshake
-  without a handshake, and the ring can capture it within two ring_clk
-  cycles of the clear. A status read during a core reset can then mix the
-  last snapshot and the cleared values, bit by bit. The crossing check of
-  the testbench holds the claim of the crossing constraints at every other
-  capture, and its strict form, `make sim-crossing-strict`, fails on the
-  core reset test and stays as a listed miss (`runs/14_bench_seeds_and_crossings.rst`,
-  `doc/interface.rst`, section 6.2).
-- Some mutants survive, though every mutants check passes. In the bank,
-  survivor 92 (one entry's idle count off by one) has no test; a test that
-  measures the cycle of a lost lookup at two WB_IDLE settings is described
-  in run 14, and survivor 94 changes nothing that the interface document
-  fixes. At the top, five control mutants in the banks' write buffer and
-  fill logic survive (98, 99, 102, 103 and 107; 15 of 20 caught, against 14
-  needed), and were not analysed. The mutants check of the bank flattens it,
-  so the crossing check does not see the bank's copies there.
-- The equivalence checker has no job for the top's netlists, because the
-  layout's scan port registers drive the partitions' scan inputs, which the
-  RTL ties to ports; the top's equivalence rests on the sign-off command's
-  equiv check.
+- Mutant survivors of the release runs (`runs/18_release_1_1.rst`): bank
+  94 changes nothing that the interface document fixes (run 14); bank 101
+  and top 32 and 107 change nothing that the top's ports can show, since the
+  nodes' handshakes run in lockstep and a status read reaches u_bank2 and
+  u_tracker only after the first transfer; tracker 92 is caught by a test
+  added after the release (ring reset run), and top 105 by the crossing
+  check of the make rules, each on a scratch copy. The crossing check binds
+  to RTL copies of the handshake, so the sign-off bench, which must not
+  bind inside the design, does not carry it. The writeback sweep reaches
+  each write-buffer entry through the allocation order, which the interface
+  document does not fix, and leaves bits 6 and 7 of an idle count
+  unexercised (`runs/17_handshake_core_reset.rst`).
+- The reference model takes the ring's configuration at once after a core
+  reset alone, where the interface document (section 6.2) gives the reset
+  values until the first transfer. No test drives rn_icount in that window
+  except the joint reset, where the two agree. The document does not state
+  what the core takes when it leaves a core reset within about three ring
+  cycles of a ring reset; the test holds the core reset longer.
+- The B tracker keeps +0.9 ps of hold slack at 10 ps, and the A tracker
+  +6.2 ps at 5 ps, 1.2 ps above the margin of 5 ps; the flat hold at FF is
+  +6.0 ps (A) and +1.0 ps (B).
+- The equivalence proofs hold scan_en and scan_mode at 0, so the scan
+  wiring rests on the scan shift simulation, and the top's proof takes the
+  partitions' pins from their RTL.
 - The B rule of 150 ps is carried by the B SDCs (`set_max_transition 150`),
   which the electrical check reads. No limits entry can hold a B
   configuration to it, because the locked limits already set 200 ps and an
@@ -169,19 +180,25 @@ equivalence proof of the placed bank against the RTL with its failing case,
 the sign-off command's early checks of every level, a check that every
 configuration of both revisions reads, the four-state reset simulation,
 every testbench run with the crossing check, the workload on 16 seeds, and
-the failing cases of the reset simulation, the
-layout figures, the seed sweep, the crossing check, the ECO count and the
-hand-off file list. The last line counts the checks that passed and failed.
+the failing cases of the reset simulation, the layout figures, the seed
+sweep, the crossing check (a configuration word captured too early, and a
+status word cleared by a core reset), the ECO count and the hand-off file
+list. The last line counts the checks that passed and failed.
 
 The release is built by
 
-    make signoff
+    make -j3 signoff
 
 from a clean checkout, with `build/` empty: every level of both revisions to
 GDS (the ECO included), the sign-off command on all six configurations as a
-release, the own checks of both revisions and the hand-off views. A release
-compares its figures with `runs/signoff.csv`, which
-`make signoff SIGNOFF_FLAGS=--record` writes. Other targets:
+release, the own checks of both revisions and the hand-off views. The four
+partitions' runs go side by side with the own checks and the hand-off, and
+the two tops follow together. It took 2 hours 14 minutes with `make -j3
+signoff` on 15 cores (run 18), with 47 GB of memory and up to 40 GB of swap
+for the two tops' mutants checks (`SIGNOFF_CORES_TOP=3` on a machine with
+less). A release compares its
+figures with `runs/signoff.csv`, which a run with `SIGNOFF_FLAGS=--record`
+writes (with `--only`, for the checks named). Other targets:
 
 | Target | What it builds |
 |---|---|
