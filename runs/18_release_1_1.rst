@@ -162,6 +162,14 @@ The summary that make signoff printed at the end::
     own-checks-b     exit 0  own checks, B-stepping: 0 failed
     handoff          exit 0  handoff: 30 files listed in build/handoff/b/files.sha256
 
+CI
+==
+
+``.ci/run`` ran from a clean clone of commit c9d72e2 with an empty HOME, the
+test added after the release included: 20 passed, 0 failed, in 16 minutes
+37 seconds. Its mutants check of the top gave the same three survivors as
+the release runs (32, 105 and 107).
+
 Not Checked
 ===========
 
