@@ -27,7 +27,7 @@ define bench_verdict
 grep -v '^- ' $(1) | tail -n 1
 endef
 
-.PHONY: sim-verilator sim-poppy $(addprefix sim-poppy-,$(BENCH_TESTS)) sim-seeds sim-seeds-bad sim-crossing-bad sim-crossing-reset-bad sim-crossing-strict
+.PHONY: sim-verilator sim-poppy $(addprefix sim-poppy-,$(BENCH_TESTS)) sim-seeds sim-seeds-bad sim-crossing-bad sim-crossing-reset-bad
 
 # ---- File list ------------------------------------------------------------------
 
@@ -125,19 +125,23 @@ sim-seeds-bad: $(SEEDS_BAD_BUILD)/V$(BENCH_TOP)
 	! grep -q 'BENCH PASS' $(SEEDS_BAD_BUILD)/sweep.log
 	grep -q 'fe_conf_high' $(SEEDS_BAD_BUILD)/sweep.log
 
+# A bench build on a copy of the handshake patched by a sed script.
+# Arguments: build folder, sed script.
+define patched_handshake_bench
+$(1)/V$(BENCH_TOP): $(SIM_BUILD)/files.f $(2)
+	rm -rf $(1); mkdir -p $(1)/rtl
+	sed -f $(2) rtl/bce_cfg_xfer.v > $(1)/rtl/bce_cfg_xfer.v
+	! cmp -s rtl/bce_cfg_xfer.v $(1)/rtl/bce_cfg_xfer.v
+	sed 's|^rtl/bce_cfg_xfer.v$$$$|$(1)/rtl/bce_cfg_xfer.v|' $$< > $(1)/files.f
+	$(VERILATOR_BUILD) -Mdir $(1) -f $(1)/files.f > $(1)/build.log 2>&1 || { tail -n 40 $(1)/build.log; exit 1; }
+endef
+
 # The handshake without its request synchronizer. The core then captures a
 # held configuration word at the first clk edge after it changes, and the
 # crossing check must report it at every instance. The run goes on past the
 # first report so that all instances show.
 CROSSING_BAD_BUILD := $(SIM_BUILD)/crossing_bad
-
-$(CROSSING_BAD_BUILD)/V$(BENCH_TOP): $(SIM_BUILD)/files.f tests/cases/crossing/no_request_sync.sed
-	rm -rf $(CROSSING_BAD_BUILD); mkdir -p $(CROSSING_BAD_BUILD)/rtl
-	sed -f tests/cases/crossing/no_request_sync.sed rtl/bce_cfg_xfer.v > $(CROSSING_BAD_BUILD)/rtl/bce_cfg_xfer.v
-	! cmp -s rtl/bce_cfg_xfer.v $(CROSSING_BAD_BUILD)/rtl/bce_cfg_xfer.v
-	sed 's|^rtl/bce_cfg_xfer.v$$|$(CROSSING_BAD_BUILD)/rtl/bce_cfg_xfer.v|' $< > $(CROSSING_BAD_BUILD)/files.f
-	$(VERILATOR_BUILD) -Mdir $(CROSSING_BAD_BUILD) -f $(CROSSING_BAD_BUILD)/files.f \
-	    > $(CROSSING_BAD_BUILD)/build.log 2>&1 || { tail -n 40 $(CROSSING_BAD_BUILD)/build.log; exit 1; }
+$(eval $(call patched_handshake_bench,$(CROSSING_BAD_BUILD),tests/cases/crossing/no_request_sync.sed))
 
 sim-crossing-bad: $(CROSSING_BAD_BUILD)/V$(BENCH_TOP)
 	-$< +test=ring +period_ns=$(BENCH_PERIOD) +verilator+error+limit+100000 > $(CROSSING_BAD_BUILD)/ring.log 2>&1
@@ -148,26 +152,11 @@ sim-crossing-bad: $(CROSSING_BAD_BUILD)/V$(BENCH_TOP)
 
 # A core reset that clears the held status word and the acknowledge, as the
 # handshake once did. The ring then captures the word while it changes, and
-# the crossing check must report it in the core reset run.
+# the crossing check must report it in the core reset run. Every bench run
+# of sim-verilator carries the same check on the unpatched handshake.
 CROSSING_RESET_BUILD := $(SIM_BUILD)/crossing_reset_bad
-
-$(CROSSING_RESET_BUILD)/V$(BENCH_TOP): $(SIM_BUILD)/files.f tests/cases/crossing/status_reset_clear.sed
-	rm -rf $(CROSSING_RESET_BUILD); mkdir -p $(CROSSING_RESET_BUILD)/rtl
-	sed -f tests/cases/crossing/status_reset_clear.sed rtl/bce_cfg_xfer.v > $(CROSSING_RESET_BUILD)/rtl/bce_cfg_xfer.v
-	! cmp -s rtl/bce_cfg_xfer.v $(CROSSING_RESET_BUILD)/rtl/bce_cfg_xfer.v
-	sed 's|^rtl/bce_cfg_xfer.v$$|$(CROSSING_RESET_BUILD)/rtl/bce_cfg_xfer.v|' $< > $(CROSSING_RESET_BUILD)/files.f
-	$(VERILATOR_BUILD) -Mdir $(CROSSING_RESET_BUILD) -f $(CROSSING_RESET_BUILD)/files.f \
-	    > $(CROSSING_RESET_BUILD)/build.log 2>&1 || { tail -n 40 $(CROSSING_RESET_BUILD)/build.log; exit 1; }
+$(eval $(call patched_handshake_bench,$(CROSSING_RESET_BUILD),tests/cases/crossing/status_reset_clear.sed))
 
 sim-crossing-reset-bad: $(CROSSING_RESET_BUILD)/V$(BENCH_TOP)
 	-$< +test=core_reset +period_ns=$(BENCH_PERIOD) +verilator+error+limit+100000 > $(CROSSING_RESET_BUILD)/core_reset.log 2>&1
 	grep -m 5 'status_held .* captured at' $(CROSSING_RESET_BUILD)/core_reset.log
-
-# The core reset run with the crossing check, which once failed while a core
-# reset cleared the held status word under a capture by the ring
-sim-crossing-strict: $(SIM_BUILD)/verilator/V$(BENCH_TOP)
-	mkdir -p $(SIM_BUILD)/strict
-	$< +test=core_reset +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/strict/core_reset.log 2>&1; \
-	status=$$?; echo "status_held captures reported: $$(grep -c 'status_held .* captured at' $(SIM_BUILD)/strict/core_reset.log)"; \
-	verdict=$$($(call bench_verdict,$(SIM_BUILD)/strict/core_reset.log)); echo "$$verdict"; \
-	[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]

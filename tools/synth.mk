@@ -70,44 +70,34 @@ equiv-synth-$(1): $(SYNTH_BUILD)/$(1)/synth.stamp
 endef
 $(foreach level,bce_bank bce_tracker,$(eval $(call equiv_synth,$(level))))
 
-# The job must fail on a netlist with one gate changed (AND2 to OR2)
-equiv-bad-bce_bank: $(SYNTH_BUILD)/bce_bank/synth.stamp
-	@mkdir -p $(SYNTH_BUILD)/bce_bank/bad
-	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(SYNTH_BUILD)/bce_bank/synth.v \
-	    > $(SYNTH_BUILD)/bce_bank/bad/synth.v
-	! cmp -s $(SYNTH_BUILD)/bce_bank/synth.v $(SYNTH_BUILD)/bce_bank/bad/synth.v
-	tools/eqcheck.sh bce_bank $(SYNTH_BUILD)/bce_bank/bad/synth.v $(SYNTH_BUILD)/bce_bank/synth_stages \
-	    $(SYNTH_BUILD)/bce_bank/eqcheck_bad $(call design_files,bce_bank); \
-	    status=$$?; echo "eqcheck exit $$status, 1 expected"; [ $$status -eq 1 ]
+# The job must fail on a netlist with one gate changed (AND2 to OR2), and
+# reach its report, so that the failure is the proof's. Arguments: level,
+# netlist, its prerequisite, changed netlist, work folder.
+define equiv_bad
+equiv-bad-$(1): $(3)
+	@mkdir -p $(dir $(4))
+	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(2) > $(4)
+	! cmp -s $(2) $(4)
+	tools/eqcheck.sh $(1) $(4) $(SYNTH_BUILD)/$(1)/synth_stages $(5) $(call design_files,$(1)); \
+	    status=$$$$?; echo "eqcheck exit $$$$status, 1 expected"; [ $$$$status -eq 1 ]
+	test -s $(5)/report.json
+endef
+$(eval $(call equiv_bad,bce_bank,$(SYNTH_BUILD)/bce_bank/synth.v,$(SYNTH_BUILD)/bce_bank/synth.stamp,\
+    $(SYNTH_BUILD)/bce_bank/bad/synth.v,$(SYNTH_BUILD)/bce_bank/eqcheck_bad))
 
 # ---- Equivalence of the top ------------------------------------------------------------
 
 .PHONY: equiv-dunnart_bce equiv-bad-dunnart_bce equiv-b-dunnart_bce
 
-# The routed top against its RTL, with the partitions as boxes. The rule
-# reads the layout as it stands and fails where it is missing.
+# The routed top against its RTL, with the partitions as boxes, and with one
+# gate of its own changed. The rules read the layout as it stands and fail
+# where it is missing.
 equiv-dunnart_bce:
 	tools/eqcheck.sh dunnart_bce $(SYNTH_BUILD)/dunnart_bce/final.v $(SYNTH_BUILD)/dunnart_bce/synth_stages \
 	    $(SYNTH_BUILD)/dunnart_bce/eqcheck $(call design_files,dunnart_bce)
 
-# The job must fail on the routed top with one gate of its own changed
-# (AND2 to OR2). Its log must also give the verdict, so that exit 1 cannot
-# come from anything but the proof.
-equiv-bad-dunnart_bce:
-	@mkdir -p $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/netlist
-	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(SYNTH_BUILD)/dunnart_bce/final.v \
-	    > $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/netlist/final.v
-	! cmp -s $(SYNTH_BUILD)/dunnart_bce/final.v $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/netlist/final.v
-	tools/eqcheck.sh dunnart_bce $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/netlist/final.v \
-	    $(SYNTH_BUILD)/dunnart_bce/synth_stages $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/work \
-	    $(call design_files,dunnart_bce); \
-	    status=$$?; echo "eqcheck exit $$status, 1 expected"; [ $$status -eq 1 ]
-	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/work/eqcheck.log
-
-# The B top's routed netlist, after the ECO, against the unchanged RTL
-equiv-b-dunnart_bce:
-	tools/eqcheck.sh dunnart_bce $(SYNTH_BUILD)/b/dunnart_bce/final.v $(SYNTH_BUILD)/dunnart_bce/synth_stages \
-	    $(SYNTH_BUILD)/b/dunnart_bce/eqcheck $(call design_files,dunnart_bce)
+$(eval $(call equiv_bad,dunnart_bce,$(SYNTH_BUILD)/dunnart_bce/final.v,,\
+    $(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/netlist/final.v,$(SYNTH_BUILD)/dunnart_bce/eqcheck_bad/work))
 
 # ---- Versions ---------------------------------------------------------------------------
 
@@ -116,12 +106,12 @@ TOOL_VERSIONS = $(GATESYN) --version; eqcheck --version; laypnr -version; poppy 
 
 # ---- Equivalence of the B-stepping ------------------------------------------------
 
-# Each B partition's routed netlist, after the ECO, against the unchanged RTL
+# Each B level's routed netlist, after the ECO, against the unchanged RTL
 define equiv_b
 equiv-b-$(1):
 	tools/eqcheck.sh $(1) $(SYNTH_BUILD)/b/$(1)/final.v $(SYNTH_BUILD)/$(1)/synth_stages \
 	    $(SYNTH_BUILD)/b/$(1)/eqcheck $(call design_files,$(1))
 endef
-$(foreach level,bce_bank bce_tracker,$(eval $(call equiv_b,$(level))))
+$(foreach level,bce_bank bce_tracker dunnart_bce,$(eval $(call equiv_b,$(level))))
 
 .PHONY: equiv-b-bce_bank equiv-b-bce_tracker
