@@ -241,22 +241,24 @@ signoff-run-dunnart_bce_b: private SIGNOFF_CORES = $(SIGNOFF_CORES_TOP)
 signoff-run-dunnart_bce:   signoff-run-bce_bank signoff-run-bce_tracker
 signoff-run-dunnart_bce_b: signoff-run-bce_bank_b signoff-run-bce_tracker_b
 
-# The own checks of both revisions, beside the runs
+# A target run beside the sign-off runs, with its log and exit status
+define logged_target
+$(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+    echo $$? > $(SIGNOFF_LOGS)/$(1).status; tail -n 1 $(SIGNOFF_LOGS)/$(1).log
+endef
+
+# The own checks of both revisions and the hand-off views
 own-checks-all:
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOGS)/own-checks.status; tail -n 1 $(SIGNOFF_LOGS)/own-checks.log
-	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOGS)/own-checks-b.status; tail -n 1 $(SIGNOFF_LOGS)/own-checks-b.log
+	$(call logged_target,own-checks)
+	$(call logged_target,own-checks-b)
 
-# The hand-off views, beside the runs
 signoff-handoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOGS)/handoff.status; tail -n 1 $(SIGNOFF_LOGS)/handoff.log
+	$(call logged_target,handoff)
 
-# The partitions' runs four at a time with the own checks beside them, then
-# both tops and the hand-off views. The verdict counts every run, both sets
+# The partitions' runs four at a time with the own checks and the hand-off
+# views beside them, then both tops. The verdict counts every run, both sets
 # of own checks and the views.
 signoff: layouts
 	@rm -rf $(SIGNOFF_LOGS)
