@@ -168,7 +168,9 @@ CI
 ``.ci/run`` ran from a clean clone of commit c9d72e2 with an empty HOME, the
 test added after the release included: 20 passed, 0 failed, in 16 minutes
 37 seconds. Its mutants check of the top gave the same three survivors as
-the release runs (32, 105 and 107).
+the release runs (32, 105 and 107). After the make rules were tidied
+(commits 4487b5e and 19b09d5), it ran again from a clean clone of 19b09d5:
+20 passed, 0 failed, in 19 minutes 25 seconds.
 
 Not Checked
 ===========
