@@ -18,7 +18,7 @@ set_dont_use $dont_use_cells
 
 # ---- Global placement -----------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_kept_repairs
 
 # ---- Scan chains ----------------------------------------------------------
 

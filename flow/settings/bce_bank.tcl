@@ -77,6 +77,12 @@ set clock_wire_layer   M5
 set place_density      0.62
 set tap_distance       25
 
+# Timing-driven placement keeps none of its own repairs. In the bank its
+# passes added 4,261 small inverters and buffers for slew early in
+# placement, where the repair after placement mends the same nets with
+# 2,019 larger buffers at the same area and slack (run 23).
+set place_kept_repairs 0
+
 # ---- Scan -----------------------------------------------------------------
 
 # clock port, then the scan port bits of its chains

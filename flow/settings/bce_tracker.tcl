@@ -74,6 +74,11 @@ set clock_wire_layer   M5
 set place_density      0.60
 set tap_distance       25
 
+# Timing-driven placement keeps none of its own repairs. They added 1,531
+# more cells than the repair after placement needs for the same nets
+# (run 23).
+set place_kept_repairs 0
+
 # ---- Scan -----------------------------------------------------------------
 
 # clock port, then the scan port bits of its chains

@@ -85,6 +85,11 @@ set clock_wire_layer   M5
 set place_density      0.40
 set tap_distance       25
 
+# The top keeps the repairs of timing-driven placement. Without them the
+# repair on global routes added more, and the routed top grew by 177 cells
+# (run 23).
+set place_kept_repairs 1
+
 # ---- Scan -----------------------------------------------------------------
 
 # The partitions' chains pass through the top's ports, wired in the RTL:
