@@ -45,6 +45,7 @@ include tools/scan_sim.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/units.mk
+include tools/lockstep.mk
 
 ifeq ($(MAKELEVEL),0)
 $(shell $(restore_dates))
