@@ -11,7 +11,8 @@ LOCKSTEP_TIMEOUT ?= 900
 # Poppy's Verilator interface builds the two copies and the bench in seconds,
 # where Verilator at -O0 takes minutes, and runs them faster too. Its random
 # stream differs from Verilator's, so a seed here is not the stimulus of the
-# same seed in sim-seeds.
+# same seed in sim-seeds. LOCKSTEP_COMPILE='$(VERILATOR_BUILD)' builds the
+# same comparison in Verilator, with the stimulus of sim-seeds.
 LOCKSTEP_COMPILE = $(POPPY) verilate --binary --timing -j 4 -Wno-fatal --top-module $(BENCH_TOP)
 
 # Entries are TEST, TEST:SEED or TEST:SEED:CYCLES
