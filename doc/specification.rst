@@ -1120,3 +1120,75 @@ stands. It added one buffer and swapped one cell in the bank, added three
 buffers, resized three cells and swapped one in the tracker, and changed
 nothing in the top (Runs, runs 17 and 18). The top meets the B hold rule by
 6.4 ps at sign-off.
+
+12 Area Recovery
+================
+
+12.2 Tracker
+------------
+
+Release 1.1 synthesizes the tracker to 33,333 cells and places it at 38,898
+(Runs, runs 12 and 18). Every change below keeps the value of every output
+port in every cycle. Each was estimated from the units of section 2.3 and
+from the flat netlist of release 1.1 before its RTL was written, with every
+read, select and gate that it adds. The estimates are given below, largest
+first, each with the planned flat count of the tracker once it and the
+changes above it are in.
+
+=============================  ================  ===========  ==========  ========  =======
+Change                         Unit              Release 1.1  Removes     Adds      Planned
+=============================  ================  ===========  ==========  ========  =======
+Block register clock gates     Checkpoints,      9,052        7,379       3,712     29,700
+                               per-block state   16,589
+One flag for low and           Per-block state,  16,589       1,000       250       28,950
+unresolved                     counts            4,809
+Event count                    Counts            4,809        4,550       5,300     not built
+=============================  ================  ===========  ==========  ========  =======
+
+Block register clock gates
+    A recorded block loads its thread, seq, checkpoint and both predicted
+    directions together, 28 flip-flops, and holds them until it is recorded
+    again. In release 1.1 each of these 3,584 flip-flops feeds its own output
+    back through its hold and record select, 7,379 cells in the flat netlist
+    (4,454 for the checkpoints, 489 for the predicted directions, 1,966 for
+    seq and 470 for the thread). One clock gate per block, enabled by the
+    block's write decode, leaves each flip-flop only the select between the
+    two record blocks, one cell each, and adds 128 gates. The write decode
+    exists already, so the gate adds no select.
+
+One flag for low and unresolved
+    The low and resolved flags of a branch are read only by the count, as
+    live and low and not resolved. One flag holding live and low and not
+    resolved is loaded on a record and cleared by a squash, a resolution, a
+    flush mark or a retirement, and it gives the same count at the same
+    edge. It removes 256 flip-flops, the hold and select of the low flag
+    (488 cells) and the three-input term of every branch in the count
+    (about 256 cells), and adds the record select of the new flag (about 250
+    cells). The mispredicted and live flags stay, because retirement and
+    the repair read them.
+
+Event count
+    An event count keeps a 9-bit count per thread and changes it by the
+    branches whose live and low and not resolved flag falls or rises at an
+    edge, two edges after the flags, as the recount does. A branch can fall
+    in one cycle through a squash, a resolution, a flush mark, a retirement
+    or a record over a live block. A flush squashes up to 254 branches of its
+    thread at once, so the falls of the flushing thread still need a
+    popcount of 256 flags (about 640 cells), and the fall vector needs 256
+    flip-flops and about 512 cells to form from the next state. The falls of
+    the other threads come from at most four resolutions, three block
+    releases and two records, each read by a 256-to-1 or 128-to-1 select of
+    the flag and the thread (about 3,300 cells), with a compare of the ports
+    so that a branch named twice counts once. With the adders into the four
+    counts this is about 5,300 cells against the 4,550 that the recount
+    keeps after the change above, so it is not built.
+
+Changes estimated and not built
+    The checkpoint could move into the 26 unused bits of the payload word,
+    but a flush would then read an array, taking a read port from the
+    retirements and adding a cycle before the repair, both seen at the
+    ports. A 7-bit seq would take every older block of the thread for a
+    younger one once the thread holds more than 64 blocks. The ring's
+    configuration registers reset synchronously, so a clock gate would
+    still leave one gate per flip-flop and saves nothing. The held words of
+    the clock crossing are in a module that the bank and the top share.
