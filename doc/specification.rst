@@ -1140,8 +1140,8 @@ Change                         Unit              Release 1.1  Removes     Adds  
 =============================  ================  ===========  ==========  ========  =======
 Block register clock gates     Checkpoints,      9,052        7,379       3,712     29,700
                                per-block state   16,589
-One flag for low and           Per-block state,  16,589       1,000       250       28,950
-unresolved                     counts            4,809
+Low and unresolved flag        Per-block state,  16,589       1,000       250       28,950
+                               counts            4,809
 Event count                    Counts            4,809        4,550       5,300     not built
 =============================  ================  ===========  ==========  ========  =======
 
@@ -1156,7 +1156,7 @@ Block register clock gates
     two record blocks, one cell each, and adds 128 gates. The write decode
     exists already, so the gate adds no select.
 
-One flag for low and unresolved
+Low and unresolved flag
     The low and resolved flags of a branch are read only by the count, as
     live and low and not resolved. One flag holding live and low and not
     resolved is loaded on a record and cleared by a squash, a resolution, a
