@@ -83,6 +83,7 @@ module bce_tracker (
     wire [255:0]    block_thread;
     wire [1023:0]   block_seq;
     wire [127:0]    block_squash;
+    wire [127:0]    block_clock;
 
     wire [255:0]    branch_live;
     wire [255:0]    branch_low;
@@ -179,6 +180,7 @@ module bce_tracker (
     bce_tracker_blocks u_blocks (
         .clk           (clk),
         .reset_n       (core_reset_n),
+        .test_enable   (scan_en),
         .block_write   (block_write),
         .block_source  (block_source),
         .record_thread (record_thread),
@@ -193,7 +195,8 @@ module bce_tracker (
         .block_valid   (block_valid),
         .block_thread  (block_thread),
         .block_seq     (block_seq),
-        .block_squash  (block_squash)
+        .block_squash  (block_squash),
+        .block_clock   (block_clock)
     );
 
     bce_tracker_resolve u_resolve (
@@ -232,7 +235,7 @@ module bce_tracker (
     bce_tracker_checkpoint u_checkpoint (
         .clk               (clk),
         .reset_n           (core_reset_n),
-        .block_write       (block_write),
+        .block_clock       (block_clock),
         .block_source      (block_source),
         .record_checkpoint (record_checkpoint),
         .record_pred       (record_pred),

@@ -6,6 +6,7 @@
 module bce_tracker_blocks (
     input  wire          clk,
     input  wire          reset_n,
+    input  wire          test_enable,
 
     input  wire [127:0]  block_write,
     input  wire [127:0]  block_source,
@@ -22,9 +23,10 @@ module bce_tracker_blocks (
     input  wire [127:0]  retire_clear,
 
     output reg  [127:0]  block_valid,
-    output reg  [255:0]  block_thread,
-    output reg  [1023:0] block_seq,
-    output reg  [127:0]  block_squash
+    output wire [255:0]  block_thread,
+    output wire [1023:0] block_seq,
+    output reg  [127:0]  block_squash,
+    output wire [127:0]  block_clock
 );
 
     reg         squash_named;
@@ -69,13 +71,34 @@ module bce_tracker_blocks (
         end
     end
 
-    always @(posedge clk) begin
-        for (x = 0; x < 128; x = x + 1) begin
-            if (block_write[x]) begin
-                block_thread[2*x +: 2] <= record_thread[2*block_source[x] +: 2];
-                block_seq[8*x +: 8]    <= record_seq[8*block_source[x] +: 8];
+    // ---- Record clocks ---------------------------------------------------------
+
+    // A recorded block loads its thread, seq, checkpoint and predicted
+    // directions together and holds them until its id is recorded again, so
+    // each block's registers take a gated clock instead of a hold select.
+    // The checkpoint module uses the same clocks.
+    genvar b;
+
+    generate
+        for (b = 0; b < 128; b = b + 1) begin : g_block
+            reg [1:0] thread;
+            reg [7:0] seq;
+
+            bce_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (block_write[b]),
+                .test_enable (test_enable),
+                .gclk        (block_clock[b])
+            );
+
+            always @(posedge block_clock[b]) begin
+                thread <= record_thread[2*block_source[b] +: 2];
+                seq    <= record_seq[8*block_source[b] +: 8];
             end
+
+            assign block_thread[2*b +: 2] = thread;
+            assign block_seq[8*b +: 8]    = seq;
         end
-    end
+    endgenerate
 
 endmodule

@@ -7,7 +7,7 @@ module bce_tracker_checkpoint (
     input  wire         clk,
     input  wire         reset_n,
 
-    input  wire [127:0] block_write,
+    input  wire [127:0] block_clock,
     input  wire [127:0] block_source,
     input  wire [31:0]  record_checkpoint,
     input  wire [3:0]   record_pred,
@@ -27,21 +27,30 @@ module bce_tracker_checkpoint (
 );
 
     // Checkpoints and predicted directions by block
-    reg [2047:0] history;
-    reg [255:0]  predicted;
+    wire [2047:0] history;
+    wire [255:0]  predicted;
 
     integer x;
 
     // ---- Storage -------------------------------------------------------------
 
-    always @(posedge clk) begin
-        for (x = 0; x < 128; x = x + 1) begin
-            if (block_write[x]) begin
-                history[16*x +: 16]  <= record_checkpoint[16*block_source[x] +: 16];
-                predicted[2*x +: 2]  <= record_pred[2*block_source[x] +: 2];
+    // Each block's clock ticks only when the block is recorded
+    genvar b;
+
+    generate
+        for (b = 0; b < 128; b = b + 1) begin : g_block
+            reg [15:0] checkpoint;
+            reg [1:0]  direction;
+
+            always @(posedge block_clock[b]) begin
+                checkpoint <= record_checkpoint[16*block_source[b] +: 16];
+                direction  <= record_pred[2*block_source[b] +: 2];
             end
+
+            assign history[16*b +: 16] = checkpoint;
+            assign predicted[2*b +: 2] = direction;
         end
-    end
+    endgenerate
 
     // ---- Repair --------------------------------------------------------------
 
