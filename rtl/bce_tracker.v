@@ -86,8 +86,7 @@ module bce_tracker (
     wire [127:0]    block_clock;
 
     wire [255:0]    branch_live;
-    wire [255:0]    branch_low;
-    wire [255:0]    branch_resolved;
+    wire [255:0]    branch_counted;
     wire [255:0]    branch_mispredicted;
     wire [255:0]    resolve_set;
     wire [255:0]    resolve_mispredicted;
@@ -227,8 +226,7 @@ module bce_tracker (
         .block_squash         (block_squash),
         .retire_clear         (retire_clear),
         .branch_live          (branch_live),
-        .branch_low           (branch_low),
-        .branch_resolved      (branch_resolved),
+        .branch_counted       (branch_counted),
         .branch_mispredicted  (branch_mispredicted)
     );
 
@@ -304,9 +302,7 @@ module bce_tracker (
         .clk             (clk),
         .reset_n         (core_reset_n),
         .block_thread    (block_thread),
-        .branch_live     (branch_live),
-        .branch_low      (branch_low),
-        .branch_resolved (branch_resolved),
+        .branch_counted  (branch_counted),
         .lowconf_count   (lowconf_count)
     );
 

@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // bce_tracker_branches.v
-// Per-branch live, low, resolved and mispredicted flags
+// Per-branch live, counted and mispredicted flags
 // ---------------------------------------------------------------------------
 
 module bce_tracker_branches (
@@ -23,18 +23,16 @@ module bce_tracker_branches (
     input  wire [127:0] retire_clear,
 
     output reg  [255:0] branch_live,
-    output reg  [255:0] branch_low,
-    output reg  [255:0] branch_resolved,
+    output reg  [255:0] branch_counted,
     output reg  [255:0] branch_mispredicted
 );
 
     reg [255:0] live_next;
-    reg [255:0] low_next;
-    reg [255:0] resolved_next;
+    reg [255:0] counted_next;
     reg [255:0] mispredicted_next;
 
     reg         live_base;
-    reg         resolved_base;
+    reg         counted_base;
     reg         mispredicted_base;
     reg         flush_here;
     reg         flush_mark;
@@ -54,13 +52,11 @@ module bce_tracker_branches (
 
                 if (block_write[x]) begin
                     live_base         = record_valid[2*block_source[x] + k];
-                    low_next[j]       = record_low[2*block_source[x] + k];
-                    resolved_base     = 1'b0;
+                    counted_base      = record_low[2*block_source[x] + k];
                     mispredicted_base = 1'b0;
                 end else begin
                     live_base         = branch_live[j];
-                    low_next[j]       = branch_low[j];
-                    resolved_base     = branch_resolved[j];
+                    counted_base      = branch_counted[j];
                     mispredicted_base = branch_mispredicted[j];
                 end
 
@@ -73,7 +69,7 @@ module bce_tracker_branches (
 
                 // A retired block leaves the counts at once, unless its id is recorded again at the same edge
                 live_next[j]         = live_base && !block_squash[x] && !flush_kill && (block_write[x] || !retire_clear[x]);
-                resolved_next[j]     = resolved_base || resolve_set[j] || flush_mark;
+                counted_next[j]      = live_next[j] && counted_base && !resolve_set[j] && !flush_mark;
                 mispredicted_next[j] = mispredicted_base || resolve_mispredicted[j] || flush_mark;
             end
         end
@@ -81,17 +77,19 @@ module bce_tracker_branches (
 
     // ---- State ---------------------------------------------------------------
 
+    // A counted branch is live, answered low and not yet resolved, which is
+    // all that the count reads of the low and resolved flags
     always @(posedge clk) begin
         if (!reset_n) begin
-            branch_live <= 256'd0;
+            branch_live    <= 256'd0;
+            branch_counted <= 256'd0;
         end else begin
-            branch_live <= live_next;
+            branch_live    <= live_next;
+            branch_counted <= counted_next;
         end
     end
 
     always @(posedge clk) begin
-        branch_low          <= low_next;
-        branch_resolved     <= resolved_next;
         branch_mispredicted <= mispredicted_next;
     end
 

@@ -8,9 +8,7 @@ module bce_tracker_count (
     input  wire         reset_n,
 
     input  wire [255:0] block_thread,
-    input  wire [255:0] branch_live,
-    input  wire [255:0] branch_low,
-    input  wire [255:0] branch_resolved,
+    input  wire [255:0] branch_counted,
 
     output reg  [35:0]  lowconf_count
 );
@@ -54,7 +52,7 @@ module bce_tracker_count (
             for (g = 0; g < 16; g = g + 1) begin
                 for (n = 0; n < 16; n = n + 1) begin
                     x = 8 * g + n / 2;
-                    group_bits[n] = branch_live[16*g + n] && branch_low[16*g + n] && !branch_resolved[16*g + n] && (block_thread[2*x +: 2] == t[1:0]);
+                    group_bits[n] = branch_counted[16*g + n] && (block_thread[2*x +: 2] == t[1:0]);
                 end
                 group_next[5*(16*t + g) +: 5] = count_ones(group_bits);
             end
