@@ -630,7 +630,9 @@ payload word  128    thread and, per branch, valid, predicted direction, low and
 ============  =====  =================================================================
 
 Block id bit 0 selects one of the two 64x64 payload arrays. The layout of the
-payload word is free.
+payload word is free. The count reads the low and resolved flags of a branch
+only as live and low and not resolved, so the RTL holds that term as one
+flag per branch in place of the two (section 12.2).
 
 6.2 Record
 ----------
@@ -1192,3 +1194,30 @@ Changes estimated and not built
     configuration registers reset synchronously, so a clock gate would
     still leave one gate per flip-flop and saves nothing. The held words of
     the clock crossing are in a module that the bank and the top share.
+    Holding seq and thread inverted, so that the flip-flops' QN output gives
+    them without an inverter, was tried in synthesis alone and gave 901
+    cells more.
+
+The results of the two changes that were built are given below, with the
+flat synthesis and the placed design (Runs, run 21). The placed figures are
+before the clock tree, and the figures as placed after routing will be
+about 850 cells higher, as in release 1.1.
+
+==========================  ===========  ==========  ==========  ==========
+Figure                      Release 1.1  Clock       Low and     Estimate
+                                         gates       unresolved
+==========================  ===========  ==========  ==========  ==========
+Flat synthesis, cells       33,333       29,269      28,552      28,950
+Flip-flops                  5,974        5,974       5,718       5,718
+Clock gates                 4            132         132         132
+Placed cells                38,048       33,745      32,863
+Placed setup slack (ps)     +61.8        +51.1       +82.4
+Utilization, placed         50.0%        47.1%       45.8%
+==========================  ===========  ==========  ==========  ==========
+
+The clock gates removed 4,064 cells at synthesis against the 3,667
+estimated. The two units that they changed fell by 3,829 (per-block state
+from 16,589 to 15,373 and checkpoints from 9,052 to 6,439), and the rest
+came from units that the change left alone, mostly the tracker level and
+the counts, which the synthesis mapped differently. The tracker's outline is that of release 1.1, so the
+utilization falls below the 52% target until the outline is derived again.
