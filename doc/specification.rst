@@ -1120,3 +1120,61 @@ stands. It added one buffer and swapped one cell in the bank, added three
 buffers, resized three cells and swapped one in the tracker, and changed
 nothing in the top (Runs, runs 17 and 18). The top meets the B hold rule by
 6.4 ps at sign-off.
+
+12 Area Recovery
+================
+
+12.1 Bank
+---------
+
+The bank is placed four times, so every cell that it saves counts four
+times in the block. The changes below keep the value at every output port in
+every cycle. Each was estimated from the bank's units of release 1.1 (Runs,
+run 12) before its RTL was written, with the reads, selects and gates that it
+adds, and is kept only where a trial synthesis of the bank confirms a saving.
+The flat synthesized bank of release 1.1 holds 28,384 cells in run 12.
+
+The kit's only scan flip-flop (SDFH, the twin of DFFHQN) has an inverted
+output, and synthesis keeps the polarity of every register so that the
+equivalence checks can pair registers. Every register whose readers want its
+true value therefore gets an inverter, one for each of the 1,024 counter-value
+bits of the WCB. A register that stores the complement of its value loses
+that inverter, and the inversion at its input is taken up by the last gate of
+the update, which the kit has in inverting forms.
+
+A register that loads on an enable holds through a select from its own
+output. A clock gate through the wrapper bce_clock_gate replaces those
+selects for a group of registers that loads together. Its test enable is the
+bank's scan_en, so every gated register shifts in shift mode. A gate costs
+one cell and its enable, so only groups of three bits or more are gated, and
+registers with an enable of their own (the age order pairs, two-bit entry
+states and three-bit fill waits) keep their select.
+
+The estimates are given below, largest first. Planned counts are at
+synthesis and run on from 28,384.
+
+==  =======================================  =================  ==============================================  ==============================================  ========  ========
+No  Change                                   Unit (run 12)      Removes                                         Adds                                            Estimate  Planned
+==  =======================================  =================  ==============================================  ==============================================  ========  ========
+1   Counter values stored inverted           WCB entry update   1,024 output inverters of the counter values    up to 256 input inversions that the update      -800      27,584
+                                             15,421             (entry_data)                                    gates do not take up
+2   Register clock gates: WCB tags, WCB      WCB entry update   hold selects of 144 tag, 128 idle-count and     37 gates (16 tag, 16 idle count, 5              -250      27,334
+    idle counts and ring configuration       15,421, ring       31 configuration bits, about 303 cells          configuration) and 16 enable gates of the
+                                             node 1,225                                                         idle counts
+3   Fill word selected once per entry        WCB entry update   the fill-complete and array-decode terms of     64 array selects (4 per entry) shared by the    -200      27,134
+                                             15,421             each counter's fill select, about 1,280 terms   16 counters of the entry, and the flag term
+                                                                                                                of each counter
+4   Operation of each port and counter       WCB entry update   1,024 per-counter select gates (writing and     256 gates of a port's operation and counter,    -770      not kept
+    decoded once for all entries             15,421             counter match)                                  shared by the 16 entries
+5   Free clear folded into the reset term    WCB entry update   4 clear gates a counter, 1,024 in all           one OR a counter, 256 in all                    -770      not kept
+                                             15,421
+6   Held and increment count added first     WCB entry update   none                                            a second saturation a counter                   +250      not kept
+                                             15,421
+==  =======================================  =================  ==============================================  ==============================================  ========  ========
+
+Changes 4 and 5 were larger on paper, but trial synthesis of the bank did not
+confirm them once changes 1 to 3 were in (Runs, run 20). Change 5 also rests
+on the rule that a free entry is never written, which holds in the design but
+is not visible to a combinational check. Change 6 was tried because the fill
+word and the held count meet only at the fill, and it lost. The measured
+figures of every change are given in run 20.
