@@ -180,6 +180,7 @@ module bce_bank #(
     ) u_wcb (
         .clk              (clk),
         .rst_n            (core_reset_n),
+        .test_enable      (scan_en),
         .wb_idle          (wb_idle),
         .lookup_valid     (lookup_valid),
         .lookup_index     (lookup_index),
@@ -310,13 +311,14 @@ module bce_bank #(
     // ---- Ring node and registers ---------------------------------------------
 
     bce_bank_ring u_ring (
-        .ring_clk (ring_clk),
-        .rst_n    (ring_reset_n),
-        .node_id  (ring_node),
-        .ring_in  (ring_in),
-        .ring_out (ring_out),
-        .status   (status_ring),
-        .cfg      (cfg_ring)
+        .ring_clk    (ring_clk),
+        .rst_n       (ring_reset_n),
+        .test_enable (scan_en),
+        .node_id     (ring_node),
+        .ring_in     (ring_in),
+        .ring_out    (ring_out),
+        .status      (status_ring),
+        .cfg         (cfg_ring)
     );
 
     bce_cfg_xfer #(

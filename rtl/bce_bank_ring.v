@@ -6,6 +6,7 @@
 module bce_bank_ring (
     input  wire        ring_clk,
     input  wire        rst_n,
+    input  wire        test_enable,
     input  wire [2:0]  node_id,
     input  wire [15:0] ring_in,
     output wire [15:0] ring_out,
@@ -28,11 +29,11 @@ module bce_bank_ring (
     wire [15:0] reg_wdata;
     reg  [15:0] reg_rdata;
 
-    reg  [7:0]  vote_table;
-    reg  [3:0]  ctr_threshold;
-    reg  [2:0]  tage_threshold;
-    reg  [7:0]  margin_threshold;
-    reg  [7:0]  wb_idle;
+    wire [7:0]  vote_table;
+    wire [3:0]  ctr_threshold;
+    wire [2:0]  tage_threshold;
+    wire [7:0]  margin_threshold;
+    wire [7:0]  wb_idle;
 
     bce_ring_node u_node (
         .ring_clk   (ring_clk),
@@ -48,24 +49,65 @@ module bce_bank_ring (
 
     // ---- Configuration registers ---------------------------------------------
 
-    always @(posedge ring_clk) begin
-        if (!rst_n) begin
-            vote_table       <= 8'hE8;
-            ctr_threshold    <= 4'h8;
-            tage_threshold   <= 3'h4;
-            margin_threshold <= 8'h20;
-            wb_idle          <= 8'h10;
-        end else if (reg_write) begin
-            case (reg_addr)
-                ADDR_VOTE_TABLE:       vote_table       <= reg_wdata[7:0];
-                ADDR_CTR_THRESHOLD:    ctr_threshold    <= reg_wdata[3:0];
-                ADDR_TAGE_THRESHOLD:   tage_threshold   <= reg_wdata[2:0];
-                ADDR_MARGIN_THRESHOLD: margin_threshold <= reg_wdata[7:0];
-                ADDR_WB_IDLE:          wb_idle          <= reg_wdata[7:0];
-                default: ;
-            endcase
-        end
-    end
+    bce_bank_cfg_reg #(
+        .WIDTH (8),
+        .RESET (8'hE8)
+    ) u_vote_table (
+        .ring_clk    (ring_clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .write       (reg_write && (reg_addr == ADDR_VOTE_TABLE)),
+        .data        (reg_wdata[7:0]),
+        .value       (vote_table)
+    );
+
+    bce_bank_cfg_reg #(
+        .WIDTH (4),
+        .RESET (4'h8)
+    ) u_ctr_threshold (
+        .ring_clk    (ring_clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .write       (reg_write && (reg_addr == ADDR_CTR_THRESHOLD)),
+        .data        (reg_wdata[3:0]),
+        .value       (ctr_threshold)
+    );
+
+    bce_bank_cfg_reg #(
+        .WIDTH (3),
+        .RESET (3'h4)
+    ) u_tage_threshold (
+        .ring_clk    (ring_clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .write       (reg_write && (reg_addr == ADDR_TAGE_THRESHOLD)),
+        .data        (reg_wdata[2:0]),
+        .value       (tage_threshold)
+    );
+
+    bce_bank_cfg_reg #(
+        .WIDTH (8),
+        .RESET (8'h20)
+    ) u_margin_threshold (
+        .ring_clk    (ring_clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .write       (reg_write && (reg_addr == ADDR_MARGIN_THRESHOLD)),
+        .data        (reg_wdata[7:0]),
+        .value       (margin_threshold)
+    );
+
+    bce_bank_cfg_reg #(
+        .WIDTH (8),
+        .RESET (8'h10)
+    ) u_wb_idle (
+        .ring_clk    (ring_clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .write       (reg_write && (reg_addr == ADDR_WB_IDLE)),
+        .data        (reg_wdata[7:0]),
+        .value       (wb_idle)
+    );
 
     assign cfg = {wb_idle, margin_threshold, tage_threshold, ctr_threshold, vote_table};
 

@@ -8,6 +8,7 @@ module bce_bank_wcb #(
 ) (
     input  wire                         clk,
     input  wire                         rst_n,
+    input  wire                         test_enable,
     input  wire [7:0]                   wb_idle,
 
     input  wire [3:0]                   lookup_valid,
@@ -236,20 +237,40 @@ module bce_bank_wcb #(
                 end
             end
 
-            always @(posedge clk) begin
-                if (allocate[entry]) begin
-                    entry_tag[9*entry +: 9] <= new_tag;
-                end
+            // ---- Tag ---------------------------------------------------------
+
+            wire tag_clk;
+
+            bce_clock_gate u_tag_gate (
+                .clk         (clk),
+                .enable      (allocate[entry]),
+                .test_enable (test_enable),
+                .gclk        (tag_clk)
+            );
+
+            always @(posedge tag_clk) begin
+                entry_tag[9*entry +: 9] <= new_tag;
             end
 
             // ---- Idle time ---------------------------------------------------
 
-            always @(posedge clk) begin
+            wire idle_restart = written || fill_complete[entry];
+            wire idle_running = (entry_idle[8*entry +: 8] != 8'd0);
+            wire idle_clk;
+
+            bce_clock_gate u_idle_gate (
+                .clk         (clk),
+                .enable      (!rst_n || idle_restart || idle_running),
+                .test_enable (test_enable),
+                .gclk        (idle_clk)
+            );
+
+            always @(posedge idle_clk) begin
                 if (!rst_n) begin
                     entry_idle[8*entry +: 8] <= 8'd0;
-                end else if (written || fill_complete[entry]) begin
+                end else if (idle_restart) begin
                     entry_idle[8*entry +: 8] <= wb_idle;
-                end else if (entry_idle[8*entry +: 8] != 8'd0) begin
+                end else begin
                     entry_idle[8*entry +: 8] <= entry_idle[8*entry +: 8] - 8'd1;
                 end
             end
