@@ -29,6 +29,7 @@ set units {
         {"WCB entry update and writeback read"  {^u_wcb/[^/]+$}                       logic}
         {"WCB merge of the four update ports"   {^u_wcb/u_(merge|alloc)/}             all}
         {"WCB forward to the four lookups"      {^u_wcb/g_lookup\[[0-3]\]\.u_port/}   all}
+        {"WCB register clock gates"             {^u_wcb/g_entry\[[0-9]+\]\.u_(tag|idle)_gate/} all}
         {"Age order"                            {^u_wcb/u_age/}                       all}
         {"Fill and writeback control"           {^u_(fill|clear)/}                    all}
         {"Vote"                                 {^u_vote/}                            all}
