@@ -1189,7 +1189,7 @@ Changes estimated and not built
     The checkpoint could move into the 26 unused bits of the payload word,
     but a flush would then read an array, taking a read port from the
     retirements and adding a cycle before the repair, both seen at the
-    ports. A 7-bit seq would take every older block of the thread for a
+    ports. A 7-bit seq would take an older block of the thread for a
     younger one once the thread holds more than 64 blocks. The ring's
     configuration registers reset synchronously, so a clock gate would
     still leave one gate per flip-flop and saves nothing. The held words of
@@ -1199,9 +1199,8 @@ Changes estimated and not built
     cells more.
 
 The results of the two changes that were built are given below, with the
-flat synthesis and the placed design (Runs, run 21). The placed figures are
-before the clock tree, and the figures as placed after routing will be
-about 850 cells higher, as in release 1.1.
+flat synthesis, the placed design before the clock tree and the routed
+layout (Runs, run 21).
 
 ==========================  ===========  ==========  ==========  ==========
 Figure                      Release 1.1  Clock       Low and     Estimate
@@ -1213,11 +1212,18 @@ Clock gates                 4            132         132         132
 Placed cells                38,048       33,745      32,863
 Placed setup slack (ps)     +61.8        +51.1       +82.4
 Utilization, placed         50.0%        47.1%       45.8%
+Routed cells                38,898                   35,211
+Hold buffers, routed        533                      1,644
 ==========================  ===========  ==========  ==========  ==========
 
 The clock gates removed 4,064 cells at synthesis against the 3,667
 estimated. The two units that they changed fell by 3,829 (per-block state
 from 16,589 to 15,373 and checkpoints from 9,052 to 6,439), and the rest
 came from units that the change left alone, mostly the tracker level and
-the counts, which the synthesis mapped differently. The tracker's outline is that of release 1.1, so the
-utilization falls below the 52% target until the outline is derived again.
+the counts, which the synthesis mapped differently.
+
+Each gated flip-flop now takes its record data through a single select, and
+its clock arrives through the gate, so hold repair added 1,111 buffers more
+than in release 1.1, 571 of them on the inputs of the gated flip-flops. The
+tracker's outline is that of release 1.1, so the utilization falls below the
+52% target until the outline is derived again.
