@@ -47,6 +47,9 @@ make-7     17      dunnart_bce  GDS         +128.7    0         +12.1  296      
 eco-3      17      bce_bank     ECO         +42.7     0         +9.8   n/a       0    4,377.4    33,240
 eco-3      17      bce_tracker  ECO         +36.6     0         +0.3   n/a       0    5,589.0    38,901
 eco-3      17      dunnart_bce  ECO         +128.7    0         +7.1   n/a       0    1,181.3    9,476
+trk-1      21      bce_tracker  placement   +51.1     0         n/a    n/a       n/a  5,097.2    33,745
+trk-2      21      bce_tracker  placement   +82.4     0         n/a    n/a       n/a  4,944.6    32,863
+trk-2      21      bce_tracker  finish      +33.2     0         +12.6  n/a       0    5,212.6    35,211
 =========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
