@@ -146,7 +146,15 @@ slack and electrical checks, on the finished layout of the second change,
 and its bench, coverage, mutants, structure, equivalence, power, IR drop,
 DRC and LVS checks were not run, nor was the B-stepping ECO. The own check
 of cells as placed still holds the tracker to its plan of 39,200 and will
-fail on this layout until the plan is taken again. The scan shift ran on
+fail on this layout until the plan is taken again. The floorplan check
+(make check-floorplan-bce_tracker) fails on the second placement for
+utilization alone, because the outline is still that of release 1.1::
+
+    FAIL  utilization 45.9% outside 47.2..55.2%
+    ok    scan: 5718 flops, each on exactly one chain of its own clock, none ending on one of 2 synchronizer first stages
+
+Its other items pass. The outline must be derived again from these
+figures, with the top's floorplan, before the tracker meets its 52%. The scan shift ran on
 the placed netlists with their tap cells removed, and on the finished
 netlist as the make rule reads it.
 
