@@ -49,7 +49,7 @@ module bce_bank_wcb #(
     localparam [1:0] VALID   = 2'd2;
 
     reg  [2*ENTRIES-1:0]  entry_state;
-    reg  [64*ENTRIES-1:0] entry_data;
+    reg  [64*ENTRIES-1:0] entry_data_n;
     reg  [16*ENTRIES-1:0] entry_flag;
     reg  [8*ENTRIES-1:0]  entry_idle;
 
@@ -66,6 +66,11 @@ module bce_bank_wcb #(
     wire [63:0]           write_counter;
     wire [15:0]           read_value;
     wire [3:0]            read_flag;
+
+    // The counter values are stored inverted, because the kit's scan
+    // flip-flop has only an inverted output. Most readers then take the value
+    // without an inverter, and the update's last gate takes up the complement.
+    wire [64*ENTRIES-1:0] entry_data = ~entry_data_n;
 
     genvar entry;
     genvar port;
@@ -278,7 +283,11 @@ module bce_bank_wcb #(
             // ---- Counters ----------------------------------------------------
 
             wire [1:0]  entry_array = entry_tag[9*entry +: 2];
-            wire [63:0] fill_word   = read_data[64*entry_array +: 64];
+            wire [3:0]  fill_array  = {4{fill_complete[entry]}} & (4'b0001 << entry_array);
+            wire [63:0] fill_word   = ({64{fill_array[0]}} & read_data[0 +: 64])
+                                    | ({64{fill_array[1]}} & read_data[64 +: 64])
+                                    | ({64{fill_array[2]}} & read_data[128 +: 64])
+                                    | ({64{fill_array[3]}} & read_data[192 +: 64]);
 
             // While filling, a counter holds the increments since its last
             // reset and the flag records that reset. When the word arrives a
@@ -303,17 +312,17 @@ module bce_bank_wcb #(
                     end
                 end
 
-                wire [3:0] fill_term = (fill_complete[entry] && !flag) ? fill_word[4*nibble +: 4] : 4'd0;
+                wire [3:0] fill_term = {4{!flag}} & fill_word[4*nibble +: 4];
                 wire [5:0] sum       = ({2'b00, held} + {2'b00, fill_term}) + {3'b000, write_count};
                 wire [3:0] saturated = (sum > 6'd15) ? 4'd15 : sum[3:0];
 
                 always @(posedge clk) begin
                     if (entry_free[entry]) begin
-                        entry_data[64*entry + 4*nibble +: 4] <= 4'd0;
-                        entry_flag[16*entry + nibble]        <= 1'b0;
+                        entry_data_n[64*entry + 4*nibble +: 4] <= 4'hF;
+                        entry_flag[16*entry + nibble]          <= 1'b0;
                     end else begin
-                        entry_data[64*entry + 4*nibble +: 4] <= write_resets ? {1'b0, write_count} : saturated;
-                        entry_flag[16*entry + nibble]        <= flag || write_resets;
+                        entry_data_n[64*entry + 4*nibble +: 4] <= ~(write_resets ? {1'b0, write_count} : saturated);
+                        entry_flag[16*entry + nibble]          <= flag || write_resets;
                     end
                 end
             end
