@@ -47,6 +47,7 @@ make-7     17      dunnart_bce  GDS         +128.7    0         +12.1  296      
 eco-3      17      bce_bank     ECO         +42.7     0         +9.8   n/a       0    4,377.4    33,240
 eco-3      17      bce_tracker  ECO         +36.6     0         +0.3   n/a       0    5,589.0    38,901
 eco-3      17      dunnart_bce  ECO         +128.7    0         +7.1   n/a       0    1,181.3    9,476
+area-1     20      bce_bank     finish      +35.8     0         +13.4  801       0    4,323.8    31,963
 =========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
