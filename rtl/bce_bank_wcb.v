@@ -67,9 +67,9 @@ module bce_bank_wcb #(
     wire [15:0]           read_value;
     wire [3:0]            read_flag;
 
-    // The counter values are stored inverted. The kit's scan flip-flop has
-    // only an inverted output, so a register of true values needs an inverter
-    // on each bit, where the complement is taken up by the update's last gate.
+    // The counter values are stored inverted, because the kit's scan
+    // flip-flop has only an inverted output. Most readers then take the value
+    // without an inverter, and the update's last gate takes up the complement.
     wire [64*ENTRIES-1:0] entry_data = ~entry_data_n;
 
     genvar entry;
