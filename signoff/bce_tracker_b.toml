@@ -8,6 +8,10 @@ gds   = "build/b/bce_tracker/final.gds"
 
 # ---- Modes ------------------------------------------------------------------
 
+# The B SDCs carry both B-stepping rules, 10 ps of hold uncertainty and
+# 150 ps of maximum transition. The locked limits' clock entries come first
+# through the include and bind, so a clock entry here could not tighten them.
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/bce_tracker_b.sdc"]
@@ -15,28 +19,6 @@ sdc  = ["constraints/bce_tracker_b.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/bce_tracker_b_shift.sdc"]
-
-# ---- B-stepping rules ---------------------------------------------------------
-
-# Hold uncertainty of 10 ps in every mode; the B SDCs also set the maximum
-# transition of 150 ps, which no limits entry can carry beside the locked 200
-[[timing.clock]]
-name = ["clk"]
-modes = ["func"]
-period_ns = 1.0714
-uncertainty_ns = [0.010, 0.030]
-
-[[timing.clock]]
-name = ["ring_clk"]
-modes = ["func"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.030]
-
-[[timing.clock]]
-name = ["*"]
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.030]
 
 # ---- Frozen against the A-stepping ----------------------------------------------
 
