@@ -137,9 +137,12 @@ proc split_by_x {flops count} {
 
 # A group is walked in bands of band_height, turning at the end of each
 # band. Of the four ways to walk it (bands up or down, first band east or
-# west) the one with the shortest wires to its scan ports is taken.
+# west) the one with the shortest wires to its scan ports is taken. With
+# scan_order from_input, the walk whose first flop lies nearest scan_in is
+# taken instead, and the wire to scan_out only breaks a tie.
 proc order_group {group band_height from to} {
     set band [expr {int($band_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set from_input [expr {[info exists ::scan_order] && $::scan_order eq "from_input"}]
     set best ""
     foreach upward {1 0} {
         foreach eastward {1 0} {
@@ -151,10 +154,12 @@ proc order_group {group band_height from to} {
                 lappend keyed [list $flop $row $key $x $y]
             }
             set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
-            set cost [expr {[distance $from [lrange [lindex $keyed 0] 3 4]]
-                            + [distance [lrange [lindex $keyed end] 3 4] $to]}]
-            if {$best eq "" || $cost < $best_cost} {
+            set reach [distance $from [lrange [lindex $keyed 0] 3 4]]
+            set cost  [expr {$reach + [distance [lrange [lindex $keyed end] 3 4] $to]}]
+            set score [expr {$from_input ? $reach : $cost}]
+            if {$best eq "" || $score < $best_score || ($score == $best_score && $cost < $best_cost)} {
                 set best [lmap entry $keyed {lindex $entry 0}]
+                set best_score $score
                 set best_cost $cost
             }
         }

@@ -83,6 +83,14 @@ set scan_chains {
 }
 set scan_band          4.32
 
+# Every scan port lies at the west end of the north edge, so one end of
+# each chain is a wire across the partition. It goes to scan_out, because
+# from scan_in it is a hold path from a port at zero minimum input delay,
+# and the estimated parasitics that hold repair sees give it about twice
+# its routed capacitance. Chain 0 started 111 um from scan_in and kept
+# 5.1 ps of the 15 ps repair margin once routed.
+set scan_order         from_input
+
 # ---- Clock tree -----------------------------------------------------------
 
 set clock_root_buffer      BUFx12f_ASAP7_75t_L
