@@ -1090,7 +1090,11 @@ within the SLVT cap and insert buffers, adding or moving at most 4% of each
 partition's instances, and it must keep setup slack at zero or better and
 stay equivalent to the unchanged RTL. Each level has its own B-stepping
 configuration (dunnart_bce_b, bce_bank_b, bce_tracker_b) with the same
-limits, a frozen table and the B-stepping rules.
+limits and a frozen table. Its modes read the B constraints
+(``LEVEL_b.sdc``, ``LEVEL_b_shift.sdc``), which source the A constraints and
+set both B-stepping rules. The rules stand in the constraints alone, because
+the locked limits' clock entries bind ahead of any that a configuration
+adds.
 
 The A-stepping database is closed with the margin that the ECO needs to stay
 within 4% of each partition's instances. That margin is sized from the

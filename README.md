@@ -153,12 +153,15 @@ four placements, which the B top's run judges with the B bank's views.
 - The equivalence proofs hold scan_en and scan_mode at 0, so the scan
   wiring rests on the scan shift simulation, and the top's proof takes the
   partitions' pins from their RTL.
-- The B rule of 150 ps is carried by the B SDCs (`set_max_transition 150`),
-  which the electrical check reads. No limits entry can hold a B
-  configuration to it, because the locked limits already set 200 ps and an
-  included value cannot be set again; the own B-stepping count on the B
-  layouts checks 150 ps at every pin. The B configurations also give the
-  clocks 10 ps of hold uncertainty.
+- Both B rules are carried by the B SDCs alone, 10 ps of hold uncertainty
+  and 150 ps of maximum transition, which the timing checks read. No B
+  configuration can hold the sign-off command to them, because the locked
+  limits already set 200 ps, and their clock entries come first through the
+  include and bind for every clock and mode. A B tracker SDC at 6 ps of hold
+  uncertainty passed the sdc check beside clock entries of 10 ps, so those
+  entries were removed (`runs/22_bstep_binding_and_hold.rst`). The own
+  B-stepping count on the B layouts checks both rules at every endpoint and
+  pin.
 - For one case, a block id recorded again at the edge of a squash from slot
   0, the reference model ends the block invalid while the RTL keeps it valid
   with both branches dead. The ports show the same, and the interface
