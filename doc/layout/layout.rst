@@ -116,6 +116,13 @@ Partitions  15 ps        5 ps for the B-stepping, about 6 ps lost to
 Top         10 ps        5 ps for the B-stepping, 5 ps for extraction
 ==========  ===========  ============================================
 
+In the tracker every scan port lies at the west end of the north edge, so
+one end of each chain is a wire across the partition. Each chain therefore
+starts at the flop nearest its scan_in pin (``scan_order from_input``), and
+the long wire runs to scan_out. From scan_in it would be a hold path from a
+port at a minimum input delay of 0, on which the estimated parasitics that
+hold repair sees put about twice the routed capacitance (Runs, run 22).
+
 Every top input has a minimum input delay of 0 from the mean clock arrival,
 and its register needs about 26 ps of hold at SS. Hold repair at the top is
 therefore allowed 30% of the top's instances in new cells. It used 578

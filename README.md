@@ -148,8 +148,14 @@ four placements, which the B top's run judges with the B bank's views.
   what the core takes when it leaves a core reset within about three ring
   cycles of a ring reset; the test holds the core reset longer.
 - The B tracker keeps +0.9 ps of hold slack at 10 ps, and the A tracker
-  +6.2 ps at 5 ps, 1.2 ps above the margin of 5 ps; the flat hold at FF is
-  +6.0 ps (A) and +1.0 ps (B).
+  +6.2 ps at 5 ps, 1.2 ps above the margin of 5 ps. Both lie on the path
+  from scan_in[0] into the first flop of chain 0, 111 um away, which hold
+  repair saw on estimated parasitics with about twice its routed
+  capacitance. The tracker's chains now start next to scan_in, which takes
+  effect at the next A layout. A tracker rebuilt that way from the release
+  netlist kept +11.3 ps at FF in the layout's own timing, against +5.3 ps
+  (`runs/22_bstep_binding_and_hold.rst`). The flat hold at FF is +6.0 ps
+  (A) and +1.0 ps (B), on the top's fe_tage and fe_block_id inputs.
 - The equivalence proofs hold scan_en and scan_mode at 0, so the scan
   wiring rests on the scan shift simulation, and the top's proof takes the
   partitions' pins from their RTL.
