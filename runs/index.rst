@@ -47,6 +47,7 @@ make-7     17      dunnart_bce  GDS         +128.7    0         +12.1  296      
 eco-3      17      bce_bank     ECO         +42.7     0         +9.8   n/a       0    4,377.4    33,240
 eco-3      17      bce_tracker  ECO         +36.6     0         +0.3   n/a       0    5,589.0    38,901
 eco-3      17      dunnart_bce  ECO         +128.7    0         +7.1   n/a       0    1,181.3    9,476
+tracker-5  22      bce_tracker  GDS         +41.7     0         +11.3  2,507     0    5,579.1    38,475
 =========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
