@@ -51,6 +51,7 @@ area-1     20      bce_bank     finish      +35.8     0         +13.4  801      
 trk-1      21      bce_tracker  placement   +51.1     0         n/a    n/a       n/a  5,097.2    33,745
 trk-2      21      bce_tracker  placement   +82.4     0         n/a    n/a       n/a  4,944.6    32,863
 trk-2      21      bce_tracker  finish      +33.2     0         +12.6  n/a       0    5,212.6    35,211
+tracker-5  22      bce_tracker  GDS         +41.7     0         +11.3  2,507     0    5,579.1    38,475
 =========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
