@@ -92,6 +92,12 @@ set scan_chains {
 }
 set scan_band          4.32
 
+# The scan ports lie at the west end of the north edge, as in the tracker,
+# and the chains start at the flop nearest scan_in for the same reason. The
+# first layout of the gated RTL kept 6.9 ps of hold on scan_in[1] into a
+# flop across the partition.
+set scan_order         from_input
+
 # ---- Clock tree -----------------------------------------------------------
 
 set clock_root_buffer      BUFx12f_ASAP7_75t_L

@@ -8,10 +8,10 @@
 # Standard cells of each partition's synthesized netlist, and the routed
 # cell area per synthesized cell that the last routed trial gave (scan,
 # port buffers, tree, hold buffers and repair included)
-set bank_cells           28388
-set tracker_cells        33335
-set bank_cell_area       0.1536
-set tracker_cell_area    0.1703
+set bank_cells           26630
+set tracker_cells        28552
+set bank_cell_area       0.1633
+set tracker_cell_area    0.1841
 
 # Register files: 4 x 8.360 x 33.600 um in a bank, 2 x 8.360 x 28.000 um in
 # the tracker
@@ -41,8 +41,10 @@ set tracker_core [expr {($tracker_cells * $tracker_cell_area + $tracker_macro_ar
 # ---- Height, frozen at RTL freeze ------------------------------------------
 
 # The height was derived from a 5:1 outline with the counts of the routed
-# trial and is frozen with the RTL, so a later change of the tracker's count
-# moves only its own width. Heights are whole rows of 0.27 um. Widths stay on
+# trial and is frozen with the RTL, so a later change of a partition's count
+# moves only its own width. The trial of the gated RTL gives 92.61 um for
+# exactly 5:1. The height stays at 93.15 um, two rows more, which keeps the
+# bank's register-file columns and pin plan and gives the top 4.95:1. Heights are whole rows of 0.27 um. Widths stay on
 # a 0.432 um grid, which holds both the sites (0.054) and the M5 pin tracks
 # (0.048), so partitions placed side by side keep their pins on the top's
 # tracks.
