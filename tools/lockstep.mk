@@ -24,7 +24,11 @@ LOCKSTEP_SHORT := workload core_reset ring_reset random:1 $(addsuffix :1500,$(ad
 LOCKSTEP_BAD_FILE := rtl/bce_bank_arbiter.v
 LOCKSTEP_BAD_SED  := tests/cases/lockstep/arbiter_lead_or.sed
 
-.PHONY: lockstep lockstep-short lockstep-bad
+# The fill word left out of the counter update (review finding AR-01)
+LOCKSTEP_FILL_FILE := rtl/bce_bank_wcb.v
+LOCKSTEP_FILL_SED  := tests/cases/lockstep/wcb_no_fill_term.sed
+
+.PHONY: lockstep lockstep-short lockstep-bad lockstep-bad-fill
 
 # ---- Release 1.1 copy ---------------------------------------------------------
 
@@ -41,19 +45,20 @@ $(LOCKSTEP_BUILD)/release/files.f: scripts/prefix_modules.py
 
 # The crossing check binds to the new copy's handshakes under their new name.
 # The folders are prerequisites too, so that a removed file is noticed.
-# Arguments: folder, sed script for LOCKSTEP_BAD_FILE or nothing.
+# Arguments: folder, sed script or nothing, the file it changes.
 define lockstep_new_copy
 $(1)/files.f: rtl models $(wildcard rtl/*.v models/*.v) tb/bce_crossing_check.sv scripts/prefix_modules.py $(2)
 	rm -rf $(1); mkdir -p $(1)/source
 	cp $(wildcard rtl/*.v models/*.v) $(1)/source/
-	$(if $(2),sed -f $(2) $(LOCKSTEP_BAD_FILE) > $(1)/source/$(notdir $(LOCKSTEP_BAD_FILE)))
-	$(if $(2),! cmp -s $(LOCKSTEP_BAD_FILE) $(1)/source/$(notdir $(LOCKSTEP_BAD_FILE)))
+	$(if $(2),sed -f $(2) $(3) > $(1)/source/$(notdir $(3)))
+	$(if $(2),! cmp -s $(3) $(1)/source/$(notdir $(3)))
 	python3 scripts/prefix_modules.py --prefix new_ --out $(1)/rtl --refer tb/bce_crossing_check.sv \
 	    $(1)/source/*.v > $$@.new
 	mv $$@.new $$@
 endef
 $(eval $(call lockstep_new_copy,$(LOCKSTEP_BUILD)/new,))
-$(eval $(call lockstep_new_copy,$(LOCKSTEP_BUILD)/new_bad,$(LOCKSTEP_BAD_SED)))
+$(eval $(call lockstep_new_copy,$(LOCKSTEP_BUILD)/new_bad,$(LOCKSTEP_BAD_SED),$(LOCKSTEP_BAD_FILE)))
+$(eval $(call lockstep_new_copy,$(LOCKSTEP_BUILD)/new_bad_fill,$(LOCKSTEP_FILL_SED),$(LOCKSTEP_FILL_FILE)))
 
 # ---- Builds ----------------------------------------------------------------------
 
@@ -69,6 +74,7 @@ $(1)/V$(BENCH_TOP): $(LOCKSTEP_BUILD)/release/files.f $(2)/files.f tests/lockste
 endef
 $(eval $(call lockstep_bench,$(LOCKSTEP_BUILD)/bench,$(LOCKSTEP_BUILD)/new))
 $(eval $(call lockstep_bench,$(LOCKSTEP_BUILD)/bench_bad,$(LOCKSTEP_BUILD)/new_bad))
+$(eval $(call lockstep_bench,$(LOCKSTEP_BUILD)/bench_bad_fill,$(LOCKSTEP_BUILD)/new_bad_fill))
 
 # ---- Runs -------------------------------------------------------------------------
 
@@ -133,3 +139,11 @@ lockstep-bad: $(LOCKSTEP_BUILD)/bench_bad/V$(BENCH_TOP)
 	grep -m 5 '^lockstep: .* differs at' $(LOCKSTEP_BUILD)/runs_bad/workload.log
 	grep -q '^lockstep: fe_conf_high\[3:0\] differs at .*: release 1.1 [0-9a-f]*, new [0-9a-f]*$$' \
 	    $(LOCKSTEP_BUILD)/runs_bad/workload.log
+
+# Without the fill word every counter of a filled entry starts from its held
+# increments, and the first lookup that reads one differs from release 1.1
+lockstep-bad-fill: $(LOCKSTEP_BUILD)/bench_bad_fill/V$(BENCH_TOP)
+	@! ( $(call lockstep_runs,$<,$(LOCKSTEP_BUILD)/runs_bad_fill,workload,two-state) ) \
+	    > $(LOCKSTEP_BUILD)/runs_bad_fill.txt 2>&1
+	cat $(LOCKSTEP_BUILD)/runs_bad_fill.txt
+	grep -m 5 '^lockstep: .* differs at' $(LOCKSTEP_BUILD)/runs_bad_fill/workload.log
