@@ -138,7 +138,59 @@ layout of every level. No requirement was eased. Ending the banks at M5, to give
 also proposed for DR-07. It was not taken, because the banks are specified up
 to M6, and the floorplan fixes DR-07 instead.
 
-2 Coverage Status
+2 Area Recovery Findings
+========================
+
+The plan of the area recovery, which follows release 1.1, was reviewed in
+one round against the requirements and the design of release 1.1. The
+findings are listed in the table below with their severity, the fix and the
+test or run that covers them.
+
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| Id    | Failing case                         | Severity | Fix                              | Covered by               |
++=======+======================================+==========+==================================+==========================+
+| AR-01 | An update misses in bank 1 and its   | high     | The per-lane write with its own  | make lockstep (every     |
+|       | row is read in the allocation cycle. |          | fill add was dropped. Every      | bench run, seeds 1 to    |
+|       | One cycle later the fill word        |          | per-counter change keeps the     | 32; Runs, run 19), the   |
+|       | (counter 5 at 7) arrives while a     |          | single apply of held value, fill | bench's buffer tests,    |
+|       | write adds 1 to the same counter. A  |          | word and merged operation in one | make lockstep-bad and    |
+|       | write lane gives 0 + 1 and a         |          | cycle.                           | lockstep-bad-fill        |
+|       | separate fill add gives 7, where 8   |          |                                  |                          |
+|       | is right (a reset gives 7 where 0 is |          |                                  |                          |
+|       | right).                              |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| AR-02 | A mispredicted resolution and a      | high     | An event count only if its       | Specification, section   |
+|       | flush both name a low branch at one  |          | estimate is smaller than the     | 12.2; no event count     |
+|       | edge. An event count that subtracts  |          | recount. The estimate came out   | built, so no assertion   |
+|       | on both wraps to 511, one that       |          | larger (about 5,300 cells        | against a recount is     |
+|       | ignores the flush mark stays at 1,   |          | against 4,550), because a flush  | needed                   |
+|       | and the thread stays throttled.      |          | can squash 254 branches at once, |                          |
+|       |                                      |          | so the recount stays.            |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| AR-03 | Four updates miss in one array at    | high     | WCB_ENTRIES, residency and the   | Locked bench (sixteen    |
+|       | one edge. One fill reads per cycle   |          | allocation, fill and writeback   | allocations, flood,      |
+|       | and a waiting fill turns urgent      |          | order stay as in release 1.1.    | urgent fill), make       |
+|       | after four cycles, so the last entry |          |                                  | lockstep                 |
+|       | is valid at U+4 at the earliest.     |          |                                  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| AR-04 | With WCB_ENTRIES at 14 the locked    | high     | The port behaviour stays the     | Sign-off bench at every  |
+|       | tests of sixteen allocations and of  |          | same in every cycle, so the      | level, lock check, make  |
+|       | the flood fail, and listing them     |          | locked bench applies whole and   | lockstep                 |
+|       | would park a regression beside them. |          | tb/pending stays empty.          |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+| AR-05 | A write lane needs a 256-to-1 read   | high     | Every change was estimated with  | Specification, sections  |
+|       | of its counter and a per-array fill  |          | the reads and selects it adds    | 12.1 and 12.2; Runs,     |
+|       | add a 16-to-1 select of the          |          | before its RTL was written, and  | runs 20, 21 and 23       |
+|       | completing word, about 7,700 cells   |          | kept only where trial synthesis  |                          |
+|       | against 5,000 to 6,000 removed.      |          | confirmed it. Register clock     |                          |
+|       |                                      |          | gates and the placement's        |                          |
+|       |                                      |          | repairs were added as attempts.  |                          |
++-------+--------------------------------------+----------+----------------------------------+--------------------------+
+
+No requirement was eased. The recovery kept 16 WCB entries and their order,
+so the locked testbench applies whole.
+
+3 Coverage Status
 =================
 
 The runs that cover the findings are listed below with their present state.
