@@ -47,10 +47,10 @@ in all four placements. The levels are listed in the table below.
 Level    Module       Instances           Cells        Cells        Macros per instance     Top layer  Utilization
                                           (planned)    (synthesis)
 =======  ===========  ==================  ===========  ===========  ======================  =========  =====================
-Top      dunnart_bce  1                   9,500        3,286        none                    M7         channels up to 12 um
-Bank     bce_bank     u_bank0 to u_bank3  33,200 each  28,384 each  4 x fakeregfile_128x64  M6         54%
-Tracker  bce_tracker  u_tracker           39,200       33,333       2 x fakeregfile_64x64   M5         52%
-Total                                     181,500      150,155      18 SRAMs
+Top      dunnart_bce  1                   10,000       3,267        none                    M7         channels up to 12 um
+Bank     bce_bank     u_bank0 to u_bank3  30,300 each  26,630 each  4 x fakeregfile_128x64  M6         54%
+Tracker  bce_tracker  u_tracker           33,400       28,552       2 x fakeregfile_64x64   M5         52%
+Total                                     164,600      138,339      18 SRAMs
 =======  ===========  ==================  ===========  ===========  ======================  =========  =====================
 
 The top's count at synthesis leaves out the partitions, whose routed views it
@@ -63,10 +63,12 @@ macros over the core area of the partition on the routed layout, with fill
 and decap left out.
 
 The requirements estimated about 109,000 cells as placed, 20,000 in each
-bank, 19,000 in the tracker and 10,000 at the top. That original estimate is
-missed by 67%. A WCB entry costs 1,400 to 1,800 cells, most of it in the four
-lookup reads of every entry, the per-counter merge and the age order, and the
-tracker keeps its per-block state in flip-flops behind 128-way selects.
+bank, 19,000 in the tracker and 10,000 at the top. The top meets its share.
+The banks and the tracker miss theirs, and the whole is 51% over the
+estimate after the area recovery of section 12 (67% in release 1.1). A WCB
+entry costs 1,400 to 1,800 cells, most of it in the four lookup reads of
+every entry, the per-counter merge and the age order, and the tracker keeps
+its per-block state in flip-flops behind 128-way selects.
 
 The top holds the per-thread global history, the index hash, the lookup
 fan-out and result collection, the per-thread flush epochs of the lookup side,
@@ -104,10 +106,11 @@ fakeregfile_64x64     8.36 x 28.0   234.1       2 in tracker  468.2 um2
 ====================  ============  ==========  ============  ===================
 
 The plan took a standard cell at 0.17 um2 at synthesis and 0.195 um2 once
-routed, allowing 15% for scan, the clock tree and repair. The routed trials
-gave 0.1536 um2 per synthesized cell in the bank and 0.1703 um2 in the
-tracker, with scan, port buffers, the tree, hold buffers and repair included,
-so the plan's figure overstates this RTL by 15 to 27%. The partitions are
+routed, allowing 15% for scan, the clock tree and repair. The routed trial of
+the area-recovery RTL gave 0.1633 um2 per synthesized cell in the bank and
+0.1841 um2 in the tracker, with scan, port buffers, the tree, hold buffers
+and repair included (release 1.1 gave 0.1536 and 0.1703 um2, on netlists
+with more and smaller cells). The partitions are
 sized from the measured figures. Taps take another 0.33% of each core, so the
 core area is the routed cell and macro area divided by the utilization target
 less that share. The next table gives the core areas.
@@ -116,8 +119,8 @@ less that share. The next table gives the core areas.
 Level    Cells        Routed area   Routed cells  Macros        Target  Core area
          (synthesis)  per cell
 =======  ===========  ============  ============  ============  ======  ============
-Bank     28,388       0.1536 um2    4,360.4 um2   1,123.6 um2   54%     10,218 um2
-Tracker  33,335       0.1703 um2    5,676.9 um2   468.2 um2     52%     11,893 um2
+Bank     26,630       0.1633 um2    4,348.7 um2   1,123.6 um2   54%     10,196 um2
+Tracker  28,552       0.1841 um2    5,256.4 um2   468.2 um2     52%     11,079 um2
 =======  ===========  ============  ============  ============  ======  ============
 
 2.2 Partition Outlines
@@ -130,7 +133,8 @@ wide, where S is the core area of the row of partitions and 14.904 um holds
 the partition margins, four channels of 2.16 um and 0.432 um at each end. The
 top is h + 24.84 um high, which counts the margins and two strips of
 11.88 um. The ratio then gives a quadratic in h. With the counts of the
-routed trial (S = 4 x 10,218 + 11,351 = 52,223 um2) it gave the following.
+first routed trial of release 1.0 (S = 4 x 10,218 + 11,351 = 52,223 um2) it
+gave the following.
 
 .. code-block:: text
 
@@ -138,7 +142,11 @@ routed trial (S = 4 x 10,218 + 11,351 = 52,223 um2) it gave the following.
    h                = 91.85 um
 
 The partition height was rounded up to whole rows of 0.27 um, 93.150 um, and
-was frozen with the RTL. Each width is the core area of section 2.1 over the
+was frozen with the RTL. The routed trial of the area-recovery RTL gives
+S = 4 x 10,196 + 11,079 = 51,863 um2 and h = 91.50 um, an outline height of
+92.61 um in whole rows. The height stays at 93.150 um, two rows more, so
+that the bank keeps its register-file columns and pin plan, and the top
+comes out 4.95:1. Each width is the core area of section 2.1 over the
 frozen core height of 92.070 um, rounded up to a grid of 0.432 um, which holds
 both the site (0.054 um) and the M5 pin track (0.048 um), so that partitions
 placed side by side keep their pins on the top's tracks. The outlines are
@@ -148,12 +156,15 @@ utilization of their routed layouts.
 ===========  ==================  ==================  ===========
 Partition    Core (um)           Outline (um)        Utilization
 ===========  ==================  ==================  ===========
-bce_bank     111.240 x 92.070    112.320 x 93.150    54.1%
-bce_tracker  129.384 x 92.070    130.464 x 93.150    51.2%
+bce_bank     110.808 x 92.070    111.888 x 93.150    54.0%
+bce_tracker  120.744 x 92.070    121.824 x 93.150    51.8%
 ===========  ==================  ==================  ===========
 
-These are the frozen outlines. The utilization figures come from the layout
-run of the frozen RTL (Runs, run 10). The last RTL change before the freeze
+These are the outlines of the area-recovery RTL, frozen with it, and the
+top is 578.880 x 116.910 um. The utilization figures come from its layouts
+(Runs, run 25). Release 1.1's outlines were 112.320 and 130.464 um wide, and
+its top 589.248 um. The next paragraph tells how the release 1.0 outlines
+came about. In release 1.0, the last RTL change before the freeze
 added 1,645 cells to the tracker, and only the tracker's width followed it, so
 the top became 5.04:1. The plan's estimate, from the planned counts at
 0.195 um2 per cell, was 110.16 x 86.40 um for a bank and 95.04 x 86.40 um for

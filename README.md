@@ -21,25 +21,42 @@ at commit 67790aa).
 
 ## Status
 
-Release 1.1 (`doc/release.rst`) holds both revisions.
+Release 1.1 (commit 67790aa, `doc/release.rst`) is the signed-off design:
+the sign-off command gives SIGNOFF PASS in a release run at every level of
+both revisions (run 18), and the own checks of both pass. It is rebuilt by
+checking out that commit into a clean folder and running `make -j3
+signoff` there.
 
-Both revisions are signed off: the sign-off command gives SIGNOFF PASS in a
-release run at every level of each revision (run 18), and the own checks of
-both pass. The A-stepping's own checks passed in a second run on the same
-build, after a stale failing case of the scan shift simulation was mended.
+Main holds the area recovery toward release 1.2, which is not yet signed
+off. The RTL keeps the value of every output port in every cycle, which the
+lock-step comparison with release 1.1's RTL shows under every bench run and
+workload seeds 1 to 32 (`make lockstep`, run 19). Register clock gates,
+inverted counter storage in the write-combining buffer and one flag for
+each tracked branch take the bank from 28,530 to 26,630 synthesized cells
+and the tracker from 33,333 to 28,552 (runs 20 and 21). The partitions'
+placement no longer keeps the placer's own early repairs (run 23). The
+outlines were derived again from the first routed trial (bank 111.888 um
+and tracker 121.824 um wide at the same height, the top at 4.95:1). The
+table below gives the cells as placed of main's routed layouts (run 25)
+against release 1.1 and the requirements' estimates.
 
-The RTL was frozen at commit 3902e4c with the outline of every level. It
-changed once since, in the configuration handshake, whose acknowledge and
-held status word no longer take the core reset (commit fac8e4f, for the
-failing strict crossing check of run 14; `runs/17_handshake_core_reset.rst`).
-The outlines did not change. Later RTL changes need a reason from a report,
-a review finding or a failing test. The open items are listed below the
-tables, and `signoff/pending` is empty.
+| Level | Estimate | Release 1.1 | Main | Change |
+|---|---|---|---|---|
+| Bank, each of four | 20,000 | 33,239 | 30,274 | -8.9% |
+| Tracker | 19,000 | 38,898 | 33,385 | -14.2% |
+| Top | 10,000 | 9,476 | 9,990 | +5.4% |
+| Total | about 109,000 | 181,330 | 164,471 | -9.3% |
+
+The RTL of release 1.1 was frozen at commit 3902e4c and changed once, in the
+configuration handshake (commit fac8e4f). The area recovery's RTL is frozen
+with the new outlines at the commit that lands them. Later RTL changes need
+a reason from a report, a review finding or a failing test. The open items
+are listed below the tables, and `signoff/pending` is empty.
 
 ## Results
 
 The next tables hold the requirements' targets against the measured
-results of both revisions. The sign-off figures come from the release build
+results of both revisions of release 1.1. The sign-off figures come from the release build
 of run 18 (`runs/18_release_1_1.rst`): `make -j3 signoff` at commit 67790aa
 from a clean clone into an empty build folder, with every configuration run
 as a release (`signoff run signoff/CONFIG.toml --release`). The own checks'
@@ -188,11 +205,13 @@ through placement with the floorplan and scan check and its failing case, an
 equivalence proof of the placed bank against the RTL with its failing case,
 the sign-off command's early checks of every level, a check that every
 configuration of both revisions reads, the four-state reset simulation,
-every testbench run with the crossing check, the workload on 16 seeds, and
-the failing cases of the reset simulation, the layout figures, the seed
-sweep, the crossing check (a configuration word captured too early, and a
-status word cleared by a core reset), the ECO count and the hand-off file
-list. The last line counts the checks that passed and failed.
+every testbench run with the crossing check, the workload on 16 seeds, a
+short lock-step comparison with release 1.1's RTL (eight runs in two states
+and two in four), and the failing cases of the reset simulation, the layout
+figures, the seed sweep, the crossing check (a configuration word captured
+too early, and a status word cleared by a core reset), the lock-step
+comparison (one gate changed, and the counter update without its fill
+word), the ECO count and the hand-off file list. The last line counts the checks that passed and failed.
 
 The release is built by
 
@@ -202,12 +221,19 @@ from a clean checkout, with `build/` empty: every level of both revisions to
 GDS (the ECO included), the sign-off command on all six configurations as a
 release, the own checks of both revisions and the hand-off views. The four
 partitions' runs go side by side with the own checks and the hand-off, and
-the two tops follow together. It took 2 hours 14 minutes with `make -j3
-signoff` on 15 cores (run 18), with 47 GB of memory and up to 40 GB of swap
-for the two tops' mutants checks (`SIGNOFF_CORES_TOP=3` on a machine with
-less). A release compares its
-figures with `runs/signoff.csv`, which a run with `SIGNOFF_FLAGS=--record`
-writes (with `--only`, for the checks named). Other targets:
+the two tops follow together. Each top's mutants check can hold 7 to 9 GB
+a thread, so the tops' thread count is set apart. The times measured for
+release 1.1 on 15 cores with 47 GB of memory are given below.
+
+| `SIGNOFF_CORES_TOP` | Swap | Whole release | Each top's mutants check | Run |
+|---|---|---|---|---|
+| 4 (default) | up to 40 GB used | 2 h 14 min | not measured | run 18, commit 67790aa |
+| 3 | in use | 3 h 05 min | 96 min | clean checkout of commit 942c036 |
+
+The lock-step comparison with release 1.1 runs among the own checks. A
+release compares its figures with `runs/signoff.csv`, which a run with
+`SIGNOFF_FLAGS=--record` writes (with `--only`, for the checks named).
+Other targets:
 
 | Target | What it builds |
 |---|---|
@@ -225,6 +251,7 @@ writes (with `--only`, for the checks named). Other targets:
 | `make cell-growth` | cells added between synthesis and the routed layouts, by kind (`build/units/growth.txt`) |
 | `make sim-verilator`, `make sim-poppy` | the testbench in the two-state and four-state simulators |
 | `make sim-seeds` | the workload on seeds 1 to 16 |
+| `make lockstep` | release 1.1's RTL (commit 67790aa) and the working RTL side by side, compared at every output port under every bench run and seeds 1 to 32 |
 
 `build/` is best made a link to a cache folder before the first build.
 
