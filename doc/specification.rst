@@ -190,23 +190,24 @@ from it by more than 10%. The bank's units are given below.
 =====================================  ===========================================  ======  ==========
 Unit                                   Modules                                      Cells   Flip-flops
 =====================================  ===========================================  ======  ==========
-Lookup arbiter and input registers     bce_bank_arbiter, bce_bank_input             738     160
+Lookup arbiter and input registers     bce_bank_arbiter, bce_bank_input             736     160
 WCB storage                            bce_bank_wcb, flip-flops                     1,584   1,584
-WCB entry update and writeback read    bce_bank_wcb, logic                          15,421  0
-WCB merge of the four update ports     bce_bank_merge, bce_bank_alloc               1,159   136
-WCB forward to the four lookups        bce_bank_wcb_port, 4 instances               3,953   0
+WCB entry update and writeback read    bce_bank_wcb, logic                          14,895  0
+WCB merge of the four update ports     bce_bank_merge, bce_bank_alloc               1,143   136
+WCB forward to the four lookups        bce_bank_wcb_port, 4 instances               3,846   0
+WCB register clock gates               bce_clock_gate in bce_bank_wcb               32      0
 Age order                              bce_bank_age                                 425     136
-Fill and writeback control             bce_bank_fill, bce_bank_clear                2,089   73
-Vote                                   bce_bank_vote                                1,403   112
-Ring node with status                  bce_bank_ring, bce_bank_status,              1,225   335
-                                       bce_cfg_xfer
+Fill and writeback control             bce_bank_fill, bce_bank_clear                2,073   73
+Vote                                   bce_bank_vote                                1,297   112
+Ring node with status                  bce_bank_ring, bce_bank_status,              1,229   336
+                                       bce_bank_cfg_reg, bce_cfg_xfer
 Array clock gates                      bce_sram_128x64                              12      0
-Bank level                             bce_bank                                     308     2
-Units                                                                               28,317  2,538
-Flat netlist                                                                        28,384
-Added by the layout (section 2.4)                                                   4,855
-As placed                                                                           33,239
-Planned                                                                             33,200
+Bank level                             bce_bank                                     311     2
+Units                                                                               27,583  2,539
+Flat netlist                                                                        26,630
+Added by the layout (section 2.4)                                                   3,644
+As placed                                                                           30,274
+Planned                                                                             30,300
 =====================================  ===========================================  ======  ==========
 
 The WCB module itself holds the entry registers, the per-counter write of
@@ -214,9 +215,11 @@ every entry, the tag compare of the update ports, the writeback read and the
 adders that apply a forwarded update to a lookup. Its flip-flops are given as
 storage and the rest as entry update, so the forward row holds the four
 lookup reads of every entry without those adders. The WCB rows add up to
-22,542 cells, 1,409 for each of its 16 entries. Modules below a unit's own
-(bce_bank_prefix, bce_bank_oldest, bce_ring_node, bce_sync2 and
-bce_clock_gate) count with the unit that contains them.
+21,500 cells, 1,344 for each of its 16 entries (22,542 and 1,409 in release
+1.1). Modules below a unit's own (bce_bank_prefix, bce_bank_oldest,
+bce_ring_node, bce_sync2 and bce_clock_gate) count with the unit that
+contains them, but for the WCB's own clock gates, which are a row of their
+own.
 
 The tracker's units are given below. The retire queue and the source of
 training updates are one module and are counted together. The squash of each
@@ -225,25 +228,25 @@ block is decided in bce_tracker_blocks and counts with the per-block state.
 =====================================  ===========================================  ======  ==========
 Unit                                   Modules                                      Cells   Flip-flops
 =====================================  ===========================================  ======  ==========
-Per-block state                        bce_tracker_blocks, bce_tracker_branches,    16,589  2,472
+Per-block state                        bce_tracker_blocks, bce_tracker_branches,    15,010  2,216
                                        bce_tracker_resolve
-Record and payload write               bce_tracker_record                           1,232   164
-Checkpoints                            bce_tracker_checkpoint                       9,052   2,323
-Flush and squash select                bce_tracker_flush                            1,309   151
-Retire queue and training source       bce_tracker_retire                           1,329   171
-Counts                                 bce_tracker_count                            4,809   356
-Priority and throttle                  bce_tracker_priority                         600     46
-Ring node                              bce_tracker_ring, bce_cfg_xfer               1,035   287
+Record and payload write               bce_tracker_record                           1,206   164
+Checkpoints                            bce_tracker_checkpoint                       6,464   2,323
+Flush and squash select                bce_tracker_flush                            1,439   151
+Retire queue and training source       bce_tracker_retire                           1,276   171
+Counts                                 bce_tracker_count                            3,758   356
+Priority and throttle                  bce_tracker_priority                         581     46
+Ring node                              bce_tracker_ring, bce_cfg_xfer               1,034   288
 Array clock gates                      bce_sram_64x64                               6       0
-Tracker level                          bce_tracker                                  272     3
-Units                                                                               36,233  5,973
-Flat netlist                                                                        33,333
-Added by the layout (section 2.4)                                                   5,856
-As placed                                                                           39,189
-Planned                                                                             39,200
+Tracker level                          bce_tracker                                  19      3
+Units                                                                               30,793  5,718
+Flat netlist                                                                        28,552
+Added by the layout (section 2.4)                                                   4,833
+As placed                                                                           33,385
+Planned                                                                             33,400
 =====================================  ===========================================  ======  ==========
 
-The tracker's units add up to 2,900 cells (8.7%) more than its flat
+The tracker's units add up to 2,241 cells (7.9%) more than its flat
 netlist. Its per-block modules pass vectors of 128 and 256 bits to each
 other, and the flat synthesis can merge the logic on both sides of those
 borders.
@@ -254,18 +257,18 @@ by the layout, on the long wires between the partitions and the ports.
 =====================================  ===========================================  ======  ==========
 Unit                                   Modules                                      Cells   Flip-flops
 =====================================  ===========================================  ======  ==========
-History and hash                       bce_top_hash                                 1,137   251
-Fan-out and result collection          bce_top_input, bce_top_result,               1,900   895
+History and hash                       bce_top_hash                                 1,075   251
+Fan-out and result collection          bce_top_input, bce_top_result,               1,907   895
                                        bce_top_train, bce_top_ready
 East registers                         bce_top_east                                 150     71
-Ring node                              bce_top_ring                                 182     44
+Ring node                              bce_top_ring                                 179     44
 Resets                                 bce_top_reset                                18      6
 Top level                              dunnart_bce                                  4       0
-Units                                                                               3,391   1,267
-Flat netlist                                                                        3,286
-Added by the layout (section 2.4)                                                   6,190
-As placed                                                                           9,476
-Planned                                                                             9,500
+Units                                                                               3,333   1,267
+Flat netlist                                                                        3,267
+Added by the layout (section 2.4)                                                   6,723
+As placed                                                                           9,990
+Planned                                                                             10,000
 =====================================  ===========================================  ======  ==========
 
 2.4 Growth from Synthesis to Placement
@@ -275,29 +278,38 @@ The routed layouts were counted by cell kind (make cell-growth). Flip-flops
 and clock gates are known by their masters, and the cells that the layout
 adds by the names that its steps give them. Every flip-flop but the four of
 the reset synchronizers is swapped for its scan twin (SDFH), which adds no
-cell. The partitions grow mostly by setup repair, and the top by slew repair
-on its long wires. The table below gives the counts on the routed layouts of
-the frozen RTL.
+cell. The partitions grow mostly by slew repair of the nets that reach every
+WCB entry or every tracked block, and the top by slew repair on its long
+wires. The table below gives the counts on the routed layouts of the
+area-recovery RTL (Runs, run 25).
 
 ===================================  ========  ========  ========
 Kind                                 Bank      Tracker   Top
 ===================================  ========  ========  ========
-Synthesized standard cells           28,384    33,333    3,286
-Scan flip-flops (SDFH)               2,538     5,973     1,263
+Synthesized standard cells           26,630    28,552    3,267
+Scan flip-flops (SDFH)               2,539     5,718     1,263
 Other flip-flops                     0         0         4
-Clock gates                          8         4         0
-Other synthesized cells              25,392    26,556    2,015
-Synthesized cells removed by repair  446       800       4
+Clock gates                          45        132       0
+Other synthesized cells              23,971    22,251    1,994
+Synthesized cells removed by repair  75        451       6
 Scan port registers                  0         0         44
-Clock tree buffers                   210       474       108
-Port buffers                         197       357       262
-Hold buffers                         342       570       495
-Slew and length repair buffers       5         36        3,343
-Setup repair buffers                 4,290     4,783     1,942
-Remapped gates                       257       436       0
-As placed                            33,239    39,189    9,476
-Growth from synthesis                17.1%     17.6%     188.4%
+Clock tree buffers                   205       693       115
+Port buffers                         211       377       264
+Hold buffers                         355       1,463     1,086
+Slew and length repair buffers       2,877     2,254     3,489
+Setup repair buffers                 0         0         1,729
+Remapped gates                       71        497       2
+As placed                            30,274    33,385    9,990
+Growth from synthesis                13.7%     16.9%     205.8%
 ===================================  ========  ========  ========
+
+In release 1.1 the partitions' 4,290 and 4,783 buffers of the placer's own
+early repairs were counted as setup repair, by their names. They were slew
+repair, and the partitions no longer keep them (Runs, run 23). The tracker's
+hold buffers grew from 570 to 1,463 with its 128 clock gates: at FF the
+gated flip-flops are clocked about 28 ps before the others, because the
+tree is balanced at SS, so paths from them and the inputs timed from the
+mean arrival need more delay.
 
 2.5 Cell Count Tolerance
 ------------------------
@@ -311,8 +323,8 @@ as the build order allowed, which the build no longer does. The B-stepping
 ECO may add up to 4% of each level's instances (section 11.1), and the
 planned counts are rounded to the hundred, which is 1% of the smallest level.
 The tolerance is the sum of the two. A growth beyond it fails the check, such
-as two more WCB entries in the bank (about 3,300 cells, 9.9%) or the
-tracker's setup repair buffers doubled (12%).
+as two more WCB entries in the bank (about 3,300 cells, 11%) or the
+tracker's repair buffers doubled (7%).
 
 3 Clocks, Resets and Modes
 ==========================
