@@ -39,12 +39,12 @@ Every level is a rectangle with its origin at the lower left corner.
 ===========  ==================  ==================  =========  ============
 Level        Outline (um)        Core (um)           Top layer  Supply pins
 ===========  ==================  ==================  =========  ============
-dunnart_bce  589.248 x 116.910   588.384 x 116.370   M7         M7
-bce_bank     112.320 x 93.150    111.240 x 92.070    M6         M6
-bce_tracker  130.464 x 93.150    129.384 x 92.070    M5         M5
+dunnart_bce  578.880 x 116.910   578.016 x 116.370   M7         M7
+bce_bank     111.888 x 93.150    110.808 x 92.070    M6         M6
+bce_tracker  121.824 x 93.150    120.744 x 92.070    M5         M5
 ===========  ==================  ==================  =========  ============
 
-The block is 5.04 times as wide as it is high. Its long edges are meant to
+The block is 4.95 times as wide as it is high. Its long edges are meant to
 face fetch on the north and rename on the south, and its port budgets (section
 9) assume those neighbours. The block uses every layer up to M7 over its whole
 area, and its abstract blocks them, so chip wires may cross it on M8 and M9
@@ -58,10 +58,10 @@ them are 2.16 um wide.
 Instance     x (um)       y (um)
 ===========  ===========  ===========
 u_bank0      0.432        11.880
-u_bank1      114.912      11.880
-u_tracker    229.392      11.880
-u_bank2      362.016      11.880
-u_bank3      476.496      11.880
+u_bank1      114.480      11.880
+u_tracker    228.528      11.880
+u_bank2      352.512      11.880
+u_bank3      466.560      11.880
 ===========  ===========  ===========
 
 3 Pins
@@ -78,23 +78,23 @@ group to its last.
 =====  =====  ===================================  ====  ===================
 Edge   Layer  Ports                                Pins  Along the edge (um)
 =====  =====  ===================================  ====  ===================
-North  M5     fe\_ inputs (fe_valid, fe_pc,        134   254.412 to 302.316
+North  M5     fe\_ inputs (fe_valid, fe_pc,        134   256.812 to 309.804
               fe_tage, fe_margin, fe_pred_taken,
               fe_block_id, fe_thread)
-North  M5     clk                                  1     294.636
-North  M5     fe_conf_valid, fe_conf_high,         9     285.228 to 307.404
+North  M5     clk                                  1     289.452
+North  M5     fe_conf_valid, fe_conf_high,         9     267.756 to 304.044
               fe_ready
-North  M5     fe_prio_order, fe_throttle           12    341.868 to 349.932
-South  M5     rn_icount                            32    340.044 to 343.020
-South  M5     be\_ ports                           70    476.556 to 483.180
+North  M5     fe_prio_order, fe_throttle           12    319.596 to 330.060
+South  M5     rn_icount                            32    315.084 to 323.340
+South  M5     be\_ ports                           70    466.572 to 473.196
 West   M4     ring_in, ring_clk, ring_rst_n,       43    105.612 to 115.884
               rst_n, scan_en, scan_mode, scan_in
 West   M4     ring_out, scan_out                   38    7.788 to 11.340
 =====  =====  ===================================  ====  ===================
 
 The north edge holds 156 pins, the south edge 102 and the west edge 81. The
-east edge has none. The fetch and rename pins lie over the tracker (229.392 to
-359.856 um), and the back-end pins below u_bank3. On the west edge the inputs
+east edge has none. The fetch and rename pins lie over the tracker (228.528 to
+350.352 um), and the back-end pins below u_bank3. On the west edge the inputs
 lie in the north strip and the outputs in the south strip.
 
 3.2 Partitions
@@ -107,7 +107,7 @@ descends into the hierarchy, and are listed below from their routed DEF files.
 Partition    North edge                  South edge
 ===========  ==========================  ==========================
 bce_bank     214 pins on M5              none
-bce_tracker  161 on M3, 117 on M5        59 on M3, 43 on M5
+bce_tracker  160 on M3, 118 on M5        66 on M3, 36 on M5
 ===========  ==========================  ==========================
 
 Every bank presents the same pins at the same offsets, because the bank is one
@@ -229,6 +229,27 @@ must therefore deliver clk to the block's pin early by the block's insertion
 delay, as it does for any register, so that the neighbours' registers and the
 block's registers are clocked together.
 
+5.3 Clock Gates
+---------------
+
+Registers that load together on one enable take their clock from an
+integrated clock gate (ICGx1) behind the wrapper bce_clock_gate, with the
+test enable driven by scan_en, so that every gated register shifts in scan
+mode. The gates are listed below by level. They are inside the partitions,
+and the chip sees only their effect on power and latency.
+
+===========  =====  ===========================================================
+Level        Gates  Gated registers
+===========  =====  ===========================================================
+bce_bank     45     read and write clocks of the four arrays (8), WCB tags and
+                    idle counts of the 16 entries (32), five configuration
+                    registers of the ring node (5)
+bce_tracker  132    read and write clocks of the two arrays (4), thread,
+                    sequence number, checkpoint and predicted directions of
+                    each of the 128 blocks (128)
+dunnart_bce  0
+===========  =====  ===========================================================
+
 6 Resets
 ========
 
@@ -289,13 +310,16 @@ Chains      Partition                  Clock     Scan flops   Length at pins
 4p+0, 4p+1  bank p (p = 0 to 3)        clk       794          796
 4p+2        bank p                     clk       793          795
 4p+3        bank p                     ring_clk  158          160
-16, 17, 18  tracker                    clk       1,932        1,934
+16, 17     tracker                    clk       1,847        1,849
+18          tracker                    clk       1,846        1,848
 19          tracker                    ring_clk  178          180
 20          top                        clk       1,218        1,220
 21          top                        ring_clk  45           47
 ==========  =========================  ========  ===========  ===============
 
-The longest chain takes 1,934 shift cycles at 10 ns. The scan ports are timed
+Gated flip-flops (section 5.3) are on the chains like the others, since
+every clock gate passes the clock while scan_en is high. The longest chain
+takes 1,849 shift cycles at 10 ns. The scan ports are timed
 in shift mode with 2 ns of external delay on each side (section 9).
 
 8 Register Ring
