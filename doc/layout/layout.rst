@@ -32,6 +32,12 @@ GDS                    ``stream_gds.py``   ``final.gds``               ``finish-
 Partition views        ``views.tcl``       ``views/``                  ``views-PART``
 =====================  ==================  ==========================  ==========================
 
+Timing-driven global placement repairs slew twice while the cells are
+still spreading. The partitions keep none of those repairs
+(``place_kept_repairs 0``), because the repair after placement mends the
+same nets with fewer and larger buffers. The top keeps them, because without
+them the repair on global routes adds more (Runs, run 23).
+
 From the clock tree on, a stage loads the slow (SS) and the fast (FF) corner
 together. Setup is repaired at SS, and hold at both corners. The tools that
 run each stage are named in ``tools/README.rst``.
@@ -42,25 +48,27 @@ run each stage are named in ``tools/README.rst``.
 The outline is computed in ``flow/settings/outline.tcl`` from each
 partition's synthesized cell count. Each synthesized cell is taken at the
 routed cell area per synthesized cell of the last routed trial, which
-includes scan, port buffers, the tree, hold buffers and repair. The inputs
-are given below.
+includes scan, port buffers, the tree, hold buffers and repair. The inputs,
+from the first routed trial of the area-recovery RTL, are given below.
 
 =======  ================  ==============  ===========  ===========
 Level    Synthesized       Routed area     Macros       Routed
          cells             per cell        (um2)        utilization
 =======  ================  ==============  ===========  ===========
-Bank     28,388            0.1536 um2      1,123.6      54%
-Tracker  31,690            0.1703 um2      468.2        52%
+Bank     26,630            0.1633 um2      1,123.6      54%
+Tracker  28,552            0.1841 um2      468.2        52%
 =======  ================  ==============  ===========  ===========
 
 Taps take another 0.33% of each core. The core area of a partition is its
-cell and macro area divided by its utilization less that share: 10,218 um2
-in a bank and 11,351 um2 in the tracker. All partitions share one height,
-chosen so that the top is 5 times as wide as it is high. With a core height
-h, the top is (4 x 10,218 + 11,351) / h + 14.90 um wide, counting 0.54 um
-core margins on every partition side, four 2.16 um channels and 0.432 um at
-each end. It is h + 24.84 um high, counting the margins and the two 11.88 um
-strips. The quadratic gives h = 91.85 um, rounded up to whole rows.
+cell and macro area divided by its utilization less that share: 10,196 um2
+in a bank and 11,079 um2 in the tracker. All partitions share one height.
+With a core height h, the top is (4 x 10,196 + 11,079) / h + 14.90 um wide,
+counting 0.54 um core margins on every partition side, four 2.16 um channels
+and 0.432 um at each end. It is h + 24.84 um high, counting the margins and
+the two 11.88 um strips. For a top 5 times as wide as it is high the
+quadratic gives h = 91.50 um. The height of release 1.1, 92.070 um of core,
+two rows more, is kept, so that the bank's register-file columns and pin
+plan stay as they are.
 
 The resulting sizes are given below. Widths are rounded up to 0.432 um, a
 multiple of both the site (0.054 um) and the M5 track pitch (0.048 um), so
@@ -69,12 +77,12 @@ that partitions side by side keep their pins on the top's tracks.
 =========  =====================  =====================
 Level      Outline (um)           Core (um)
 =========  =====================  =====================
-Bank       112.320 x 93.150       111.240 x 92.070
-Tracker    124.416 x 93.150       123.336 x 92.070
-Top        583.200 x 116.910      582.336 x 116.370
+Bank       111.888 x 93.150       110.808 x 92.070
+Tracker    121.824 x 93.150       120.744 x 92.070
+Top        578.880 x 116.910      578.016 x 116.370
 =========  =====================  =====================
 
-The top is 4.99 times as wide as it is high. The floorplan check holds the
+The top is 4.95 times as wide as it is high. The floorplan check holds the
 placed layout of a partition within 4 points of its target divided by the
 growth from placement to routing that the trial measured (0.2% in the bank,
 1.6% in the tracker).
@@ -116,7 +124,7 @@ Partitions  15 ps        5 ps for the B-stepping, about 6 ps lost to
 Top         10 ps        5 ps for the B-stepping, 5 ps for extraction
 ==========  ===========  ============================================
 
-In the tracker every scan port lies at the west end of the north edge, so
+In both partitions every scan port lies at the west end of the north edge, so
 one end of each chain is a wire across the partition. Each chain therefore
 starts at the flop nearest its scan_in pin (``scan_order from_input``), and
 the long wire runs to scan_out. From scan_in it would be a hold path from a
@@ -200,28 +208,29 @@ from its constraints without ``set_driving_cell``.
 8 Results
 =========
 
-The figures below come from the routed and extracted layout of each level,
-built at commit 67790aa (Runs, run 18, make-7 in the runs index). Setup is
-the worst over SS and FF, hold the worst over both, both from the layout
-flow's own timing at 5 ps of hold uncertainty. Paths into and out of the
-SRAMs rest on their typical-only views and are estimates.
+The figures below come from the routed and extracted layout of each level of
+the area-recovery RTL (Runs, run 25). Setup is the worst over SS and FF,
+hold the worst over both, both from the layout flow's own timing at 5 ps of
+hold uncertainty. Paths into and out of the SRAMs rest on their typical-only
+views and are estimates. Release 1.1's figures are given beside them.
 
-===================  ==========  ==========  ===========
-Figure               Bank        Tracker     Top
-===================  ==========  ==========  ===========
-Cells                33,239      38,898      9,476
-Cell area (um2)      4,377.4     5,588.8     1,181.3
-Utilization          54.1%       51.2%       partitions
-Setup WNS (ps)       +42.7       +36.6       +128.7
-Setup TNS (ps)       0           0           0
-Worst hold (ps)      +14.8       +5.3        +12.1
-Hold buffers         344         533         868
-Hold buffer area     0.65%       0.87%       6.46%
-SLVT share of cells  0.35%       0.28%       0.0%
-Router violations    0           0           0
-===================  ==========  ==========  ===========
+===================  ==================  =====================  =================
+Figure               Bank (release 1.1)  Tracker (release 1.1)  Top (release 1.1)
+===================  ==================  =====================  =================
+Cells                30,274 (33,239)     33,385 (38,898)        9,990 (9,476)
+Cell area (um2)      4,353.3 (4,377.4)   5,253.5 (5,588.8)      1,205.2 (1,181.3)
+Utilization          54.0% (54.1%)       51.8% (51.2%)          partitions
+Setup WNS (ps)       +11.8 (+42.7)       +23.1 (+36.6)          +145.2 (+128.7)
+Setup TNS (ps)       0 (0)               0 (0)                  0 (0)
+Worst hold (ps)      +13.4 (+14.8)       +12.6 (+5.3)           +14.9 (+12.1)
+Hold buffer area     0.77% (0.65%)       2.32% (0.87%)          7.82% (6.46%)
+SLVT share of cells  0.45% (0.35%)       0.30% (0.28%)          0.0% (0.0%)
+Router violations    0 (0)               0 (0)                  0 (0)
+===================  ==================  =====================  =================
 
-The clock latency of each level at its clock pins is given in the
-Dunnart-BCE Integration Datasheet, section 5.2. Sign-off's figures for the
-same layouts (setup +56.3, +49.9 and +139.6 ps, hold +14.5, +6.2 and +11.4
-ps, the top timed with the partitions' views) are in run 18.
+The bank's worst setup path runs from a gated WCB tag, whose clock comes
+through its gate, to the fill control. The tracker's hold buffers rose with
+its 128 clock gates, whose flip-flops are clocked about 28 ps early at FF
+(Dunnart-BCE Specification, section 2.4). The clock latency of each level at
+its clock pins is given in the Dunnart-BCE Integration Datasheet, section
+5.2, and sign-off's figures for the same layouts are in run 25.
