@@ -52,13 +52,23 @@ trk-1      21      bce_tracker  placement   +51.1     0         n/a    n/a      
 trk-2      21      bce_tracker  placement   +82.4     0         n/a    n/a       n/a  4,944.6    32,863
 trk-2      21      bce_tracker  finish      +33.2     0         +12.6  n/a       0    5,212.6    35,211
 tracker-5  22      bce_tracker  GDS         +41.7     0         +11.3  2,507     0    5,579.1    38,475
+place-23a  23      bce_bank     GDS         +33.9     0         +13.4  3,346     0    4,355.4    31,231
+place-23b  23      bce_bank     GDS         +45.4     0         +14.7  7,521     0    4,456.8    32,061
+place-23a  23      bce_tracker  GDS         +32.4     0         +14.7  5,532     0    5,570.8    37,787
+place-23a  23      dunnart_bce  GDS         +132.7    0         +13.3  207       0    1,208.1    9,653
+make-8     25      bce_bank     GDS         +11.8     0         +13.4  7,724     0    4,353.3    30,274
+make-8     25      bce_tracker  GDS         +23.1     0         +12.6  4,938     0    5,253.5    33,385
+make-8     25      dunnart_bce  GDS         +145.2    0         +14.9  510       0    1,205.2    9,990
+eco-4      25      bce_bank     ECO         +11.8     0         +8.4   n/a       0    4,353.4    30,275
+eco-4      25      bce_tracker  ECO         +23.1     0         +7.6   n/a       0    5,253.9    33,393
+eco-4      25      dunnart_bce  ECO         +145.2    0         +9.9   n/a       0    1,205.2    9,990
 =========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
 bank. Cells are counted without fill, decap, taps and ties.
 
 From make-5 on, overflow is the total of the router's final congestion
-report. The ECO rows (eco-1 with a hold margin of 5 ps, eco-2 and eco-3 with none) are
+report. The ECO rows (eco-1 with a hold margin of 5 ps, eco-2 to eco-4 with none) are
 timed with the B constraints, at 10 ps hold uncertainty, and a level that
 the ECO left unrouted has no overflow figure. The whole runs of the sign-off command are in signoff.csv (written
 by its --record option) and in run 09 and run 11.
