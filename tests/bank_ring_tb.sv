@@ -1,0 +1,694 @@
+// ---------------------------------------------------------------------------
+// bank_ring_tb.sv
+// Bank registers, status age and paired writeback
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module bank_ring_tb;
+
+    localparam real RING_PERIOD_NS = 10.0;
+    localparam real RING_PHASE_NS  = 3.3;
+    localparam int  BANKS          = 4;
+    localparam int  ENTRIES        = 16;
+
+    // WCB idle time of the writeback runs, and the row that probes read
+    localparam int  WB_IDLE        = 40;
+    localparam int  PROBE_ROW      = 127;
+
+    typedef struct packed {
+        logic [3:0]  fe_valid;
+        logic [63:0] fe_pc;
+        logic [11:0] fe_tage;
+        logic [31:0] fe_margin;
+        logic [13:0] fe_block_id;
+        logic [3:0]  fe_thread;
+        logic [1:0]  be_ret_valid;
+        logic [13:0] be_ret_block;
+        logic        be_flush_valid;
+        logic [1:0]  be_flush_thread;
+        logic [6:0]  be_flush_block;
+        logic [1:0]  be_flush_kind;
+    } core_inputs_t;
+
+    // ---- Ports and design ---------------------------------------------------
+
+    real          period_ns;
+    string        test_name;
+
+    logic         clk        = 1'b0;
+    logic         ring_clk   = 1'b0;
+    logic         rst_n      = 1'b0;
+    logic         ring_rst_n = 1'b0;
+    core_inputs_t drive      = '0;
+    logic [15:0]  ring_in    = 16'h0000;
+    wire  [3:0]   fe_conf_valid;
+    wire  [3:0]   fe_conf_high;
+    wire  [7:0]   fe_prio_order;
+    wire  [3:0]   fe_throttle;
+    wire          fe_ready;
+    wire  [15:0]  ring_out;
+    wire  [21:0]  scan_out;
+
+    dunnart_bce dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .ring_clk        (ring_clk),
+        .ring_rst_n      (ring_rst_n),
+        .fe_valid        (drive.fe_valid),
+        .fe_pc           (drive.fe_pc),
+        .fe_tage         (drive.fe_tage),
+        .fe_margin       (drive.fe_margin),
+        .fe_pred_taken   (4'd0),
+        .fe_block_id     (drive.fe_block_id),
+        .fe_thread       (drive.fe_thread),
+        .fe_conf_valid   (fe_conf_valid),
+        .fe_conf_high    (fe_conf_high),
+        .fe_prio_order   (fe_prio_order),
+        .fe_throttle     (fe_throttle),
+        .fe_ready        (fe_ready),
+        .rn_icount       (32'd0),
+        .be_res_valid    (4'd0),
+        .be_res_block    (28'd0),
+        .be_res_slot     (4'd0),
+        .be_res_mispred  (4'd0),
+        .be_ret_valid    (drive.be_ret_valid),
+        .be_ret_block    (drive.be_ret_block),
+        .be_flush_valid  (drive.be_flush_valid),
+        .be_flush_thread (drive.be_flush_thread),
+        .be_flush_block  (drive.be_flush_block),
+        .be_flush_slot   (1'b0),
+        .be_flush_taken  (1'b0),
+        .be_flush_kind   (drive.be_flush_kind),
+        .ring_in         (ring_in),
+        .ring_out        (ring_out),
+        .scan_en         (1'b0),
+        .scan_mode       (1'b0),
+        .scan_in         (22'd0),
+        .scan_out        (scan_out)
+    );
+
+    // ---- Reporting ----------------------------------------------------------
+
+    int errors = 0;
+    int checks = 0;
+
+    function automatic void fail(string text);
+        errors++;
+        if (errors <= 25) $display("BENCH ERROR %0t: %s", $realtime, text);
+    endfunction
+
+    function automatic void expect_equal(string what, longint seen, longint expected);
+        checks++;
+        if (seen != expected) fail($sformatf("%s: seen %0h, expected %0h", what, seen, expected));
+    endfunction
+
+    // ---- Clocks and edge counts ---------------------------------------------
+
+    int clk_edges  = 0;
+    int ring_edges = 0;
+
+    initial begin
+        #(RING_PHASE_NS);
+        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    end
+
+    always @(posedge clk)      clk_edges++;
+    always @(posedge ring_clk) ring_edges++;
+
+    // Answers as seen in the cycle after each edge
+    bit [7:0] answers [int];
+
+    always @(negedge clk) begin
+        answers[clk_edges] = {fe_conf_valid, fe_conf_high};
+    end
+
+    // ---- Ring engine ----------------------------------------------------------
+
+    // Each word is driven at a falling ring_clk edge and sampled by node 0 at
+    // the next rising edge. Node n replaces a read's data word n edges later,
+    // and the word leaves ring_out after five.
+    bit [15:0] ring_words [$];
+    int        ring_tags [$];
+    int        ring_nodes [$];
+    int        capture_edge [$];
+    int        capture_tag [$];
+    bit [15:0] read_value [int];
+    real       replace_ns [int];
+    int        next_tag = 0;
+
+    always @(negedge ring_clk) begin
+        while (capture_edge.size() > 0 && capture_edge[0] <= ring_edges) begin
+            read_value[capture_tag[0]] = ring_out;
+            void'(capture_edge.pop_front());
+            void'(capture_tag.pop_front());
+        end
+        if (ring_words.size() > 0) begin
+            int tag;
+            int node;
+            ring_in <= ring_words.pop_front();
+            tag     = ring_tags.pop_front();
+            node    = ring_nodes.pop_front();
+            if (tag >= 0) begin
+                capture_edge.push_back(ring_edges + 6);
+                capture_tag.push_back(tag);
+                replace_ns[tag] = $realtime + RING_PERIOD_NS / 2.0 + real'(node) * RING_PERIOD_NS;
+            end
+        end else begin
+            ring_in <= 16'h0000;
+        end
+    end
+
+    function automatic int bank_node(int bank);
+        return (bank < 2) ? bank + 1 : bank + 2;
+    endfunction
+
+    function automatic void ring_push(bit [15:0] word, int tag, int node);
+        ring_words.push_back(word);
+        ring_tags.push_back(tag);
+        ring_nodes.push_back(node);
+    endfunction
+
+    function automatic void ring_write(int node, int address, bit [15:0] data);
+        ring_push({2'b11, 3'(node), 3'b000, 8'(address)}, -1, node);
+        ring_push(data, -1, node);
+    endfunction
+
+    function automatic int ring_read_start(int node, int address);
+        int tag;
+        tag = next_tag++;
+        ring_push({2'b10, 3'(node), 3'b000, 8'(address)}, -1, node);
+        ring_push(16'h0000, tag, node);
+        return tag;
+    endfunction
+
+    task automatic ring_read_wait(int tag, output bit [15:0] value);
+        int waited;
+        waited = 0;
+        while (!read_value.exists(tag)) begin
+            @(negedge ring_clk);
+            waited++;
+            if (waited > 1000) begin
+                fail("ring read never returned");
+                value = '0;
+                return;
+            end
+        end
+        value = read_value[tag];
+        read_value.delete(tag);
+    endtask
+
+    task automatic ring_read(int node, int address, output bit [15:0] value);
+        ring_read_wait(ring_read_start(node, address), value);
+    endtask
+
+    // A write has reached the core 150 ns after it leaves the ring
+    task automatic ring_settle();
+        while (ring_words.size() > 0 || capture_edge.size() > 0) @(negedge ring_clk);
+        repeat (22) @(negedge ring_clk);
+    endtask
+
+    // ---- Core cycles ----------------------------------------------------------
+
+    // One entry a cycle from the next falling clk edge. The entry in use at
+    // a rising edge is sampled there, so plan cycle k is sampled at edge
+    // start + k + 1, where start is returned.
+    task automatic play(core_inputs_t plan [int], int length, output int start);
+        @(negedge clk);
+        start = clk_edges;
+        for (int k = 0; k < length; k++) begin
+            drive = plan.exists(k) ? plan[k] : '0;
+            @(negedge clk);
+        end
+        drive = '0;
+    endtask
+
+    task automatic idle(int count);
+        drive = '0;
+        repeat (count) @(negedge clk);
+    endtask
+
+    function automatic bit [14:0] make_index(int bank, int array, int row, int counter);
+        return {4'(counter), 7'(row), 2'(array), 2'(bank)};
+    endfunction
+
+    // A slot aimed at an index. Every prediction is not taken and no branch
+    // flush repairs a history, so the histories stay zero and the branch
+    // address is the index itself.
+    function automatic void aim(ref core_inputs_t c, input int slot, bit [14:0] index, bit high);
+        c.fe_valid[slot]        = 1'b1;
+        c.fe_pc[16*slot +: 16]  = {1'b0, index};
+        c.fe_tage[3*slot +: 3]  = high ? 3'd7 : 3'd0;
+        c.fe_margin[8*slot +: 8] = high ? 8'd255 : 8'd0;
+    endfunction
+
+    function automatic void set_block(ref core_inputs_t c, input int position, int id, int thread);
+        c.fe_block_id[7*position +: 7] = 7'(id);
+        c.fe_thread[2*position +: 2]   = 2'(thread);
+    endfunction
+
+    function automatic void add_retire(ref core_inputs_t c, input int position, int id);
+        c.be_ret_valid[position]         = 1'b1;
+        c.be_ret_block[7*position +: 7]  = 7'(id);
+    endfunction
+
+    // Squash of a thread from branch 0 of its oldest block
+    function automatic core_inputs_t squash(int thread, int id);
+        core_inputs_t c;
+        c = '0;
+        c.be_flush_valid  = 1'b1;
+        c.be_flush_thread = 2'(thread);
+        c.be_flush_block  = 7'(id);
+        c.be_flush_kind   = 2'd1;
+        return c;
+    endfunction
+
+    // ---- Start ------------------------------------------------------------------
+
+    task automatic start_up();
+        int waited;
+        repeat (4) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        waited = 0;
+        while (fe_ready !== 1'b1) begin
+            @(negedge clk);
+            waited++;
+            if (waited > 1000) begin
+                fail("fe_ready never rose");
+                return;
+            end
+        end
+        repeat (10) @(negedge ring_clk);
+    endtask
+
+    // ---- registers: every bank register keeps its own write -----------------
+
+    localparam int RW_REGISTERS = 5;
+
+    function automatic bit [15:0] register_mask(int address);
+        case (address)
+            1:       return 16'h000F;
+            2:       return 16'h0007;
+            default: return 16'h00FF;
+        endcase
+    endfunction
+
+    // Writes to read-only and unknown addresses go between the register
+    // writes, so that a write decoded at the wrong address shows in the
+    // read-back of the register it overwrote.
+    task automatic test_registers();
+        int        unused_addresses [6];
+        bit [15:0] expected [BANKS][RW_REGISTERS];
+        bit [15:0] value;
+        unused_addresses = '{8'h05, 8'h07, 8'h10, 8'h13, 8'h20, 8'hFF};
+
+        for (int round = 0; round < 4; round++) begin
+            for (int b = 0; b < BANKS; b++) begin
+                for (int k = 0; k < RW_REGISTERS; k++) begin
+                    int        address;
+                    bit [15:0] data;
+                    address = (round % 2 == 0) ? k : RW_REGISTERS - 1 - k;
+                    data    = 16'h5A00 | 16'(37 * (round * 20 + b * RW_REGISTERS + address) + 11);
+                    ring_write(bank_node(b), address, data);
+                    expected[b][address] = data & register_mask(address);
+                    ring_write(bank_node(b), unused_addresses[(round + k) % 6], ~data);
+                end
+            end
+            ring_settle();
+            for (int b = 0; b < BANKS; b++) begin
+                for (int a = 0; a < RW_REGISTERS; a++) begin
+                    ring_read(bank_node(b), a, value);
+                    expect_equal($sformatf("round %0d bank %0d register %0h", round, b, a), value, expected[b][a]);
+                end
+            end
+        end
+    endtask
+
+    // ---- status_age: the snapshot of every bank is old enough ----------------
+
+    // A status word reaches the ring through the acknowledge synchronizer
+    // after the core loads it, so a read that the node answers within three
+    // ring cycles of the event still shows the count before it, and one ten
+    // ring cycles after shows the count after it. The event is a lookup that
+    // loses array 0 of the bank to slot 0. Its time steps by 7 clk cycles
+    // through one handshake period of 6 ring cycles, and odd trials move the
+    // reads by one ring cycle.
+    localparam int AGE_TRIALS = 16;
+    localparam int AGE_READS  = 10;
+
+    task automatic status_age(int bank);
+        int           node;
+        int           ids [$];
+        int           start;
+        int           late_trials;
+        bit [15:0]    old_count;
+        bit [15:0]    new_count;
+        core_inputs_t plan [int];
+
+        node = bank_node(bank);
+        late_trials = 0;
+        ring_read(node, 8'h10, new_count);
+        for (int trial = 0; trial < AGE_TRIALS; trial++) begin
+            int        tags [$];
+            int        id;
+            real       event_ns;
+            bit        late;
+            core_inputs_t c;
+
+            old_count = new_count;
+            while (ring_edges % 6 != 0) @(negedge ring_clk);
+            if (trial % 2 == 1) ring_push(16'h0000, -1, 0);
+            for (int r = 0; r < AGE_READS; r++) tags.push_back(ring_read_start(node, 8'h10));
+
+            idle(20 + 7 * (trial / 2));
+            id = ids.size();
+            ids.push_back(id);
+            c = '0;
+            set_block(c, 0, id, 2);
+            aim(c, 0, make_index(bank, 0, 2 * trial, 0), 1'b0);
+            aim(c, 1, make_index(bank, 0, 2 * trial + 1, 0), 1'b0);
+            plan.delete();
+            plan[0] = c;
+            play(plan, 1, start);
+            event_ns = $realtime - period_ns / 2.0;
+
+            late = 0;
+            foreach (tags[i]) begin
+                bit [15:0] value;
+                real       node_ns;
+                ring_read_wait(tags[i], value);
+                node_ns = replace_ns[tags[i]];
+                replace_ns.delete(tags[i]);
+                checks++;
+                if (node_ns <= event_ns + 3.0 * RING_PERIOD_NS && value != old_count) begin
+                    fail($sformatf("bank %0d trial %0d: read answered %0.1f ns after the event shows %0h (count before %0h)",
+                                   bank, trial, node_ns - event_ns, value, old_count));
+                end
+                if (node_ns >= event_ns + 10.0 * RING_PERIOD_NS && value == old_count) begin
+                    fail($sformatf("bank %0d trial %0d: read answered %0.1f ns after the event still shows %0h",
+                                   bank, trial, node_ns - event_ns, value));
+                end
+                if (node_ns > event_ns + 3.0 * RING_PERIOD_NS && node_ns < event_ns + 4.0 * RING_PERIOD_NS &&
+                    value != old_count) late = 1;
+            end
+            if (late) late_trials++;
+            repeat (12) @(negedge ring_clk);
+            ring_read(node, 8'h10, new_count);
+            expect_equal($sformatf("bank %0d trial %0d: LOOKUPS_LOST after the event", bank, trial), new_count,
+                         16'(old_count + 1));
+        end
+
+        // The trial blocks are squashed, so that none is ever retired
+        idle(20);
+        plan.delete();
+        plan[0] = squash(2, ids[0]);
+        play(plan, 1, start);
+        idle(20);
+        $display("status age: bank %0d, %0d trials, %0d with the new count in the fourth ring cycle", bank,
+                 AGE_TRIALS, late_trials);
+    endtask
+
+    // ---- writeback_pairs: an entry that waits for its array's write ---------
+
+    // A pair of entries P and E in array 0 of a bank, P older, is updated in
+    // one cycle, so both reach WB_IDLE idle cycles at the same edge. The
+    // array writes back one entry a cycle, P first, so E is written back in
+    // a later cycle, still idle. Thirty cycles after that an update of E's
+    // row must find no entry and fill again. Probes hold array 0's read
+    // port, so the fill turns urgent and exactly one probe loses. An E still
+    // held takes the update without a fill and loses none.
+    //
+    // Other entries go to arrays 1 to 3 to place E: blockers below it, or
+    // keepers above it, which updates every 20 cycles keep in use while the
+    // lowest entries allocated beside them leave. At most eight entries are
+    // in use, because fewer than eight free entries force writebacks in
+    // every array, except for entry 8, whose extra oldest entry in array 0
+    // takes the one forced writeback there.
+    typedef struct packed {
+        int        cycle;
+        bit [1:0]  branches;
+        bit [14:0] first;
+        bit [14:0] second;
+    } retire_plan_t;
+
+    retire_plan_t schedule [$];
+    int           row_next [4];
+
+    function automatic bit [14:0] new_row(int bank, int array);
+        bit [14:0] index;
+        index = make_index(bank, array, row_next[array], 0);
+        row_next[array] = (row_next[array] + 1) % PROBE_ROW;
+        return index;
+    endfunction
+
+    function automatic void plan_block(int cycle, bit [1:0] branches, bit [14:0] first, bit [14:0] second);
+        retire_plan_t p;
+        p.cycle    = cycle;
+        p.branches = branches;
+        p.first    = first;
+        p.second   = second;
+        schedule.push_back(p);
+    endfunction
+
+    // Keepers in pairs, up to two blocks a cycle from the given cycle on
+    function automatic int plan_keep_alive(int cycle, bit [14:0] keepers [$]);
+        int blocks;
+        blocks = 0;
+        for (int k = 0; k < keepers.size(); k += 2) begin
+            plan_block(cycle + blocks / 2, (k + 1 < keepers.size()) ? 2'b11 : 2'b01, keepers[k],
+                       (k + 1 < keepers.size()) ? keepers[k + 1] : 15'd0);
+            blocks++;
+        end
+        return (blocks + 1) / 2;
+    endfunction
+
+    // Returns the cycle of the update that restarts P and E together, and E's index
+    function automatic int plan_pair(int bank, int entry, output bit [14:0] target);
+        bit [14:0] first;
+        bit [14:0] keepers [$];
+        int        final_cycle;
+
+        schedule.delete();
+        if (entry == 0) begin
+            // S leaves entry 0 free below P, kept by one update
+            plan_block(0, 2'b01, new_row(bank, 1), 15'd0);
+            first = new_row(bank, 0);
+            plan_block(1, 2'b01, first, 15'd0);
+            plan_block(20, 2'b01, first, 15'd0);
+            target = new_row(bank, 0);
+            plan_block(WB_IDLE + 8, 2'b01, target, 15'd0);
+            final_cycle = WB_IDLE + 8;
+        end else if (entry <= 8) begin
+            // blockers take the entries below E one cycle at a time
+            int cycle;
+            cycle = 0;
+            if (entry == 8) begin
+                plan_block(cycle, 2'b01, new_row(bank, 0), 15'd0);
+                cycle++;
+            end
+            first = new_row(bank, 0);
+            plan_block(cycle, 2'b01, first, 15'd0);
+            cycle++;
+            while (cycle < entry) begin
+                plan_block(cycle, 2'b01, new_row(bank, 1 + cycle % 3), 15'd0);
+                cycle++;
+            end
+            target = new_row(bank, 0);
+            plan_block(cycle, 2'b01, target, 15'd0);
+            final_cycle = cycle;
+        end else begin
+            // rounds of a leaving entry and a keeper, lowest and highest free
+            int needed;
+            int cycle;
+            int alive;
+            needed = ENTRIES - 1 - entry;
+            cycle  = 0;
+            alive  = 20;
+            while (keepers.size() < needed) begin
+                int pairs;
+                pairs = needed - keepers.size();
+                if (pairs > (8 - keepers.size()) / 2) pairs = (8 - keepers.size()) / 2;
+                for (int p = 0; p < pairs; p++) begin
+                    bit [14:0] keeper;
+                    keeper = new_row(bank, 2 + keepers.size() % 2);
+                    plan_block(cycle + p, 2'b11, new_row(bank, 1), keeper);
+                    keepers.push_back(keeper);
+                end
+                cycle += pairs;
+                if (keepers.size() == needed && keepers.size() + pairs + 2 <= 8) break;
+                alive = cycle + 16;
+                cycle += WB_IDLE + 8;
+                while (alive < cycle) begin
+                    void'(plan_keep_alive(alive, keepers));
+                    alive += 20;
+                end
+            end
+            first  = new_row(bank, 0);
+            target = new_row(bank, 0);
+            plan_block(cycle, 2'b11, first, target);
+            final_cycle = cycle;
+        end
+
+        plan_block(final_cycle + 6, 2'b11, first, target);
+        return final_cycle + 6;
+    endfunction
+
+    task automatic writeback_run(int bank, int entry, output int losses);
+        bit [14:0]    target;
+        int           restart;
+        int           check;
+        int           lead;
+        int           length;
+        int           start;
+        int           probe_first;
+        int           ids [$];
+        int           even;
+        int           odd;
+        int           probe_ids [$];
+        core_inputs_t plan [int];
+
+        for (int a = 0; a < 4; a++) row_next[a] = (entry * 7 + bank * 3) % 64;
+        restart = plan_pair(bank, entry, target);
+        check   = restart + WB_IDLE + 30;
+        plan_block(check, 2'b01, target, 15'd0);
+
+        // One lookup cycle a retirement cycle, two blocks where the
+        // retirement has two, in retirement order
+        even = 0;
+        odd  = 1;
+        plan.delete();
+        lead = 0;
+        for (int i = 0; i < schedule.size(); i++) begin
+            core_inputs_t c;
+            bit           pair;
+            pair = (i + 1 < schedule.size()) && (schedule[i + 1].cycle == schedule[i].cycle);
+            c = '0;
+            for (int position = 0; position < (pair ? 2 : 1); position++) begin
+                retire_plan_t p;
+                int           id;
+                p  = schedule[i + position];
+                id = (position == 0) ? even : odd;
+                if (position == 0) even += 2;
+                else odd += 2;
+                ids.push_back(id);
+                set_block(c, position, id, 0);
+                if (p.branches[0]) aim(c, 2 * position, p.first, 1'b0);
+                if (p.branches[1]) aim(c, 2 * position + 1, p.second, 1'b0);
+            end
+            plan[lead] = c;
+            lead++;
+            if (pair) i++;
+        end
+        lead += 14;
+
+        // retirements, in the same order
+        begin
+            int i;
+            int n;
+            i = 0;
+            n = 0;
+            while (i < schedule.size()) begin
+                core_inputs_t c;
+                bit           pair;
+                pair = (i + 1 < schedule.size()) && (schedule[i + 1].cycle == schedule[i].cycle);
+                c = plan.exists(lead + schedule[i].cycle) ? plan[lead + schedule[i].cycle] : '0;
+                add_retire(c, 0, ids[n]);
+                if (pair) add_retire(c, 1, ids[n + 1]);
+                plan[lead + schedule[i].cycle] = c;
+                n += pair ? 2 : 1;
+                i += pair ? 2 : 1;
+            end
+        end
+
+        // probes on thread 1 from two cycles before the check's retirement
+        probe_first = lead + check - 2;
+        for (int k = 0; k < 21; k++) begin
+            core_inputs_t c;
+            int           id;
+            id = 64 + k;
+            probe_ids.push_back(id);
+            c = plan.exists(probe_first + k) ? plan[probe_first + k] : '0;
+            set_block(c, 0, id, 1);
+            aim(c, 0, make_index(bank, 0, PROBE_ROW, 4), 1'b1);
+            plan[probe_first + k] = c;
+        end
+        plan[probe_first + 21 + 2] = squash(1, probe_ids[0]);
+        length = probe_first + 21 + 3;
+
+        play(plan, length, start);
+        idle(12);
+
+        losses = 0;
+        for (int k = 0; k < 21; k++) begin
+            bit [7:0] word;
+            int       sample;
+            sample = start + probe_first + k + 1;
+            word = answers.exists(sample + 6) ? answers[sample + 6] : 8'd0;
+            checks++;
+            if (!word[4]) fail($sformatf("writeback pairs: bank %0d entry %0d, probe %0d not answered", bank, entry, k));
+            else if (!word[0]) losses++;
+        end
+
+        // every entry of the run has been written back by then
+        idle(2 * WB_IDLE + 60);
+    endtask
+
+    task automatic test_writeback_pairs();
+        int    order [ENTRIES];
+        int    losses;
+        string line;
+
+        // With WB_IDLE at 40 in every bank and the default vote, a probe with
+        // the highest TAGE strength and margin answers high unless it loses
+        for (int b = 0; b < BANKS; b++) ring_write(bank_node(b), 8'h04, 16'(WB_IDLE));
+        ring_settle();
+
+        // Blockers lie below E and keepers above it, so each is an entry
+        // whose own run came first
+        foreach (order[i]) order[i] = (i <= 8) ? i : ENTRIES + 8 - i;
+        for (int b = 0; b < BANKS; b++) begin
+            line = "";
+            foreach (order[i]) begin
+                writeback_run(b, order[i], losses);
+                line = {line, $sformatf(" %0d:%0d", order[i], losses)};
+                expect_equal($sformatf("writeback pairs: bank %0d entry %0d, probes lost to the refill", b, order[i]),
+                             losses, 1);
+            end
+            $display("writeback pairs: bank %0d, probes lost per entry:%s", b, line);
+        end
+    endtask
+
+    // ---- Main -------------------------------------------------------------------
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
+        if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0714;
+        $display("test %s period %0.4f ns", test_name, period_ns);
+
+        fork
+            forever #(period_ns / 2.0) clk = ~clk;
+            begin
+                #(2000000.0);
+                $display("BENCH FAIL watchdog at %0t", $realtime);
+                $finish;
+            end
+        join_none
+
+        start_up();
+        case (test_name)
+            "registers":       test_registers();
+            "status_age":      for (int b = 0; b < BANKS; b++) status_age(b);
+            "writeback_pairs": test_writeback_pairs();
+            default:           fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        $display("checks %0d, cycles %0d", checks, clk_edges);
+        if (checks == 0) fail("nothing checked");
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL %0d errors", errors);
+        $finish;
+    end
+
+endmodule
