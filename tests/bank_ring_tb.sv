@@ -301,6 +301,7 @@ module bank_ring_tb;
     task automatic test_registers();
         int        unused_addresses [6];
         bit [15:0] expected [BANKS][RW_REGISTERS];
+        int        tags [BANKS][RW_REGISTERS];
         bit [15:0] value;
         unused_addresses = '{8'h05, 8'h07, 8'h10, 8'h13, 8'h20, 8'hFF};
 
@@ -316,10 +317,12 @@ module bank_ring_tb;
                     ring_write(bank_node(b), unused_addresses[(round + k) % 6], ~data);
                 end
             end
-            ring_settle();
+            for (int b = 0; b < BANKS; b++) begin
+                for (int a = 0; a < RW_REGISTERS; a++) tags[b][a] = ring_read_start(bank_node(b), a);
+            end
             for (int b = 0; b < BANKS; b++) begin
                 for (int a = 0; a < RW_REGISTERS; a++) begin
-                    ring_read(bank_node(b), a, value);
+                    ring_read_wait(tags[b][a], value);
                     expect_equal($sformatf("round %0d bank %0d register %0h", round, b, a), value, expected[b][a]);
                 end
             end
@@ -336,7 +339,7 @@ module bank_ring_tb;
     // through one handshake period of 6 ring cycles, and odd trials move the
     // reads by one ring cycle.
     localparam int AGE_TRIALS = 16;
-    localparam int AGE_READS  = 10;
+    localparam int AGE_READS  = 11;
 
     task automatic status_age(int bank);
         int           node;
@@ -375,6 +378,7 @@ module bank_ring_tb;
             event_ns = $realtime - period_ns / 2.0;
 
             late = 0;
+            new_count = old_count;
             foreach (tags[i]) begin
                 bit [15:0] value;
                 real       node_ns;
@@ -392,10 +396,9 @@ module bank_ring_tb;
                 end
                 if (node_ns > event_ns + 3.0 * RING_PERIOD_NS && node_ns < event_ns + 4.0 * RING_PERIOD_NS &&
                     value != old_count) late = 1;
+                new_count = value;
             end
             if (late) late_trials++;
-            repeat (12) @(negedge ring_clk);
-            ring_read(node, 8'h10, new_count);
             expect_equal($sformatf("bank %0d trial %0d: LOOKUPS_LOST after the event", bank, trial), new_count,
                          16'(old_count + 1));
         end
