@@ -46,6 +46,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/units.mk
 include tools/lockstep.mk
+include tools/bank_ring.mk
 
 ifeq ($(MAKELEVEL),0)
 $(shell $(restore_dates))
