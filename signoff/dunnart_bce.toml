@@ -20,3 +20,14 @@ sdc  = ["constraints/dunnart_bce.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dunnart_bce_shift.sdc"]
+
+# ---- Directed bank tests ---------------------------------------------------
+
+# Register write decode, status snapshot age and paired writeback in every
+# bank, which the main bench leaves open. They count for mutants, not at a
+# release.
+[[extra_bench]]
+top       = "bank_ring_tb"
+files     = ["tests/bank_ring_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=registers", "+test=status_age", "+test=writeback_pairs"]
