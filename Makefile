@@ -116,7 +116,7 @@ CI_BENCH  := signoff-ci-bce_bank signoff-ci-bce_tracker
 CI_TOP    := signoff-ci-dunnart_bce
 CI_EARLY  := early-bce_tracker early-dunnart_bce reset-x reset-x-bad layout-figures-bad \
              signoff-validate eco-count-bad handoff-bad sim-crossing-reset-bad lockstep-short lockstep-bad \
-             lockstep-bad-fill
+             lockstep-bad-fill sim-bank-ring
 CI_SIM    := sim-verilator sim-seeds sim-seeds-bad sim-crossing-bad
 TESTS     := $(CI_TOP) $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY) $(CI_SIM)
 
@@ -151,7 +151,8 @@ test:
 # The project's own checks of the routed levels, each with the case that
 # must make it fail. Every check runs, and the target fails if any failed.
 OWN_CHECKS   := checks-flat checks-flat-bad layout-figures layout-figures-bad checks-sim checks-sim-bad \
-                equiv-dunnart_bce equiv-bad-dunnart_bce lockstep lockstep-bad lockstep-bad-fill
+                equiv-dunnart_bce equiv-bad-dunnart_bce lockstep lockstep-bad lockstep-bad-fill sim-bank-ring \
+                sim-bank-ring-bad
 OWN_CHECKS_B := checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad equiv-b-bce_bank equiv-b-bce_tracker \
                 equiv-b-dunnart_bce
 
