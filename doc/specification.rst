@@ -1145,10 +1145,10 @@ its budget.
 
 The ECO stage (make eco-LEVEL) repairs only the rules that a level misses,
 with no hold margin, so that a level that meets a rule is left as it
-stands. It added one buffer and swapped one cell in the bank, added three
-buffers, resized three cells and swapped one in the tracker, and changed
-nothing in the top (Runs, runs 17 and 18). The top meets the B hold rule by
-6.4 ps at sign-off.
+stands. On the area-recovery layouts it added one buffer and swapped one
+cell in the bank, added eight buffers, resized five cells and swapped one in
+the tracker, and changed nothing in the top (Runs, run 25). The top meets
+the B hold rule by 8.1 ps in the sign-off command's timing.
 
 12 Area Recovery
 ================

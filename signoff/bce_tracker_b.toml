@@ -34,7 +34,4 @@ sdc  = ["constraints/bce_tracker_b_shift.sdc"]
 [frozen]
 start  = "build/bce_tracker/4_route.def"
 keep   = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# The ECO resized this inverter (INVx1 RVT to INVx2 LVT) to mend a transition
-# miss, and legalizing the wider cell moved it 0.486 um along its row
-except = ["rebuffer4223"]
 reason = "the B-stepping may only size cells, swap their threshold voltage and add buffers"

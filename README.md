@@ -16,8 +16,8 @@ maximum transition of 150 ps.
 
 The picture shows the routed top level, with its north and south strips and,
 between them, from west to east, `u_bank0`, `u_bank1`, `u_tracker`, `u_bank2`
-and `u_bank3` (`make pictures`, from the A-stepping layout of run 18, built
-at commit 67790aa).
+and `u_bank3` (`make pictures`, from main's A-stepping layout of run 25,
+built from the layout inputs of commit 32786c9).
 
 ## Status
 
@@ -49,11 +49,37 @@ against release 1.1 and the requirements' estimates.
 
 The RTL of release 1.1 was frozen at commit 3902e4c and changed once, in the
 configuration handshake (commit fac8e4f). The area recovery's RTL is frozen
-with the new outlines at the commit that lands them. Later RTL changes need
+with the new outlines at commit 32786c9. Later RTL changes need
 a reason from a report, a review finding or a failing test. The open items
 are listed below the tables, and `signoff/pending` is empty.
 
 ## Results
+
+The next table holds the requirements' targets against main's area-recovery
+layouts, which are not signed off (run 25, layout inputs of commit
+32786c9). The slack, power and wire figures are the sign-off command's, from
+its figure-giving checks run with `--record`. The others come from the own
+checks of both revisions on the same build. Figures on paths through the
+register files, and the power, rest on the macros' typical-only views and
+are estimates.
+
+| Target | Required | Bank | Tracker | Top | Status |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps | slack >= 0 at 1071.4 ps | +24.0 ps | TRK_SETUP | +141.4 ps (partitions by their views) | met |
+| Hold at SS and FF, 5 ps | slack >= 0, and 5 ps kept | +13.1 ps | TRK_HOLD | +13.1 ps | met |
+| Hold at SS and FF, B-stepping, 10 ps | slack >= 0 | +8.1 ps | TRK_BHOLD | +8.1 ps | met |
+| Flat timing (own check) | slack >= 0 at SS and FF | | | setup +11.9 ps, hold +32.3 ps (SS), +13.0 ps (FF); B hold +8.4 ps (FF) | met |
+| Flat skew (own check) | within 50 ps | | | 25.2 ps | met |
+| Cells as placed, requirements' estimate | about 109,000 | 20,000 each | 19,000 | 10,000 | bank and tracker missed: 164,471 |
+| Cells as placed | | 30,274 each | 33,385 | 9,990 | top met |
+| Cells as placed, plan from the design (own check) | 164,600 within 5% | plan 30,300 | plan 33,400 | plan 10,000 | met |
+| Utilization (own check) | bank 54%, tracker 52% | 54.15% | 51.90% | | met |
+| Outline | about 5:1 | 111.888 x 93.150 um | 121.824 x 93.150 um | 578.880 x 116.910 um (4.95:1) | met |
+| Power at TT, workload (estimate) | | 17.29 mW | TRK_POWER | TOP_POWER with the partitions | recorded |
+| SLVT share, hold buffers (own check) | 25% of cells, 10% of area | 0.45%, 0.77% | 0.30%, 2.32% | 0%, 7.82% | met |
+| ECO changes (own check) | at most 4% | 2 of 30,538 | 14 of 33,567 | 0 of 10,010 | met |
+| Lock-step with release 1.1 | no difference | | | 54 runs, 0 differences | met |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | not run | not run | not run | open |
 
 The next tables hold the requirements' targets against the measured
 results of both revisions of release 1.1. The sign-off figures come from the release build
@@ -118,64 +144,79 @@ A layouts after the ECO; every other limit is the A-stepping's:
 The ECO stage (`flow/eco.tcl`, `make eco-LEVEL`) reads each level's routed A
 layout with the B constraints, repairs transition and capacitance and then
 hold, each only where the level misses the rule, with every start cell
-locked, and routes the touched nets again. The table gives its changes as
-`make eco-count` counts them between the A and B DEF files, against 4% of
-each level's instances (`runs/17_handshake_core_reset.rst`, run 18).
+locked, and routes the touched nets again. The table gives its changes on
+main's layouts as `make eco-count` counts them between the A and B DEF
+files, against 4% of each level's instances (run 25).
 
 | Level | Instances | Budget (4%) | Added | Resized | Vt swapped | Moved | Share |
 |---|---|---|---|---|---|---|---|
-| bce_bank | 33,503 | 1,340 | 1 | 0 | 1 | 0 | 0.01% |
-| bce_tracker | 39,080 | 1,563 | 3 | 3 | 1 | 1 (resized) | 0.02% |
-| dunnart_bce | 9,496 | 379 | 0 | 0 | 0 | 0 | 0% |
+| bce_bank | 30,538 | 1,221 | 1 | 0 | 1 | 0 | 0.01% |
+| bce_tracker | 33,567 | 1,342 | 8 | 5 | 1 | 0 | 0.04% |
+| dunnart_bce | 10,010 | 400 | 0 | 0 | 0 | 0 | 0% |
 
 No level had a hold endpoint below zero at 10 ps before the ECO, so every
-change mends a transition above 150 ps at SS: 7 pins in the bank (up to
-165.4 ps) and 13 in the tracker (up to 187.9 ps). One of the tracker's
-resized inverters moved 0.486 um along its row when it was legalized, which
-the B tracker's frozen check allows by name. The top meets both B rules as
+change mends a transition above 150 ps at SS: 13 pins in the bank (up to
+168.3 ps) and 65 in the tracker (up to 176.5 ps). The top meets both B rules as
 routed, so the ECO runs there and reports no change. One B bank serves all
-four placements, which the B top's run judges with the B bank's views.
+four placements, which the B top's run judges with the B bank's views. In
+release 1.1 the ECO added one buffer and swapped one cell in the bank, and
+added three, resized three and swapped one in the tracker (run 18).
 
 ## Open Items
 
-- Cells as placed miss the requirements' estimate of about 109,000 by 67%.
-  A write-buffer entry costs 1,400 to 1,800 cells, most of it in the four
-  lookup reads of every entry, the per-counter merge and the age order, and
-  the tracker keeps its per-block state in flip-flops behind 128-way selects.
-  The buffer keeps 16 entries, because a smaller one drops training updates
-  (`runs/07_wcb_entries.rst`). The plan was corrected from the design as
-  built, by level and unit (`doc/specification.rst`, section 2,
-  `runs/12_planned_size.rst`), and the own check holds every level to it.
-- Mutant survivors of the release runs (`runs/18_release_1_1.rst`): bank
-  94 changes nothing that the interface document fixes (run 14); bank 101
-  and top 32 and 107 change nothing that the top's ports can show, since the
-  nodes' handshakes run in lockstep and a status read reaches u_bank2 and
-  u_tracker only after the first transfer; tracker 92 is caught by a test
-  added after the release (ring reset run), and top 105 by the crossing
-  check of the make rules, each on a scratch copy. The crossing check binds
-  to RTL copies of the handshake, so the sign-off bench, which must not
-  bind inside the design, does not carry it. The writeback sweep reaches
-  each write-buffer entry through the allocation order, which the interface
-  document does not fix, and leaves bits 6 and 7 of an idle count
-  unexercised (`runs/17_handshake_core_reset.rst`).
+- Release 1.2 is not signed off. Main's layouts passed the own checks of
+  both revisions and the sign-off command's checks listed in
+  `runs/25_area_recovery_layouts.rst`, and their figures are recorded in
+  `runs/signoff.csv`, but no whole release run of the six configurations
+  has been made on them. In the tracker's record run the constraint audit of
+  the functional mode at SS alone took over 50 minutes, against 28 in
+  release 1.1, so a release now needs about three hours.
+- Cells as placed are 164,471 against the requirements' estimate of about
+  109,000 (51% over). The top meets its 10,000 with 9,990. The bank misses
+  its 20,000 with 30,274 and the tracker its 19,000 with 33,385, after three
+  attempts each: structure (runs 20 and 21), register clock gates (runs 20
+  and 21) and synthesis and placement (run 23). What limits the bank is the
+  write-combining buffer, 21,500 cells at synthesis for its 16 entries, most
+  of it the four lookup reads and the per-counter update of every entry,
+  and the 2,877 slew repair buffers of the nets that reach all 16 entries.
+  What limits the tracker is the per-block state and checkpoints in
+  flip-flops behind 128-way selects (21,474 cells at synthesis), which a
+  flush must see in one cycle, and the recount of 256 branch flags per
+  thread, which an event count would not make smaller (section 12.2 of the
+  specification). The plan was derived again from the design as built, and
+  the own check holds every level to it.
+- The tracker's 128 clock gates raised its hold buffers from 570 to 1,463,
+  because at FF the gated flip-flops are clocked about 28 ps before the
+  others, the tree being balanced at SS. The bank's sign-off setup slack fell
+  from +56.3 to +24.0 ps, on paths from the gated WCB tags. The clock gates
+  did not lower the partitions' workload power measurably (bank 17.29 mW
+  against 17.30 mW), since the WCB's counters and flags, which are not
+  gated, switch every cycle.
+- Mutant survivors of the area-recovery RTL (`runs/24_mutant_survivors.rst`):
+  top 31, 97, 99 and 105 are caught by the directed bank tests
+  (`make sim-bank-ring`), which count in the mutants check as an extra
+  bench but not at a release; top 107 and bank 94 and 103 change nothing
+  that the interface document fixes or that the top's ports can show. The
+  writeback tests reach each write-buffer entry through the allocation
+  order, which the interface document does not fix.
 - The reference model takes the ring's configuration at once after a core
   reset alone, where the interface document (section 6.2) gives the reset
   values until the first transfer. No test drives rn_icount in that window
   except the joint reset, where the two agree. The document does not state
   what the core takes when it leaves a core reset within about three ring
   cycles of a ring reset; the test holds the core reset longer.
-- The B tracker keeps +0.9 ps of hold slack at 10 ps, and the A tracker
-  +6.2 ps at 5 ps, 1.2 ps above the margin of 5 ps. Both lie on the path
-  from scan_in[0] into the first flop of chain 0, 111 um away, which hold
-  repair saw on estimated parasitics with about twice its routed
-  capacitance. The tracker's chains now start next to scan_in, which takes
-  effect at the next A layout. A tracker rebuilt that way from the release
-  netlist kept +11.3 ps at FF in the layout's own timing, against +5.3 ps
-  (`runs/22_bstep_binding_and_hold.rst`). The flat hold at FF is +6.0 ps
-  (A) and +1.0 ps (B), on the top's fe_tage and fe_block_id inputs.
+- Release 1.1's thin hold margins (+6.2 ps in the A tracker, +0.9 ps in the
+  B tracker) lay on scan_in[0] into a flop 111 um away, which hold repair
+  saw on estimated parasitics with about twice its routed capacitance
+  (`runs/22_bstep_binding_and_hold.rst`). Both partitions' chains now start
+  next to scan_in. On main the tracker keeps +12.6 ps of hold in the
+  layout's own timing, and the flat hold at FF is +13.0 ps (A) and +8.4 ps
+  (B).
 - The equivalence proofs hold scan_en and scan_mode at 0, so the scan
   wiring rests on the scan shift simulation, and the top's proof takes the
-  partitions' pins from their RTL.
+  partitions' pins from their RTL. No proof of the new RTL against release
+  1.1's reached a verdict, so their sameness at the ports rests on the
+  lock-step comparison under the bench's stimulus.
 - Both B rules are carried by the B SDCs alone, 10 ps of hold uncertainty
   and 150 ps of maximum transition, which the timing checks read. No B
   configuration can hold the sign-off command to them, because the locked
