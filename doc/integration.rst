@@ -464,27 +464,25 @@ clock tree, macros
 The ECO may add or move at most 4% of each partition's instances (cells,
 ties and macros). The table below gives the budgets of the Dunnart-BCE
 Specification, section 11.1, and the changes that make eco-count finds
-between the A and B DEF files (Runs, run 17).
+between the A and B DEF files of the area-recovery layouts (Runs, run 25).
 
 ===========  ========  =======  =======  ==========  =====  ==========
 Level        Budget    Added    Resized  Vt swapped  Moved  Share of
                                                             instances
 ===========  ========  =======  =======  ==========  =====  ==========
-bce_bank     1,340     1        0        1           0      0.01%
-bce_tracker  1,563     3        3        1           1      0.02%
-dunnart_bce  379       0        0        0           0      0%
+bce_bank     1,221     1        0        1           0      0.01%
+bce_tracker  1,342     8        5        1           0      0.04%
+dunnart_bce  400       0        0        0           0      0%
 ===========  ========  =======  =======  ==========  =====  ==========
 
 No level has a hold endpoint below zero at 10 ps before the ECO, so every
-change mends a transition above 150 ps at SS. In the bank 7 pins reached
-165.4 ps, and the ECO added one buffer and swapped one inverter from RVT to
-LVT. In the tracker 13 pins reached 187.9 ps, and the ECO added three
-buffers, resized three cells and swapped one. One of
-the resized inverters moved 0.486 um along its row when it was legalized,
-which the B tracker's frozen check allows by name. The top meets both B
-rules as routed, so its B layout differs from the A layout only in the
-partitions it places. The B top's hold slack at sign-off is 6.4 ps
-at 10 ps uncertainty.
+change mends a transition above 150 ps at SS. In the bank 13 pins reached
+168.3 ps, and the ECO added one buffer and swapped one cell. In the tracker
+65 pins reached 176.5 ps, and the ECO added eight buffers, resized five
+cells and swapped one. No cell moved. The top meets both B rules as routed,
+so its B layout differs from the A layout only in the partitions it places.
+The B top's hold slack in the sign-off command's timing is 8.1 ps at 10 ps
+uncertainty.
 
 Because every bank is one master, the bank's counts hold for each of its four
 instances.
