@@ -154,15 +154,17 @@ partition's drop adds to the top's drop at its supply pins. The shares are
 those of the Dunnart-BCE Specification, section 9.2, counted at the SS supply
 of 0.63 V. The drop from the chip's bumps to the block's M7 pins is the chip's
 own and is not counted in them. The shares and the figures that sign-off
-measured on the A-stepping (Runs, run 18) are given below.
+measured on the A-stepping are given below. The bank's figure comes from the
+area-recovery layout (Runs, run 25). The tracker and the top have not been
+measured again since release 1.1 (Runs, run 18), whose figures are given.
 
-=========  =====  ========  =========
+=========  =====  ========  ==================
 Level      Share  Drop      Measured
-=========  =====  ========  =========
-Top        1.5%   9.45 mV   0.673%
-Bank       1.0%   6.3 mV    0.105%
-Tracker    1.0%   6.3 mV    0.203%
-=========  =====  ========  =========
+=========  =====  ========  ==================
+Top        1.5%   9.45 mV   0.673% (run 18)
+Bank       1.0%   6.3 mV    0.10% (run 25)
+Tracker    1.0%   6.3 mV    0.203% (run 18)
+=========  =====  ========  ==================
 
 4.4 Power
 ---------
@@ -171,16 +173,24 @@ Sign-off computes the power from the sustained workload at TT and adds a fixed
 figure for each register file, 1.6 mW for a 128x64 array and 0.9 mW for a
 64x64 array (Dunnart-BCE Specification, section 9.2). The arrays count 6.4 mW
 in a bank, 1.8 mW in the tracker and 27.4 mW in the block. The power of each
-level (Runs, run 18) is given below. The top's run counts each partition
-instance with its own run's power.
+level of the area-recovery layouts (Runs, run 25) is given below, with
+release 1.1's (run 18) in parentheses. A top run counts each partition
+instance with its own run's power. No top run has counted the new
+partitions yet, so the top's figure is their sum with release 1.1's own top
+power.
 
-===========  ==========  ================
-Level        Own power   With partitions
-===========  ==========  ================
-bce_bank     17.3 mW
-bce_tracker  18.5 mW
-dunnart_bce  4.7 mW      92.5 mW
-===========  ==========  ================
+===========  ==================  =================================
+Level        Own power           With partitions
+===========  ==================  =================================
+bce_bank     17.3 mW (17.3 mW)
+bce_tracker  13.9 mW (18.5 mW)
+dunnart_bce  4.7 mW (4.7 mW)     87.9 mW, computed (92.5 mW)
+===========  ==================  =================================
+
+The tracker's clock gates stop the clock of each block's 28 registers while
+no record loads them, which saves a quarter of its power. The bank's gates
+hold only its tags, idle counts and configuration, and its counters switch
+every cycle.
 
 5 Clocks
 ========
@@ -310,7 +320,7 @@ Chains      Partition                  Clock     Scan flops   Length at pins
 4p+0, 4p+1  bank p (p = 0 to 3)        clk       794          796
 4p+2        bank p                     clk       793          795
 4p+3        bank p                     ring_clk  158          160
-16, 17     tracker                    clk       1,847        1,849
+16, 17      tracker                    clk       1,847        1,849
 18          tracker                    clk       1,846        1,848
 19          tracker                    ring_clk  178          180
 20          top                        clk       1,218        1,220

@@ -92,12 +92,62 @@ Cells as placed::
 
     PASS cells_as_placed.bce_bank     30274 cells, -0.1% from 30300
 
+Sign-off Command
+================
+
+The sign-off command was run on this build in parts, each with its own
+output folder, and none as a release. The figure-giving checks of all six
+configurations (``--only size,placement,routing,power,slack,constrained,exceptions``)
+ran with ``--record`` and wrote ``runs/signoff.csv``. Their figures are given
+below, with release 1.1's in parentheses.
+
+===================  ==================  ==================  ==================
+Figure               Bank                Tracker             Top
+===================  ==================  ==================  ==================
+Setup slack          +24.0 (+56.3) ps    +31.2 (+49.9) ps    +141.4 (+139.6) ps
+Hold slack, 5 ps     +13.1 (+14.5) ps    +13.8 (+6.2) ps     +13.1 (+11.4) ps
+Hold slack, B 10 ps  +8.1 (+9.5) ps      +8.8 (+0.9) ps      +8.1 (+6.4) ps
+Wire length          319,903 um          276,727 um          159,273 um
+Power, TT workload   17.29 (17.30) mW    13.93 (18.53) mW    87.85 (92.35) mW
+===================  ==================  ==================  ==================
+
+The tops' power checks stopped, because no partition run that they count
+had ended, so the tops' power figures in the record are computed as 4.749 mW
+of release 1.1's own top power (run 17) plus four banks and the tracker.
+The top's own cells changed little, and the record allows 2%.
+
+Beside these, the following checks passed on this build:
+
+- bank and tracker: placement, grid, size, structure, design, lvs, macros,
+  equiv, crossings, electrical, parasitics, slack, corners, routing, rtl,
+  bench, coverage and power (the whole runs, stopped before their last
+  checks), clocks in a run of its own, and gatesim, drc and mutants in runs
+  of their own (bank mutants 30 of 30 and 18 of 20, tracker 30 of 30 and
+  20 of 20, run 24);
+- bank: exceptions, constrained, sdc and ir (IR drop 0.10%) in its whole
+  run;
+- top: mutants and coverage on the RTL, which draws over every module
+  (before the directed bank tests; run 24);
+- every B configuration: frozen.
+
+The B tracker's frozen check failed first, because its configuration still
+allowed release 1.1's moved inverter by name, and a name that matches no
+change fails it. No cell moves in the new ECO, and with the name removed
+the check passed.
+
+The constraint audits of the tracker's two modes at SS ran one after the
+other for 38 and 40 minutes on a loaded machine, against 28 minutes for the
+functional one in release 1.1.
+
 Not Checked
 ===========
 
-The sign-off command's results on these layouts are given in section 2 of
-this record as they were run. The partitions' whole runs were stopped before
-their mutants, DRC and goals checks ended, after every other check had
-passed, so that the release could start. The tracker's clock gating raised
+No release run of any configuration was made on these layouts, so
+release 1.2 is not signed off. The partitions' whole runs were stopped
+before their last checks. The tracker's sdc and ir checks and the tops'
+checks other than those listed were not run on these layouts. The goals check was not run apart, and the die areas lie under their
+locked maxima (bank 10,422 against 10,462.7 um2, tracker 11,348 against
+12,152.8 um2, top 67,677 against 68,889 um2). The hand-off views were not
+written from this build. The tracker's clock gating raised
 its hold buffers from 570 to 1,463, and a tree that balances the gated
 branches at FF too was not tried.

@@ -65,9 +65,9 @@ are estimates.
 
 | Target | Required | Bank | Tracker | Top | Status |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps | slack >= 0 at 1071.4 ps | +24.0 ps | TRK_SETUP | +141.4 ps (partitions by their views) | met |
-| Hold at SS and FF, 5 ps | slack >= 0, and 5 ps kept | +13.1 ps | TRK_HOLD | +13.1 ps | met |
-| Hold at SS and FF, B-stepping, 10 ps | slack >= 0 | +8.1 ps | TRK_BHOLD | +8.1 ps | met |
+| Setup at SS, 5% OCV, 30 ps | slack >= 0 at 1071.4 ps | +24.0 ps | +31.2 ps | +141.4 ps (partitions by their views) | met |
+| Hold at SS and FF, 5 ps | slack >= 0, and 5 ps kept | +13.1 ps | +13.8 ps | +13.1 ps | met |
+| Hold at SS and FF, B-stepping, 10 ps | slack >= 0 | +8.1 ps | +8.8 ps | +8.1 ps | met |
 | Flat timing (own check) | slack >= 0 at SS and FF | | | setup +11.9 ps, hold +32.3 ps (SS), +13.0 ps (FF); B hold +8.4 ps (FF) | met |
 | Flat skew (own check) | within 50 ps | | | 25.2 ps | met |
 | Cells as placed, requirements' estimate | about 109,000 | 20,000 each | 19,000 | 10,000 | bank and tracker missed: 164,471 |
@@ -75,7 +75,7 @@ are estimates.
 | Cells as placed, plan from the design (own check) | 164,600 within 5% | plan 30,300 | plan 33,400 | plan 10,000 | met |
 | Utilization (own check) | bank 54%, tracker 52% | 54.15% | 51.90% | | met |
 | Outline | about 5:1 | 111.888 x 93.150 um | 121.824 x 93.150 um | 578.880 x 116.910 um (4.95:1) | met |
-| Power at TT, workload (estimate) | | 17.29 mW | TRK_POWER | TOP_POWER with the partitions | recorded |
+| Power at TT, workload (estimate) | | 17.29 mW | 13.93 mW | 87.9 mW (computed) with the partitions | recorded |
 | SLVT share, hold buffers (own check) | 25% of cells, 10% of area | 0.45%, 0.77% | 0.30%, 2.32% | 0%, 7.82% | met |
 | ECO changes (own check) | at most 4% | 2 of 30,538 | 14 of 33,567 | 0 of 10,010 | met |
 | Lock-step with release 1.1 | no difference | | | 54 runs, 0 differences | met |
@@ -168,9 +168,10 @@ added three, resized three and swapped one in the tracker (run 18).
   both revisions and the sign-off command's checks listed in
   `runs/25_area_recovery_layouts.rst`, and their figures are recorded in
   `runs/signoff.csv`, but no whole release run of the six configurations
-  has been made on them. In the tracker's record run the constraint audit of
-  the functional mode at SS alone took over 50 minutes, against 28 in
-  release 1.1, so a release now needs about three hours.
+  has been made on them. In the tracker's record run the constraint audits
+  of the two modes at SS took 38 and 40 minutes one after the other, on a
+  loaded machine, against 28 minutes for the functional one in release 1.1,
+  so a release may now need about three hours.
 - Cells as placed are 164,471 against the requirements' estimate of about
   109,000 (51% over). The top meets its 10,000 with 9,990. The bank misses
   its 20,000 with 30,274 and the tracker its 19,000 with 33,385, after three
@@ -189,9 +190,11 @@ added three, resized three and swapped one in the tracker (run 18).
   because at FF the gated flip-flops are clocked about 28 ps before the
   others, the tree being balanced at SS. The bank's sign-off setup slack fell
   from +56.3 to +24.0 ps, on paths from the gated WCB tags. The clock gates
-  did not lower the partitions' workload power measurably (bank 17.29 mW
-  against 17.30 mW), since the WCB's counters and flags, which are not
-  gated, switch every cycle.
+  lowered the tracker's workload power from 18.53 to 13.93 mW, but not the
+  bank's (17.29 against 17.30 mW), whose WCB counters and flags are not
+  gated and switch every cycle. The top's power of 87.9 mW with the
+  partitions is computed from their runs and release 1.1's own top power
+  (4.75 mW), because no top run counted the new partitions.
 - Mutant survivors of the area-recovery RTL (`runs/24_mutant_survivors.rst`):
   top 31, 97, 99 and 105 are caught by the directed bank tests
   (`make sim-bank-ring`), which count in the mutants check as an extra
