@@ -73,5 +73,6 @@ Not Checked
 The trials were laid out to GDS in scratch folders and were not judged by
 the sign-off command. The bank and top trials with the higher synthesis
 effort were not proved equal to the RTL beyond the bank's synthesized
-netlist, which the equivalence checker proved. The figures of the new RTL
-with this change are in runs 20 and 21 and in the release runs.
+netlist, which the equivalence checker proved. Runs 20 and 21 measured the
+area-recovery RTL with the placement's repairs kept, and run 25 gives its
+figures with this change.
