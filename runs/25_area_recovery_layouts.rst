@@ -139,6 +139,11 @@ The constraint audits of the tracker's two modes at SS ran one after the
 other for 38 and 40 minutes on a loaded machine, against 28 minutes for the
 functional one in release 1.1.
 
+The test command passed from a clean clone of commit eccf10b, with an empty
+HOME, 24 of 24 checks in 20 minutes 43 seconds (.ci/run). A first clone of
+commit 2bfc25d passed the same 24 in 34 minutes 42 seconds, beside the
+sign-off runs of this record.
+
 Not Checked
 ===========
 
