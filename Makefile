@@ -116,7 +116,7 @@ CI_BENCH  := signoff-ci-bce_bank signoff-ci-bce_tracker
 CI_TOP    := signoff-ci-dunnart_bce
 CI_EARLY  := early-bce_tracker early-dunnart_bce reset-x reset-x-bad layout-figures-bad \
              signoff-validate eco-count-bad handoff-bad sim-crossing-reset-bad lockstep-short lockstep-bad \
-             lockstep-bad-fill sim-bank-ring
+             lockstep-bad-fill sim-bank-ring clock-latency-bad
 CI_SIM    := sim-verilator sim-seeds sim-seeds-bad sim-crossing-bad
 TESTS     := $(CI_TOP) $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY) $(CI_SIM)
 
@@ -156,7 +156,8 @@ OWN_CHECKS   := checks-flat checks-flat-bad layout-figures layout-figures-bad ch
 OWN_CHECKS_B := checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad equiv-b-bce_bank equiv-b-bce_tracker \
                 equiv-b-dunnart_bce
 
-.PHONY: own-checks own-checks-b checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad
+.PHONY: own-checks own-checks-b checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad \
+        clock-latency clock-latency-bad
 
 own-checks:
 	@failed=0; \
@@ -201,6 +202,22 @@ eco-count-bad: scripts/eco_count.py tests/cases/eco_count/start.def tests/cases/
 	grep -q '^FAIL case: 4 changed instances, over 4%' $(B_CHECK_LOGS)/eco_count_bad.txt
 	grep -q '^FAIL case: power grid changed' $(B_CHECK_LOGS)/eco_count_bad.txt
 	grep -q '^FAIL case: macros changed: u_array' $(B_CHECK_LOGS)/eco_count_bad.txt
+
+# Clock latency at the ports of every level, read from the clock-tree arcs of
+# the A-stepping's hand-off Liberty at SS and FF for a 20 ps edge (the table
+# of the integration datasheet, section 5.2). The case has no clock-tree arc
+# and must stop the script.
+CLOCK_LATENCY := $(HANDOFF_ROOT)/clock_latency.txt
+clock-latency: scripts/clock_latency.py
+	python3 scripts/clock_latency.py --transition 20 \
+	    $(foreach level,$(LEVELS),$(level):SS=$(HANDOFF_ROOT)/a/$(level)_slow.lib $(level):FF=$(HANDOFF_ROOT)/a/$(level)_fast.lib) \
+	    > $(CLOCK_LATENCY).partial
+	mv $(CLOCK_LATENCY).partial $(CLOCK_LATENCY); cat $(CLOCK_LATENCY)
+
+clock-latency-bad: scripts/clock_latency.py tests/cases/clock_latency/no_tree_arcs.lib
+	@mkdir -p build
+	! python3 scripts/clock_latency.py case:SS=tests/cases/clock_latency/no_tree_arcs.lib 2> build/clock_latency_bad.txt
+	grep -q 'clk lacks a clock-tree arc' build/clock_latency_bad.txt
 
 own-checks-b:
 	@failed=0; \

@@ -219,18 +219,27 @@ Each level builds its own trees, so the chip's tree ends at the clk and
 ring_clk pins of the top. The latency from each pin to the block's registers
 is given below for a rising edge with a transition of 20 ps at the pin. The
 figures are read from the min_clock_tree_path and max_clock_tree_path arcs of
-the hand-off Liberty files of run 18, and are the same in both revisions.
+the A-stepping's hand-off Liberty files of the release 1.2 build (Runs, run
+26) by scripts/clock_latency.py (make clock-latency, which writes
+build/handoff/clock_latency.txt). The B-stepping's files give the same
+figures to the tenth of a picosecond.
 
 ===========  ========  ===========  ===========  ===========  ===========
 Level        Clock     SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
 ===========  ========  ===========  ===========  ===========  ===========
-dunnart_bce  clk       274.9        318.4        163.0        200.0
-dunnart_bce  ring_clk  262.9        283.7        162.8        183.4
-bce_bank     clk       130.4        152.7        76.7         93.4
-bce_bank     ring_clk  55.2         60.1         34.1         37.0
-bce_tracker  clk       167.4        187.2        101.5        114.4
-bce_tracker  ring_clk  120.6        130.6        79.2         85.9
+dunnart_bce  clk       292.7        337.8        175.3        205.1
+dunnart_bce  ring_clk  267.0        307.7        168.0        200.0
+bce_bank     clk       141.3        168.1        81.8         101.0
+bce_bank     ring_clk  73.7         86.1         43.0         49.6
+bce_tracker  clk       194.9        233.1        118.4        140.0
+bce_tracker  ring_clk  124.0        136.3        79.7         90.2
 ===========  ========  ===========  ===========  ===========  ===========
+
+Release 1.1's files gave 274.9 to 318.4 ps at SS on the top's clk. The
+tracker's spread between its min and max arcs at SS is now the widest, 38.2
+ps against 19.8 ps in release 1.1, with its 128 clock gates in the tree
+(section 5.3). The flat skew from the top's registers to the partitions'
+registers stays within 50 ps (Runs, run 26).
 
 The port budgets of section 9 count from the mean clock arrival at the block's
 own registers, not from the clk pin. The hand-off constraints give every port
