@@ -16,6 +16,22 @@ read_db $start_dir/final.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
+
+# The B rule's transition limit, from the B constraints. The flow's own
+# extraction read 149.7 ps on a bank pin where sign-off's read 150.1 ps
+# (Runs, run 26), so the ECO counts and repairs transitions against the
+# limit less a margin of 2%, and the check at the end holds the layout to
+# the limit itself.
+set eco_slew_margin 2.0
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+if {![regexp {\nset_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text -> b_max_transition]} {
+    error "eco: no set_max_transition on the design in $sdc_file"
+}
+set eco_max_transition [expr {$b_max_transition * (1.0 - $eco_slew_margin / 100.0)}]
+set_max_transition $eco_max_transition [current_design]
+
 set_wire_values
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
@@ -37,7 +53,7 @@ set hold_endpoints [llength [find_timing_paths -path_delay min -group_path_count
                                  -endpoint_path_count 1 -slack_max $eco_hold_margin]]
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins  [sta::max_capacitance_violation_count]
-puts "eco: before, $hold_endpoints hold endpoints under $eco_hold_margin ps, $slew_pins transition and $cap_pins capacitance misses"
+puts "eco: before, $hold_endpoints hold endpoints under $eco_hold_margin ps, $slew_pins transitions over $eco_max_transition ps and $cap_pins capacitance misses"
 
 # ---- Start state ----------------------------------------------------------
 
@@ -181,6 +197,7 @@ if {$changed > 0} {
 
 # ---- Timing ---------------------------------------------------------------
 
+set_max_transition $b_max_transition [current_design]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_reports 6_eco
 write_summary 6_eco
