@@ -197,7 +197,7 @@ The runs that cover the findings are listed below with their present state.
 The testbench, coverage and mutant runs, the reset simulation and the
 floorplan check of the placed bank are made in CI on every landing, and the
 other runs outside it. Every test keeps the name given in the findings. The
-layout figures are from the layouts of release 1.1 (Runs, run 18).
+layout figures are from the release 1.2 build (Runs, run 26).
 
 =======================================  ===================  ====================================
 Run                                      Findings             State
@@ -205,26 +205,29 @@ Run                                      Findings             State
 Testbench runs (test=NAME)               DR-01 to DR-06,      every run passes in both simulators
                                          DR-08 to DR-11,
                                          DR-15 to DR-17
+Lock-step comparison with release 1.1    AR-01, AR-03, AR-04  every bench run and seeds 1 to 32,
+                                                              no difference (Runs, runs 19 and 26)
 Line and branch coverage                 testbench            passes at all three levels
-Mutants at every level                   testbench            pass (Runs, run 18)
+Mutants at every level                   testbench            pass (Runs, run 26)
 Floorplan check of strips and channels   DR-07                passes (strips 11.88 um, channels
                                                               2.16 um)
 Global route of the top, per strip       DR-07                overflow of 0 to 3 tracks in the
                                                               north strip after the tracker's
                                                               pins were spread (Runs, run 02)
-Utilization of the routed partitions     DR-14                54.17% and 51.26% (own check)
-Cells as placed                          DR-14                181,330, within 5% of the corrected
-                                                              plan of 181,500 (own check); the
-                                                              estimate of 109,000 is missed
+Utilization of the routed partitions     DR-14                54.15% and 51.90% (sign-off)
+Cells as placed                          DR-14, AR-05         164,471, within 5% of the plan of
+                                                              164,600 derived from the design
+                                                              (own check); the estimate of
+                                                              109,000 is missed
 Placed timing of rn\_ and fe\_ ports     DR-09                setup met in all routed runs of the
                                                               top
 Scan shift simulation of every chain     DR-12                22 chains of the routed top and
                                                               every partition's chains pass
 Sign-off power and IR drop               DR-13                every level within its share (Runs,
-                                                              run 18)
+                                                              run 26)
 =======================================  ===================  ====================================
 
 The cell count stands above the estimate of 109,000 cells with WCB_ENTRIES at
-16. The plan was corrected from the design as built, by level and unit
-(Dunnart-BCE Specification, sections 2.3 to 2.5, and Runs, run 12), and the
-estimate stays listed as missed.
+16, which the area recovery kept (AR-03, AR-04). The plan was derived again
+from the design as built, by level and unit (Dunnart-BCE Specification,
+sections 2.3 to 2.5), and the estimate stays listed as missed.

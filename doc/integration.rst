@@ -154,16 +154,15 @@ partition's drop adds to the top's drop at its supply pins. The shares are
 those of the Dunnart-BCE Specification, section 9.2, counted at the SS supply
 of 0.63 V. The drop from the chip's bumps to the block's M7 pins is the chip's
 own and is not counted in them. The shares and the figures that sign-off
-measured on the A-stepping are given below. The bank's figure comes from the
-area-recovery layout (Runs, run 25). The tracker and the top have not been
-measured again since release 1.1 (Runs, run 18), whose figures are given.
+measured on the A-stepping are given below, from the release runs of
+release 1.2 (Runs, run 26), with release 1.1's (run 18) in parentheses.
 
 =========  =====  ========  ==================
 Level      Share  Drop      Measured
 =========  =====  ========  ==================
-Top        1.5%   9.45 mV   0.673% (run 18)
-Bank       1.0%   6.3 mV    0.10% (run 25)
-Tracker    1.0%   6.3 mV    0.203% (run 18)
+Top        1.5%   9.45 mV   0.672% (0.673%)
+Bank       1.0%   6.3 mV    0.104% (0.105%)
+Tracker    1.0%   6.3 mV    0.203% (0.203%)
 =========  =====  ========  ==================
 
 4.4 Power
@@ -173,18 +172,17 @@ Sign-off computes the power from the sustained workload at TT and adds a fixed
 figure for each register file, 1.6 mW for a 128x64 array and 0.9 mW for a
 64x64 array (Dunnart-BCE Specification, section 9.2). The arrays count 6.4 mW
 in a bank, 1.8 mW in the tracker and 27.4 mW in the block. The power of each
-level of the area-recovery layouts (Runs, run 25) is given below, with
-release 1.1's (run 18) in parentheses. A top run counts each partition
-instance with its own run's power. No top run has counted the new
-partitions yet, so the top's figure is their sum with release 1.1's own top
-power.
+level in the release runs of release 1.2 (Runs, run 26) is given below,
+with release 1.1's (run 18) in parentheses. A top run counts each partition
+instance with its own run's power, so the top's own power is its figure
+less four banks and the tracker.
 
 ===========  ==================  =================================
 Level        Own power           With partitions
 ===========  ==================  =================================
 bce_bank     17.3 mW (17.3 mW)
 bce_tracker  13.9 mW (18.5 mW)
-dunnart_bce  4.7 mW (4.7 mW)     87.9 mW, computed (92.5 mW)
+dunnart_bce  4.8 mW (4.7 mW)     87.9 mW (92.5 mW)
 ===========  ==================  =================================
 
 The tracker's clock gates stop the clock of each block's 28 registers while
@@ -483,25 +481,27 @@ clock tree, macros
 The ECO may add or move at most 4% of each partition's instances (cells,
 ties and macros). The table below gives the budgets of the Dunnart-BCE
 Specification, section 11.1, and the changes that make eco-count finds
-between the A and B DEF files of the area-recovery layouts (Runs, run 25).
+between the A and B DEF files of release 1.2 (Runs, run 26).
 
 ===========  ========  =======  =======  ==========  =====  ==========
 Level        Budget    Added    Resized  Vt swapped  Moved  Share of
                                                             instances
 ===========  ========  =======  =======  ==========  =====  ==========
-bce_bank     1,221     1        0        1           0      0.01%
-bce_tracker  1,342     8        5        1           0      0.04%
+bce_bank     1,221     3        1        2           0      0.02%
+bce_tracker  1,342     10       6        1           0      0.05%
 dunnart_bce  400       0        0        0           0      0%
 ===========  ========  =======  =======  ==========  =====  ==========
 
 No level has a hold endpoint below zero at 10 ps before the ECO, so every
-change mends a transition above 150 ps at SS. In the bank 13 pins reached
-168.3 ps, and the ECO added one buffer and swapped one cell. In the tracker
-65 pins reached 176.5 ps, and the ECO added eight buffers, resized five
-cells and swapped one. No cell moved. The top meets both B rules as routed,
-so its B layout differs from the A layout only in the partitions it places.
-The B top's hold slack in the sign-off command's timing is 8.1 ps at 10 ps
-uncertainty.
+change mends a transition above 147 ps at SS, the limit less the ECO's
+margin of 2%. In the bank 21 pins were above 147 ps, 13 of them above 150
+ps and up to 168.3 ps, and the ECO added three buffers, resized one cell
+and swapped two. In the tracker 77 pins were above 147 ps, 65 of them above
+150 ps and up to 176.5 ps, and the ECO added ten buffers, resized six cells
+and swapped one. No cell moved. The top meets both B rules as routed, so
+its B layout differs from the A layout only in the partitions it places.
+The B top's hold slack in the sign-off command's timing is +8.1 ps
+at 10 ps uncertainty.
 
 Because every bank is one master, the bank's counts hold for each of its four
 instances.

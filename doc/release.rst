@@ -2,6 +2,174 @@
 Dunnart-BCE Release Notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 of Dunnart-BCE recovers area from release 1.1 with the value of
+every output port unchanged in every cycle. Both revisions were laid out
+again from the new RTL on new outlines and re-closed, and both are built by
+one ``make signoff`` from a clean checkout at commit cdc2b47 (Runs, run
+26). The A-stepping is closed at 933.3 MHz at SS, 0.63 V and 100 C. The
+B-stepping is the A-stepping's routed layout re-closed by an ECO to a hold
+uncertainty of 10 ps and a maximum transition of 150 ps.
+
+Changes
+-------
+
+The changes since release 1.1 are listed below.
+
+- Register clock gates: the WCB's tags and idle counts and the ring node's
+  five configuration registers in the bank (37 gates), and each tracked
+  block's thread, sequence number, checkpoint and predicted directions in
+  the tracker (128 gates). Every gate takes scan_en as its test enable, so
+  full scan holds (Dunnart-BCE Integration, section 5.3).
+- The WCB holds its counter values inverted and selects its fill word per
+  entry. The tracker keeps one flag for a live, low and unresolved branch
+  in place of three (Dunnart-BCE Specification, sections 12.1 and 12.2).
+- The lock-step comparison (``make lockstep``) runs release 1.1's RTL and
+  the new RTL side by side and finds no difference at any output port in
+  any cycle, under every bench run and workload seeds 1 to 32.
+- The partitions' placement keeps none of the placer's early repairs, and
+  both partitions' scan chains start at the flip-flop nearest scan_in.
+- The outlines were derived again from a routed trial: bank 111.888 um and
+  tracker 121.824 um wide at the same height of 93.150 um, and the top
+  578.880 x 116.910 um (4.95:1), against 112.320, 130.464 and 589.248 um
+  wide.
+- The B-stepping ECO repairs transitions down to 2% under the B limit, so
+  that the sign-off extraction's figures also stay under 150 ps. It
+  changes 6 instances in the bank and 17 in the tracker, and none at the
+  top.
+- The B configurations no longer hold clock entries of their own, which
+  could not bind (Runs, run 22): the B constraints alone carry both B
+  rules.
+- New tests: the bank's ring and writeback tests (``make sim-bank-ring``),
+  which catch mutants that the locked bench leaves, and the clock latency
+  table read from the hand-off Liberty (``make clock-latency``).
+
+Sign-off Verdicts
+-----------------
+
+The verdicts of the sign-off command's release runs and of the own checks
+are listed below (Runs, run 26).
+
+==============  =============  =============  ================
+Level           A-stepping     B-stepping     Own checks
+==============  =============  =============  ================
+bce_bank        SIGNOFF PASS   SIGNOFF PASS   pass
+bce_tracker     SIGNOFF PASS   SIGNOFF PASS   pass
+dunnart_bce     SIGNOFF PASS   SIGNOFF PASS   pass
+==============  =============  =============  ================
+
+Every configuration gave SIGNOFF PASS in its release run. The own checks of
+both revisions passed (``own checks: 0 failed`` and ``own checks,
+B-stepping: 0 failed``), each with its failing cases failing, and they
+cover all three levels together. The lock-step comparison with release
+1.1's RTL ran among them: 54 runs in two and four states, no difference at
+any output port. ``tb/pending`` does not exist and ``signoff/pending`` is
+empty. The main figures of the release runs are listed below; slack is the
+worst over SS, TT and FF in both modes.
+
+=============  ==========  =========  =======  ==========  ================
+Configuration  Setup (ps)  Hold (ps)  IR drop  Power (mW)  Mutants, control
+=============  ==========  =========  =======  ==========  ================
+bce_bank       +24.0       +13.1      0.104%   17.29       30/30, 18/20
+bce_tracker    +31.2       +13.8      0.203%   13.93       30/30, 20/20
+dunnart_bce    +141.4      +13.1      0.672%   87.88       29/30, 16/20
+bce_bank_b     +24.1       +8.1       0.104%   17.29       30/30, 18/20
+bce_tracker_b  +31.2       +8.8       0.203%   13.93       30/30, 20/20
+dunnart_bce_b  +141.4      +8.1       0.672%   87.88       29/30, 16/20
+=============  ==========  =========  =======  ==========  ================
+
+The B configurations hold at 10 ps of hold uncertainty, the A ones at 5 ps.
+Power and IR drop are estimates, and the top's power includes its
+partitions.
+
+Area and Power Recovered
+------------------------
+
+The cells as placed (standard cells without fill, decap, taps and ties), the
+cell area and the sign-off power at TT under the workload are given below
+for the A-stepping, against release 1.1 (Runs, runs 18 and 26). Power rests
+on the register files' typical-only views and is an estimate.
+
+===========  ===================  ==================  ======================  ======
+Level        Cells as placed      Cell area (um2)     Power (mW)              Goal
+===========  ===================  ==================  ======================  ======
+bce_bank     30,274 (33,239)      4,364.7 (4,388.7)   17.29 (17.3)            20,000
+bce_tracker  33,385 (38,898)      5,261.3 (5,596.7)   13.93 (18.5)            19,000
+dunnart_bce  9,990 (9,476)        1,205.9 (1,181.9)   87.88 with the          10,000
+                                                      partitions (92.5)
+Total        164,471 (181,330)                                                109,000
+===========  ===================  ==================  ======================  ======
+
+Cell area is the sign-off command's, and release 1.1's is its recorded
+figure in ``runs/signoff.csv`` at commit 67790aa. The block has 16,859
+cells fewer (9.3%), 1.7% less cell area (23,926 against 24,333 um2 with
+four banks), 5.0% less power, and is 578.880 um wide instead of 589.248 um
+(1.8% less die area). The tracker's clock gates save a quarter of its
+power. The bank's power stays, because its WCB counters and flags are not
+gated and switch every cycle.
+
+The top meets its goal. The bank and the tracker miss theirs after three
+attempts each: structure, register clock gates, and synthesis and
+placement (Runs, runs 20, 21 and 23). What limits the bank is the
+write-combining buffer, 21,500 cells at synthesis for its 16 entries, most
+of it the four lookup reads and the per-counter update of every entry, and
+the 2,877 slew repair buffers of the nets that reach all 16 entries. What
+limits the tracker is the per-block state and checkpoints in flip-flops
+behind 128-way selects (21,474 cells at synthesis), which a flush must see
+in one cycle, and the recount of 256 branch flags per thread, which an
+event count would not make smaller (Dunnart-BCE Specification, section
+12.2). The planned counts were derived again from the design as built,
+164,600 in all, and the own check holds every level to them within 5%.
+
+Deliverables
+------------
+
+The deliverables are those of release 1.1, built from the repository and the
+installed tools, and none is committed (Release 1.1, section 1.3, below).
+The hand-off views of each revision are the GDS, LEF abstract, Liberty at SS
+and FF, Verilog netlist, SPEF at each corner and SDC of each mode of the top
+and both partitions, with a list of their hashes (``make handoff``). Each
+partition's Liberty is written in a session of its own, for one corner,
+from constraints without ``set_driving_cell``. The outlines, pins, clock
+latencies, scan chains, clock gates and power of this release
+are given in the Dunnart-BCE Integration Datasheet.
+
+Open Items
+----------
+
+The items below stay open in this release. None of them is open to the sign-off
+command, which passes every configuration.
+
+- Cells as placed are 164,471 against the requirements' estimate of about
+  109,000 (51% over): the bank and the tracker miss their goals, as above.
+- The tracker's 128 clock gates raised its hold buffers from 570 to 1,463,
+  because at FF the gated flip-flops are clocked about 28 ps before the
+  others, the tree being balanced at SS. The bank's sign-off setup slack
+  fell from +56.3 to +24.0 ps, on paths from the gated WCB tags.
+- The B rule of 150 ps is carried by the B constraints alone, since the
+  locked limits already set 200 ps. The own B-stepping count checks it at
+  every pin of the B layouts, and the sign-off command's electrical check
+  reads it from the B constraints.
+- Mutant survivors: the release runs' mutants checks, which count the
+  design's own bench alone, leave survivors 31, 97, 99, 105 and 107 of the
+  top's draw and 94 and 103 of the bank's, and none of the tracker's. Top
+  31, 97, 99 and 105 are caught by the directed bank tests (``make
+  sim-bank-ring``), which count as an extra bench in the mutants check but
+  not at a release. Top 107 and bank 94 and 103 change nothing that the
+  interface document fixes or that the top's ports can show (Runs, run
+  24).
+- The reference model takes the ring's configuration at once after a core
+  reset alone, where the interface document gives the reset values until
+  the first transfer. No test drives the priority inputs in that window but
+  the joint reset, where the two agree.
+- No equivalence proof of the new RTL against release 1.1's reached a
+  verdict, so their sameness at the ports rests on the lock-step
+  comparison under the bench's stimulus.
+- Power and IR drop rest on the register files' typical-only views and are
+  estimates.
+
 Release 1.1
 ===========
 

@@ -62,13 +62,17 @@ make-8     25      dunnart_bce  GDS         +145.2    0         +14.9  510      
 eco-4      25      bce_bank     ECO         +11.8     0         +8.4   n/a       0    4,353.4    30,275
 eco-4      25      bce_tracker  ECO         +23.1     0         +7.6   n/a       0    5,253.9    33,393
 eco-4      25      dunnart_bce  ECO         +145.2    0         +9.9   n/a       0    1,205.2    9,990
+eco-5      26      bce_bank     ECO         +11.9     0         +8.4   n/a       0    4,353.6    30,277
+eco-5      26      bce_tracker  ECO         +23.1     0         +7.6   n/a       0    5,254.0    33,395
+eco-5      26      dunnart_bce  ECO         +145.2    0         +9.9   n/a       0    1,205.2    9,990
 =========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
 bank. Cells are counted without fill, decap, taps and ties.
 
 From make-5 on, overflow is the total of the router's final congestion
-report. The ECO rows (eco-1 with a hold margin of 5 ps, eco-2 to eco-4 with none) are
+report. The ECO rows (eco-1 with a hold margin of 5 ps, eco-2 to eco-5 with none, eco-5
+with a transition margin of 2%) are
 timed with the B constraints, at 10 ps hold uncertainty, and a level that
 the ECO left unrouted has no overflow figure. The whole runs of the sign-off command are in signoff.csv (written
 by its --record option) and in run 09 and run 11.

@@ -16,84 +16,111 @@ maximum transition of 150 ps.
 
 The picture shows the routed top level, with its north and south strips and,
 between them, from west to east, `u_bank0`, `u_bank1`, `u_tracker`, `u_bank2`
-and `u_bank3` (`make pictures`, from main's A-stepping layout of run 25,
-built from the layout inputs of commit 32786c9).
+and `u_bank3` (`make pictures`, from the A-stepping layout of run 25, built
+from the layout inputs of commit 32786c9; release 1.2's A layouts of run 26
+have the same GDS hashes).
 
 ## Status
 
-Release 1.1 (commit 67790aa, `doc/release.rst`) is the signed-off design:
-the sign-off command gives SIGNOFF PASS in a release run at every level of
-both revisions (run 18), and the own checks of both pass. It is rebuilt by
-checking out that commit into a clean folder and running `make -j3
-signoff` there.
-
-Main holds the area recovery toward release 1.2, which is not yet signed
-off. The RTL keeps the value of every output port in every cycle, which the
+Release 1.2 (commit cdc2b47, `doc/release.rst`) is the signed-off design.
+One `make -j3 signoff` from a clean checkout with `build/` empty built both
+revisions to GDS and gave SIGNOFF PASS in a release run at all six
+configurations, with the own checks of both revisions passing and
+`tb/pending` absent (run 26, `runs/26_release_1_2.rst`). It keeps the
+value of every output port of release 1.1 in every cycle, which the
 lock-step comparison with release 1.1's RTL shows under every bench run and
-workload seeds 1 to 32 (`make lockstep`, run 19). Register clock gates,
-inverted counter storage in the write-combining buffer and one flag for
-each tracked branch take the bank from 28,530 to 26,630 synthesized cells
-and the tracker from 33,333 to 28,552 (runs 20 and 21). The partitions'
-placement no longer keeps the placer's own early repairs (run 23). The
-outlines were derived again from the first routed trial (bank 111.888 um
-and tracker 121.824 um wide at the same height, the top at 4.95:1). The
-table below gives the cells as placed of main's routed layouts (run 25)
-against release 1.1 and the requirements' estimates.
+workload seeds 1 to 32 (`make lockstep`, run 19 and again in run 26), and
+it has 16,859 cells fewer as placed than release 1.1.
 
-| Level | Estimate | Release 1.1 | Main | Change |
+| Level | Estimate | Release 1.1 | Release 1.2 | Change |
 |---|---|---|---|---|
 | Bank, each of four | 20,000 | 33,239 | 30,274 | -8.9% |
 | Tracker | 19,000 | 38,898 | 33,385 | -14.2% |
 | Top | 10,000 | 9,476 | 9,990 | +5.4% |
 | Total | about 109,000 | 181,330 | 164,471 | -9.3% |
 
-The RTL of release 1.1 was frozen at commit 3902e4c and changed once, in the
-configuration handshake (commit fac8e4f). The area recovery's RTL is frozen
-with the new outlines at commit 32786c9. Later RTL changes need
-a reason from a report, a review finding or a failing test. The open items
-are listed below the tables, and `signoff/pending` is empty.
+Release 1.1 (commit 67790aa) stays buildable: check that commit out into a
+clean folder and run `make -j3 signoff` there (run 18).
+
+The RTL of release 1.2 is frozen with its outlines at commit 32786c9. Later
+RTL changes need a reason from a report, a review finding or a failing
+test. The open items are listed below the tables, and `signoff/pending` is
+empty.
 
 ## Results
 
-The next table holds the requirements' targets against main's area-recovery
-layouts, which are not signed off (run 25, layout inputs of commit
-32786c9). The slack, power and wire figures are the sign-off command's, from
-its figure-giving checks run with `--record`. The others come from the own
-checks of both revisions on the same build. Figures on paths through the
-register files, and the power, rest on the macros' typical-only views and
-are estimates.
+The tables hold the requirements' targets against release 1.2 (run 26,
+`make -j3 signoff` at commit cdc2b47 from a clean clone into an empty build
+folder, every configuration run as a release). The sign-off figures are the
+release runs'; the own checks' figures come from the same build. The
+figures that a release compares are recorded in `runs/signoff.csv`, written
+by runs of the figure-giving checks with `--record` on the same layouts
+(run 26). Figures on paths through the register files, and the power and IR
+drop, rest on the macros' typical-only views and are estimates. Release
+1.1's figures are in parentheses (run 18).
+
+A-stepping, at 5 ps hold uncertainty and 200 ps maximum transition:
 
 | Target | Required | Bank | Tracker | Top | Status |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps | slack >= 0 at 1071.4 ps | +24.0 ps | +31.2 ps | +141.4 ps (partitions by their views) | met |
-| Hold at SS and FF, 5 ps | slack >= 0, and 5 ps kept | +13.1 ps | +13.8 ps | +13.1 ps | met |
-| Hold at SS and FF, B-stepping, 10 ps | slack >= 0 | +8.1 ps | +8.8 ps | +8.1 ps | met |
-| Flat timing (own check) | slack >= 0 at SS and FF | | | setup +11.9 ps, hold +32.3 ps (SS), +13.0 ps (FF); B hold +8.4 ps (FF) | met |
-| Flat skew (own check) | within 50 ps | | | 25.2 ps | met |
-| Cells as placed, requirements' estimate | about 109,000 | 20,000 each | 19,000 | 10,000 | bank and tracker missed: 164,471 |
-| Cells as placed | | 30,274 each | 33,385 | 9,990 | top met |
-| Cells as placed, plan from the design (own check) | 164,600 within 5% | plan 30,300 | plan 33,400 | plan 10,000 | met |
+| Setup at SS, 5% OCV, 30 ps | slack >= 0 at 1071.4 ps | +24.0 ps (+56.3) | +31.2 ps (+49.9) | +141.4 ps (+139.6), partitions by their views | met |
+| Hold at SS and FF, 5 ps | slack >= 0, and 5 ps kept for the B-stepping | +13.1 ps (+14.5) | +13.8 ps (+6.2) | +13.1 ps (+11.4) | met |
+| Flat timing across the hierarchy (own check) | slack >= 0 at SS and FF | | | setup +11.9 ps (+36.6), hold +32.3 ps at SS (+35.1), +13.0 ps at FF (+6.0) | met |
+| Flat skew, top to partition registers (own check) | within 50 ps | | | 25.2 ps (30.4), worst partition u_bank1 | met |
+| Lookups per cycle | 4.0 | | | 4.000 (bench) | met |
+| Training updates per cycle | 4.0, none dropped | | | 4.000, 0 dropped (bench; 16 seeds by `make sim-seeds`) | met |
+| Confidence latency | 7 cycles | | | 7 (checked on every answer) | met |
+| Cells as placed, requirements' estimate (no fill, decap, taps or ties) | about 109,000 | 20,000 each | 19,000 | 10,000 | missed: 164,471 (181,330) |
+| Cells as placed, plan derived from the design (own check) | 164,600 within 5% | 4 x 30,274 (plan 30,300) | 33,385 (plan 33,400) | 9,990 (plan 10,000) | met |
+| SRAMs | 18 | 4 x 4 | 2 | | met |
 | Utilization (own check) | bank 54%, tracker 52% | 54.15% | 51.90% | | met |
-| Outline | about 5:1 | 111.888 x 93.150 um | 121.824 x 93.150 um | 578.880 x 116.910 um (4.95:1) | met |
-| Power at TT, workload (estimate) | | 17.29 mW | 13.93 mW | 87.9 mW (computed) with the partitions | recorded |
-| SLVT share, hold buffers (own check) | 25% of cells, 10% of area | 0.45%, 0.77% | 0.30%, 2.32% | 0%, 7.82% | met |
-| ECO changes (own check) | at most 4% | 2 of 30,538 | 14 of 33,567 | 0 of 10,010 | met |
-| Lock-step with release 1.1 | no difference | | | 54 runs, 0 differences | met |
-| Sign-off verdict (`--release`) | SIGNOFF PASS | not run | not run | not run | open |
+| Outline, frozen (die area goal) | about 5:1 | 111.888 x 93.150 um | 121.824 x 93.150 um | 578.880 x 116.910 um (4.95:1) | met |
+| Strips and channels (own check) | at most 12 um | | | strips 11.61 um to the core edge, channels 2.16 um | met |
+| Routing layers | bank M6, tracker M5, top M7 | routing check passed | routing check passed | routing check passed | met |
+| Max transition | 200 ps | electrical passed | electrical passed | electrical passed | met |
+| Static IR drop (estimate) | 1.0% / 1.0% / 1.5% per rail | 0.104% | 0.203% | 0.672% | met |
+| Power at TT, workload (estimate) | | 17.29 mW (17.30) | 13.93 mW (18.53) | 87.88 mW with the partitions (92.5) | recorded |
+| SLVT share (own check) | at most 25% of cells | 0.45% | 0.30% | 0% | met (0.39% in all) |
+| Hold buffers (own check) | under 10% of cell area | 0.77% | 2.32% | 7.82% | met (1.47% in all) |
+| DRC and LVS | no class beyond a stock block's | passed | passed | passed | met |
+| Scan shift simulation (own check) | every chain shifts | 4 chains | 4 chains | 22 chains, flat | met |
+| Four-state reset simulation (own check) | no control output unknown | | | 7 outputs known after reset | met |
+| Crossing check of the testbench | every held word stable two receiving edges before capture | | | every run, 0 reports | met |
+| Lock-step with release 1.1's RTL (own check) | no difference at any output port | | | 54 runs in two and four states, 0 differences | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | 30 of 30, 20 of 20 | 29 of 30, 16 of 20 | met |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | PASS | signed off |
 
-The next tables hold the requirements' targets against the measured
-results of both revisions of release 1.1. The sign-off figures come from the release build
+B-stepping, at 10 ps hold uncertainty and 150 ps maximum transition, on the
+A layouts after the ECO; every other limit is the A-stepping's:
+
+| Target | Required | Bank | Tracker | Top | Status |
+|---|---|---|---|---|---|
+| Setup at SS | slack >= 0 | +24.1 ps | +31.2 ps | +141.4 ps | met |
+| Hold at SS and FF, 10 ps | slack >= 0 | +8.1 ps (+9.5) | +8.8 ps (+0.9) | +8.1 ps (+6.4) | met |
+| Flat timing, B constraints (own check) | slack >= 0 at SS and FF | | | setup +12.0 ps, hold +29.0 ps (SS), +8.4 ps (FF) (+1.0) | met |
+| Max transition | 150 ps | electrical passed (worst 144.3 ps at SS) | electrical passed (worst 140.9 ps at SS) | electrical passed (worst 98.2 ps at SS) | met |
+| B-stepping count on the B layouts (own check) | no hold endpoint below 0, no pin above 150 ps | 0, 0 | 0, 0 | 0, 0 | met |
+| ECO changes (own check) | at most 4% of instances | 6 of 30,538 | 17 of 33,567 | 0 of 10,010 | met |
+| Frozen against the A layout | clock tree, placement, pins, pin order, outline, logic | passed | passed | passed (no change) | met |
+| Equivalence with the RTL | sign-off equiv, and a proof of each B netlist by the equivalence checker | equiv passed, proved | equiv passed, proved | equiv passed, proved | met |
+| Static IR drop, power (estimates) | as A | 0.104%, 17.29 mW | 0.203%, 13.93 mW | 0.672%, 87.88 mW | met |
+| Mutants | as A | 30 of 30, 18 of 20 | 30 of 30, 20 of 20 | 29 of 30, 16 of 20 | met |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | PASS | signed off |
+
+Release 1.1's own tables follow. They hold the requirements' targets
+against the measured results of both revisions of release 1.1. The sign-off figures come from the release build
 of run 18 (`runs/18_release_1_1.rst`): `make -j3 signoff` at commit 67790aa
 from a clean clone into an empty build folder, with every configuration run
 as a release (`signoff run signoff/CONFIG.toml --release`). The own checks'
 figures come from the same build, those of the A-stepping from their run at
 commit d0d8055, which mends a stale failing case and changes no layout
-input. The figures that a release compares are recorded in
-`runs/signoff.csv` (run 17). Figures on paths through the register files,
+input. The figures that its releases compared were recorded in
+`runs/signoff.csv` at that commit (run 17). Figures on paths through the register files,
 and the power and IR drop, rest on the macros' typical-only views and are
 estimates.
 
-A-stepping, at 5 ps hold uncertainty and 200 ps maximum transition:
+Release 1.1, A-stepping, at 5 ps hold uncertainty and 200 ps maximum
+transition:
 
 | Target | Required | Bank | Tracker | Top | Status |
 |---|---|---|---|---|---|
@@ -123,7 +150,8 @@ A-stepping, at 5 ps hold uncertainty and 200 ps maximum transition:
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20 | met |
 | Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | PASS | signed off |
 
-B-stepping, at 10 ps hold uncertainty and 150 ps maximum transition, on the
+Release 1.1, B-stepping, at 10 ps hold uncertainty and 150 ps maximum
+transition, on the
 A layouts after the ECO; every other limit is the A-stepping's:
 
 | Target | Required | Bank | Tracker | Top | Status |
@@ -144,34 +172,31 @@ A layouts after the ECO; every other limit is the A-stepping's:
 The ECO stage (`flow/eco.tcl`, `make eco-LEVEL`) reads each level's routed A
 layout with the B constraints, repairs transition and capacitance and then
 hold, each only where the level misses the rule, with every start cell
-locked, and routes the touched nets again. The table gives its changes on
-main's layouts as `make eco-count` counts them between the A and B DEF
-files, against 4% of each level's instances (run 25).
+locked, and routes the touched nets again. It counts and repairs
+transitions against the B limit less 2% (147 ps), because the sign-off
+command's extraction read 150.1 ps on a bank pin that the flow's own
+extraction had at 149.7 ps; its closing check holds 150 ps itself. The
+table gives its changes in release 1.2 as `make eco-count` counts them
+between the A and B DEF files, against 4% of each level's instances (run
+26).
 
 | Level | Instances | Budget (4%) | Added | Resized | Vt swapped | Moved | Share |
 |---|---|---|---|---|---|---|---|
-| bce_bank | 30,538 | 1,221 | 1 | 0 | 1 | 0 | 0.01% |
-| bce_tracker | 33,567 | 1,342 | 8 | 5 | 1 | 0 | 0.04% |
+| bce_bank | 30,538 | 1,221 | 3 | 1 | 2 | 0 | 0.02% |
+| bce_tracker | 33,567 | 1,342 | 10 | 6 | 1 | 0 | 0.05% |
 | dunnart_bce | 10,010 | 400 | 0 | 0 | 0 | 0 | 0% |
 
 No level had a hold endpoint below zero at 10 ps before the ECO, so every
-change mends a transition above 150 ps at SS: 13 pins in the bank (up to
-168.3 ps) and 65 in the tracker (up to 176.5 ps). The top meets both B rules as
-routed, so the ECO runs there and reports no change. One B bank serves all
-four placements, which the B top's run judges with the B bank's views. In
-release 1.1 the ECO added one buffer and swapped one cell in the bank, and
-added three, resized three and swapped one in the tracker (run 18).
+change mends a transition above 147 ps at SS: 21 pins in the bank (13 of
+them above 150 ps, up to 168.3 ps) and 77 in the tracker (65 above 150 ps,
+up to 176.5 ps). The top meets both B rules as routed, so the ECO runs
+there and reports no change. One B bank serves all four placements, which
+the B top's run judges with the B bank's views. In release 1.1 the ECO
+added one buffer and swapped one cell in the bank, and added three, resized
+three and swapped one in the tracker (run 18).
 
 ## Open Items
 
-- Release 1.2 is not signed off. Main's layouts passed the own checks of
-  both revisions and the sign-off command's checks listed in
-  `runs/25_area_recovery_layouts.rst`, and their figures are recorded in
-  `runs/signoff.csv`, but no whole release run of the six configurations
-  has been made on them. In the tracker's record run the constraint audits
-  of the two modes at SS took 38 and 40 minutes one after the other, on a
-  loaded machine, against 28 minutes for the functional one in release 1.1,
-  so a release may now need about three hours.
 - Cells as placed are 164,471 against the requirements' estimate of about
   109,000 (51% over). The top meets its 10,000 with 9,990. The bank misses
   its 20,000 with 30,274 and the tracker its 19,000 with 33,385, after three
@@ -192,43 +217,43 @@ added three, resized three and swapped one in the tracker (run 18).
   from +56.3 to +24.0 ps, on paths from the gated WCB tags. The clock gates
   lowered the tracker's workload power from 18.53 to 13.93 mW, but not the
   bank's (17.29 against 17.30 mW), whose WCB counters and flags are not
-  gated and switch every cycle. The top's power of 87.9 mW with the
-  partitions is computed from their runs and release 1.1's own top power
-  (4.75 mW), because no top run counted the new partitions.
-- Mutant survivors of the area-recovery RTL (`runs/24_mutant_survivors.rst`):
-  top 31, 97, 99 and 105 are caught by the directed bank tests
-  (`make sim-bank-ring`), which count in the mutants check as an extra
+  gated and switch every cycle.
+- Mutant survivors: the release runs' mutants checks, which count the
+  design's own bench alone, pass at every level (run 26). The top leaves
+  survivors 31, 97, 99, 105 and 107 of its draw, the bank 94 and 103, and
+  the tracker none. Top 31, 97, 99 and 105 are caught by the directed bank
+  tests (`make sim-bank-ring`), which the mutants check counts as an extra
   bench but not at a release; top 107 and bank 94 and 103 change nothing
-  that the interface document fixes or that the top's ports can show. The
-  writeback tests reach each write-buffer entry through the allocation
-  order, which the interface document does not fix.
+  that the interface document fixes or that the top's ports can show
+  (`runs/24_mutant_survivors.rst`). The writeback tests reach each
+  write-buffer entry through the allocation order, which the interface
+  document does not fix.
 - The reference model takes the ring's configuration at once after a core
   reset alone, where the interface document (section 6.2) gives the reset
   values until the first transfer. No test drives rn_icount in that window
   except the joint reset, where the two agree. The document does not state
   what the core takes when it leaves a core reset within about three ring
   cycles of a ring reset; the test holds the core reset longer.
-- Release 1.1's thin hold margins (+6.2 ps in the A tracker, +0.9 ps in the
-  B tracker) lay on scan_in[0] into a flop 111 um away, which hold repair
-  saw on estimated parasitics with about twice its routed capacitance
-  (`runs/22_bstep_binding_and_hold.rst`). Both partitions' chains now start
-  next to scan_in. On main the tracker keeps +12.6 ps of hold in the
-  layout's own timing, and the flat hold at FF is +13.0 ps (A) and +8.4 ps
-  (B).
+- The B tracker's thinnest hold margins at FF (+8.8 to +9.4 ps at 10 ps of uncertainty) lie on scan
+  paths from one block's checkpoint flop into the next block's scan input,
+  where the capturing flop sits behind its block's clock gate and is clocked
+  later (`runs/26_release_1_2.rst`). Release 1.1's thin margins on scan_in[0]
+  (+6.2 ps A, +0.9 ps B) are gone since both partitions' chains start next
+  to scan_in (`runs/22_bstep_binding_and_hold.rst`).
 - The equivalence proofs hold scan_en and scan_mode at 0, so the scan
   wiring rests on the scan shift simulation, and the top's proof takes the
   partitions' pins from their RTL. No proof of the new RTL against release
   1.1's reached a verdict, so their sameness at the ports rests on the
   lock-step comparison under the bench's stimulus.
 - Both B rules are carried by the B SDCs alone, 10 ps of hold uncertainty
-  and 150 ps of maximum transition, which the timing checks read. No B
-  configuration can hold the sign-off command to them, because the locked
-  limits already set 200 ps, and their clock entries come first through the
-  include and bind for every clock and mode. A B tracker SDC at 6 ps of hold
-  uncertainty passed the sdc check beside clock entries of 10 ps, so those
-  entries were removed (`runs/22_bstep_binding_and_hold.rst`). The own
-  B-stepping count on the B layouts checks both rules at every endpoint and
-  pin.
+  and 150 ps of maximum transition, which the timing and electrical checks
+  read. No B configuration can hold the sign-off command to them, because
+  the locked limits already set 200 ps, and their clock entries come first
+  through the include and bind for every clock and mode. A B tracker SDC at
+  6 ps of hold uncertainty passed the sdc check beside clock entries of 10
+  ps, so those entries were removed (`runs/22_bstep_binding_and_hold.rst`).
+  The own B-stepping count on the B layouts checks both rules at every
+  endpoint and pin.
 - For one case, a block id recorded again at the edge of a squash from slot
   0, the reference model ends the block invalid while the RTL keeps it valid
   with both branches dead. The ports show the same, and the interface
@@ -266,13 +291,14 @@ GDS (the ECO included), the sign-off command on all six configurations as a
 release, the own checks of both revisions and the hand-off views. The four
 partitions' runs go side by side with the own checks and the hand-off, and
 the two tops follow together. Each top's mutants check can hold 7 to 9 GB
-a thread, so the tops' thread count is set apart. The times measured for
-release 1.1 on 15 cores with 47 GB of memory are given below.
+a thread, so the tops' thread count is set apart. The times measured on 15
+cores with 47 GB of memory are given below.
 
 | `SIGNOFF_CORES_TOP` | Swap | Whole release | Each top's mutants check | Run |
 |---|---|---|---|---|
-| 4 (default) | up to 40 GB used | 2 h 14 min | not measured | run 18, commit 67790aa |
-| 3 | in use | 3 h 05 min | 96 min | clean checkout of commit 942c036 |
+| 4 (default) | up to 40 GB used | 2 h 14 min | not measured | run 18, commit 67790aa (release 1.1) |
+| 3 | in use | 3 h 05 min | 96 min | clean checkout of commit 942c036 (release 1.1) |
+| 4 (default) | 40 GB swap file, 7 GB in use when sampled during the tops' runs | 2 h 57 min | 81 min | run 26, commit cdc2b47 (release 1.2), with record runs at three threads beside it for about 55 minutes |
 
 The lock-step comparison with release 1.1 runs among the own checks. A
 release compares its figures with `runs/signoff.csv`, which a run with
@@ -296,6 +322,7 @@ Other targets:
 | `make sim-verilator`, `make sim-poppy` | the testbench in the two-state and four-state simulators |
 | `make sim-seeds` | the workload on seeds 1 to 16 |
 | `make lockstep` | release 1.1's RTL (commit 67790aa) and the working RTL side by side, compared at every output port under every bench run and seeds 1 to 32 |
+| `make clock-latency` | the clock latency at the ports of every level, read from the hand-off Liberty (`build/handoff/clock_latency.txt`) |
 
 `build/` is best made a link to a cache folder before the first build.
 
