@@ -326,6 +326,14 @@ The ECO count of the B bank (own checks, B-stepping)::
     level          instances   added  resized  swapped  moved  removed  changed   share   limit
     bce_bank           30538       3        1        2      0        0        6   0.02%    4.0%
 
+Test Command
+============
+
+The test command passed from a clean clone of commit 447fa35, which holds
+this record's figures, with an empty HOME and an environment holding only
+PATH: 25 of 25 checks in 18 minutes 6 seconds (.ci/run), the clock latency
+script's failing case among them.
+
 Not Run
 =======
 
