@@ -163,8 +163,8 @@ bce_tracker  120.744 x 92.070    121.824 x 93.150    51.8%
 These are the outlines of the area-recovery RTL, frozen with it, and the
 top is 578.880 x 116.910 um. The utilization figures come from its layouts
 (Runs, run 25), which release 1.2's A layouts repeat with the same GDS
-hashes (Runs, run 26). Release 1.1's outlines were 112.320 and 130.464 um wide, and
-its top 589.248 um. The next paragraph tells how the release 1.0 outlines
+hashes (Runs, run 26). Release 1.1's outlines were 112.320 and 130.464 um
+wide, and its top 589.248 um. The next paragraph tells how the release 1.0 outlines
 came about. In release 1.0, the last RTL change before the freeze
 added 1,645 cells to the tracker, and only the tracker's width followed it, so
 the top became 5.04:1. The plan's estimate, from the planned counts at
@@ -1152,8 +1152,8 @@ pin that the flow's own extraction had at 149.7 ps (Runs, run 26); the
 check at the end of the stage holds the limit itself. In release 1.2 it
 added three buffers, resized one cell and swapped two in the bank, added
 ten buffers, resized six cells and swapped one in the tracker, and changed
-nothing in the top (Runs, run 26). The top meets the B hold rule by
-+8.1 ps in the sign-off command's timing.
+nothing in the top (Runs, run 26). The top meets the B hold rule by 8.1
+ps in the sign-off command's timing.
 
 12 Area Recovery
 ================

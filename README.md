@@ -39,8 +39,9 @@ it has 16,859 cells fewer as placed than release 1.1.
 | Top | 10,000 | 9,476 | 9,990 | +5.4% |
 | Total | about 109,000 | 181,330 | 164,471 | -9.3% |
 
-Release 1.1 (commit 67790aa) stays buildable: check that commit out into a
-clean folder and run `make -j3 signoff` there (run 18).
+Release 1.1 (commit 67790aa) is rebuilt by checking that commit out into a
+clean folder and running `make -j3 signoff` there, as run 18 built it; it
+has not been rebuilt since the clean-checkout build of commit 942c036.
 
 The RTL of release 1.2 is frozen with its outlines at commit 32786c9. Later
 RTL changes need a reason from a report, a review finding or a failing
@@ -56,8 +57,10 @@ release runs'; the own checks' figures come from the same build. The
 figures that a release compares are recorded in `runs/signoff.csv`, written
 by runs of the figure-giving checks with `--record` on the same layouts
 (run 26). Figures on paths through the register files, and the power and IR
-drop, rest on the macros' typical-only views and are estimates. Release
-1.1's figures are in parentheses (run 18).
+drop, rest on the macros' typical-only views and are estimates. The seed
+sweep and the testbench's crossing check are not part of `make signoff`;
+their rows come from the test command's run on commit 82f9a44, which has
+the same RTL (run 26). Release 1.1's figures are in parentheses (run 18).
 
 A-stepping, at 5 ps hold uncertainty and 200 ps maximum transition:
 
@@ -68,7 +71,7 @@ A-stepping, at 5 ps hold uncertainty and 200 ps maximum transition:
 | Flat timing across the hierarchy (own check) | slack >= 0 at SS and FF | | | setup +11.9 ps (+36.6), hold +32.3 ps at SS (+35.1), +13.0 ps at FF (+6.0) | met |
 | Flat skew, top to partition registers (own check) | within 50 ps | | | 25.2 ps (30.4), worst partition u_bank1 | met |
 | Lookups per cycle | 4.0 | | | 4.000 (bench) | met |
-| Training updates per cycle | 4.0, none dropped | | | 4.000, 0 dropped (bench; 16 seeds by `make sim-seeds`) | met |
+| Training updates per cycle | 4.0, none dropped | | | 4.000, 0 dropped (bench; 16 seeds by `make sim-seeds` in the test command at 82f9a44) | met |
 | Confidence latency | 7 cycles | | | 7 (checked on every answer) | met |
 | Cells as placed, requirements' estimate (no fill, decap, taps or ties) | about 109,000 | 20,000 each | 19,000 | 10,000 | missed: 164,471 (181,330) |
 | Cells as placed, plan derived from the design (own check) | 164,600 within 5% | 4 x 30,274 (plan 30,300) | 33,385 (plan 33,400) | 9,990 (plan 10,000) | met |
@@ -85,7 +88,7 @@ A-stepping, at 5 ps hold uncertainty and 200 ps maximum transition:
 | DRC and LVS | no class beyond a stock block's | passed | passed | passed | met |
 | Scan shift simulation (own check) | every chain shifts | 4 chains | 4 chains | 22 chains, flat | met |
 | Four-state reset simulation (own check) | no control output unknown | | | 7 outputs known after reset | met |
-| Crossing check of the testbench | every held word stable two receiving edges before capture | | | every run, 0 reports | met |
+| Crossing check of the testbench | every held word stable two receiving edges before capture | | | every run, 0 reports (test command at 82f9a44) | met |
 | Lock-step with release 1.1's RTL (own check) | no difference at any output port | | | 54 runs in two and four states, 0 differences | met |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | 30 of 30, 20 of 20 | 29 of 30, 16 of 20 | met |
 | Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | PASS | signed off |
@@ -108,15 +111,15 @@ A layouts after the ECO; every other limit is the A-stepping's:
 | Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | PASS | signed off |
 
 Release 1.1's own tables follow. They hold the requirements' targets
-against the measured results of both revisions of release 1.1. The sign-off figures come from the release build
-of run 18 (`runs/18_release_1_1.rst`): `make -j3 signoff` at commit 67790aa
+against the measured results of both revisions of release 1.1. The sign-off
+figures come from the release build of run 18 (`runs/18_release_1_1.rst`): `make -j3 signoff` at commit 67790aa
 from a clean clone into an empty build folder, with every configuration run
 as a release (`signoff run signoff/CONFIG.toml --release`). The own checks'
 figures come from the same build, those of the A-stepping from their run at
 commit d0d8055, which mends a stale failing case and changes no layout
 input. The figures that its releases compared were recorded in
-`runs/signoff.csv` at that commit (run 17). Figures on paths through the register files,
-and the power and IR drop, rest on the macros' typical-only views and are
+`runs/signoff.csv` at that commit (run 17). Figures on paths through the
+register files, and the power and IR drop, rest on the macros' typical-only views and are
 estimates.
 
 Release 1.1, A-stepping, at 5 ps hold uncertainty and 200 ps maximum
@@ -151,8 +154,7 @@ transition:
 | Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | PASS | signed off |
 
 Release 1.1, B-stepping, at 10 ps hold uncertainty and 150 ps maximum
-transition, on the
-A layouts after the ECO; every other limit is the A-stepping's:
+transition, on the A layouts after the ECO; every other limit is the A-stepping's:
 
 | Target | Required | Bank | Tracker | Top | Status |
 |---|---|---|---|---|---|
@@ -234,10 +236,10 @@ three and swapped one in the tracker (run 18).
   except the joint reset, where the two agree. The document does not state
   what the core takes when it leaves a core reset within about three ring
   cycles of a ring reset; the test holds the core reset longer.
-- The B tracker's thinnest hold margins at FF (+8.8 to +9.4 ps at 10 ps of uncertainty) lie on scan
-  paths from one block's checkpoint flop into the next block's scan input,
-  where the capturing flop sits behind its block's clock gate and is clocked
-  later (`runs/26_release_1_2.rst`). Release 1.1's thin margins on scan_in[0]
+- The B tracker's thinnest hold margins at FF (+8.8 to +9.4 ps at 10 ps of
+  uncertainty) lie on scan paths from one block's flop into the next
+  block's scan input, where the capturing flop sits behind its block's
+  clock gate and is clocked later (`runs/26_release_1_2.rst`). Release 1.1's thin margins on scan_in[0]
   (+6.2 ps A, +0.9 ps B) are gone since both partitions' chains start next
   to scan_in (`runs/22_bstep_binding_and_hold.rst`).
 - The equivalence proofs hold scan_en and scan_mode at 0, so the scan
