@@ -27,7 +27,7 @@ define bench_verdict
 grep -v '^- ' $(1) | tail -n 1
 endef
 
-.PHONY: sim-verilator sim-poppy $(addprefix sim-poppy-,$(BENCH_TESTS)) sim-seeds sim-seeds-bad sim-crossing-bad sim-crossing-reset-bad
+.PHONY: sim-verilator sim-four-state sim-poppy $(addprefix sim-poppy-,$(BENCH_TESTS)) sim-seeds sim-seeds-bad sim-crossing-bad sim-crossing-reset-bad
 
 # ---- File list ------------------------------------------------------------------
 
@@ -66,6 +66,9 @@ sim-verilator: $(SIM_BUILD)/verilator/V$(BENCH_TOP)
 # ---- Poppy ----------------------------------------------------------------------------
 
 sim-poppy: $(addprefix sim-poppy-,$(BENCH_TESTS))
+
+# The name that files outside tools/ use for the four-state run
+sim-four-state: sim-poppy
 
 $(addprefix sim-poppy-,$(BENCH_TESTS)): sim-poppy-%: $(SIM_BUILD)/files.f
 	mkdir -p $(SIM_BUILD)/poppy
