@@ -156,11 +156,11 @@ figures are estimates::
     PASS  slack        36 of 36 items passed, 448 s
     figures: period_ns=1.0714 setup_slack_ns=0.043968 hold_slack_ns=0.011986
 
-The other checks gave the following results::
+The other checks gave the following results, each named by its make target::
 
     sim-verilator           11 of 11 BENCH PASS
     sim-seeds               16 of 16 BENCH PASS, dropped per bank 0 0 0 0
-    sim-poppy               11 of 11 BENCH PASS
+    sim-four-state          11 of 11 BENCH PASS
     equiv-synth-bce_bank    EQUIVALENT (exit 0)
     equiv-bce_bank          EQUIVALENT (exit 0), placed netlist
     equiv-bad-bce_bank      NOT-EQUIVALENT (exit 1), as required

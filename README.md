@@ -321,7 +321,7 @@ Other targets:
 | `make eco-count` | the ECO's changes per level against 4% of its instances |
 | `make units` | cell counts by unit of every level, against its flat netlist (`build/units/LEVEL.txt`) |
 | `make cell-growth` | cells added between synthesis and the routed layouts, by kind (`build/units/growth.txt`) |
-| `make sim-verilator`, `make sim-poppy` | the testbench in the two-state and four-state simulators |
+| `make sim-verilator`, `make sim-four-state` | the testbench in the two-state and four-state simulators |
 | `make sim-seeds` | the workload on seeds 1 to 16 |
 | `make lockstep` | release 1.1's RTL (commit 67790aa) and the working RTL side by side, compared at every output port under every bench run and seeds 1 to 32 |
 | `make clock-latency` | the clock latency at the ports of every level, read from the hand-off Liberty (`build/handoff/clock_latency.txt`) |
