@@ -129,12 +129,13 @@ reset. rn_icount is sampled at every edge.
 2.2 Lookups
 -----------
 
-Every accepted lookup is answered unless a core reset comes first. A lookup sampled at edge n drives
-fe_conf_valid[s] and fe_conf_high[s] from edge n+6 to edge n+7, so a lookup
-presented in cycle t is answered in cycle t+7. fe_conf_valid is 0 in every
-other cycle. The answer is the vote of the Dunnart-BCE Specification, section
-5.2, on the counter that the lookup's index selects (section 4.2 there). A
-lookup that loses arbitration (section 5.1 below) returns low.
+Every accepted lookup is answered unless a core reset comes first. A lookup
+sampled at edge n drives fe_conf_valid[s] and fe_conf_high[s] from edge n+6 to
+edge n+7, so a lookup presented in cycle t is answered in cycle t+7.
+fe_conf_valid and fe_conf_high are 0 in every other cycle. The answer is the
+vote of the Dunnart-BCE Specification, section 5.2, on the counter that the
+lookup's index selects (section 4.2 there). A lookup that loses arbitration
+(section 5.1 below) returns low.
 
 2.3 Priority and Throttle
 -------------------------
@@ -176,12 +177,16 @@ Rule  Requirement                                             Outcome when broke
       present, have ids that differ in bit 0.                 words meet in one array at one edge, block 0's
                                                               is written and block 1's is dropped. Block 1's
                                                               flags are still recorded, so its retirement
-                                                              trains from a stale payload word.
+                                                              trains from a stale payload word. When both
+                                                              blocks carry one id, block 1's flags overwrite
+                                                              block 0's.
 2     The two retirements of one cycle have ids that differ   The second retirement waits in the retire queue
       in bit 0.                                               (section 5.5).
-3     The back end names a block in a resolution,             An event that reaches the tracker before the
-      retirement or flush no sooner than 12 cycles after      record finds the block not valid and is ignored.
-      the cycle of its lookup.
+3     The back end names a block in a resolution,             A retirement sampled 6 cycles after the lookup
+      retirement or flush no sooner than 12 cycles after      frees the block and trains from the payload word
+      the cycle of its lookup.                                that the id held before. Any other event that
+                                                              reaches the tracker before the record finds the
+                                                              block not valid and is ignored.
 4     After a flush of thread T presented in cycle f, fetch   The lookups of T sampled at F+1 to F+3 are
       presents no lookup of T in cycles f+1 to f+3 (R = 3).   answered but not recorded, because they carry
                                                               the old epoch. Their directions shift into
@@ -230,8 +235,8 @@ read-only or unknown addresses are ignored.
 
 A read returns the ring-side copy of a register. A write changes that copy at
 once and reaches the core through the handshake of the specification, section
-7.2, within about 6 ring cycles. A status register read over the ring is at
-most about 6 ring cycles old.
+7.2, within 4 ring cycles. A status register read over the ring is at most 7
+ring cycles old.
 
 4.2 Registers
 -------------
@@ -263,7 +268,9 @@ bank     0x13        UPDATES_DROPPED       RO      0       15:0    updates dropp
 The RW registers are ring-domain registers reset by ring_rst_n. The RO status
 values are clk-domain counters and counts cleared by rst_n, seen through the
 last snapshot. A bank's status counters take each event one cycle after it
-happens, so a snapshot can leave out the events of its last cycle.
+happens, so a snapshot can leave out the events of its last cycle. The
+tracker counts a retirement sampled at R0 in RETIRES_QUEUED or
+RETIRES_DROPPED at edge R0+2.
 
 5 Collisions
 ============
@@ -376,12 +383,11 @@ valid from the state before the edge. This gives the outcomes below.
 --------------------------------------
 
 A ring write changes the ring-side register at once and reaches the core at
-one clk edge within about 6 ring cycles. All configuration registers of one
-node change together at that edge. Lookups, updates and priority computed
+one clk edge, within the bound of section 4.1. All configuration registers of
+one node change together at that edge. Lookups, updates and priority computed
 before it use the old values and those after it the new ones. The exact edge
-is set by the synchronizers and is free, and so is the order between
-different nodes. A test must accept either value while the transfer is in
-progress.
+is set by the synchronizers and is free, and so is the order between different
+nodes. A test must accept either value while the transfer is in progress.
 
 6 Resets
 ========
@@ -414,7 +420,8 @@ fe_conf_valid and fe_throttle are 0, fe_prio_order is {3, 2, 1, 0}, fe_ready
 is 0 and ring_out is 0x0000. fe_ready rises once the counter table is cleared
 (128 cycles) and one configuration transfer is done, about 134 cycles after
 the logic leaves reset. It must rise between 128 and 400 cycles after the
-logic leaves reset, unless the ring is held in reset, which delays it.
+logic leaves reset, unless the ring is held in reset, in which case it rises
+within 2 ring cycles after ring E5, and not before the table is cleared.
 
 6.2 Core Reset Alone
 --------------------
@@ -434,14 +441,19 @@ register read over the ring during the reset returns either the last
 snapshot or the cleared values, each word whole, and the first transfer
 after the reset brings counts that restart from zero.
 
+When a ring reset acts within 3 ring cycles of the end of a core reset, the
+configuration that the core uses until the first transfer after the ring
+reset is free.
+
 6.3 Ring Reset Alone
 --------------------
 
 A ring reset alone returns every ring register to its reset value. Words in
 the ring are lost, and the nodes output 0x0000 until they leave reset.
 Traffic on the fetch and back-end ports goes on, and fe_ready stays 1. The
-core keeps its copy of the configuration until the first transfer after the
-ring reset, which brings the reset values to the core. Status registers read
+core keeps its copy of the configuration, or takes a write that was in
+flight, until the first transfer after the ring reset, which brings the reset
+values to the core within one ring cycle after ring E5. Status registers read
 over the ring return 0 until that transfer brings a snapshot.
 
 A transfer must start with its command word at ring E5 or later. A data word
@@ -471,7 +483,8 @@ lk_valid   in   4      lookup port k valid, for slot k when index[1:0] names the
 lk_index   in   52     per port, index[14:2] (array [1:0], row [8:2], counter [12:9])
 lk_tage    in   12     per port, 3 bits
 lk_margin  in   32     per port, 8 bits
-lk_high    out  4      per port, vote result, registered at n+4
+lk_high    out  4      per port, vote result, registered at n+4, free for a
+                       port without a valid lookup
 up_valid   in   4      update port k valid
 up_index   in   52     per port, index[14:2]
 up_reset   in   4      per port, 1 reset, 0 increment

@@ -859,9 +859,9 @@ captures the whole held configuration when the synchronized request changes,
 loads its status snapshot into a held register and toggles an acknowledge.
 The ring side captures the status when the synchronized acknowledge changes
 and starts again. Request and acknowledge each pass a two-stage synchronizer,
-and the held data is stable whenever it is sampled. A ring write therefore
-reaches the core within about 6 ring cycles, and a status read is at most
-about 6 ring cycles old.
+and the held data is stable whenever it is sampled. The bounds on how soon a
+ring write reaches the core and how old a status read can be are given in
+the interface document, section 4.1.
 
 The status counters (LOOKUPS_LOST, LOOKUPS_LOST_TO_FILL, UPDATES_APPLIED,
 UPDATES_DROPPED, RETIRES_QUEUED, RETIRES_DROPPED) and the low-confidence
@@ -889,17 +889,17 @@ partition outlines of section 2.2.
 
 .. code-block:: text
 
-   width   = 4 x 112.320 + 130.464 + 4 x 2.16 + 2 x 0.432  = 589.248 um
+   width   = 4 x 111.888 + 121.824 + 4 x 2.16 + 2 x 0.432  = 578.880 um
    height  = 93.150 + 2 x 11.88                            = 116.910 um
 
-The frozen outline is 589.248 x 116.910 um (5.04:1). Its core is
-588.384 x 116.370 um, inset 0.432 um at the east and west ends and one row
+The frozen outline is 578.880 x 116.910 um (4.95:1). Its core is
+578.016 x 116.370 um, inset 0.432 um at the east and west ends and one row
 (0.27 um) at the north and south edges. Each strip is 11.88 um from the
 partitions to the die edge and each channel is 2.16 um, both within the limit
 of 12 um for top channels. One empty row at the die edge keeps the pins of the
 north and south edges clear of the outer rail's vias. The channels hold no
-rows and so no cells. The top's 1,166 um2 of routed cells take 8.3% of the
-strips' 14,001 um2, because the strip height is set by the horizontal tracks
+rows and so no cells. The top's 1,205 um2 of routed cells take 8.8% of the
+strips' 13,754 um2, because the strip height is set by the horizontal tracks
 it needs, not by cell area. The plan's estimate was about 548 x 107 um, with
 strips of 10.3 um and channels of 2 um.
 

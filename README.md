@@ -233,9 +233,7 @@ three and swapped one in the tracker (run 18).
 - The reference model takes the ring's configuration at once after a core
   reset alone, where the interface document (section 6.2) gives the reset
   values until the first transfer. No test drives rn_icount in that window
-  except the joint reset, where the two agree. The document does not state
-  what the core takes when it leaves a core reset within about three ring
-  cycles of a ring reset; the test holds the core reset longer.
+  except the joint reset, where the two agree.
 - The B tracker's thinnest hold margins at FF (+8.8 to +9.4 ps at 10 ps of
   uncertainty) lie on scan paths from one block's flop into the next
   block's scan input, where the capturing flop sits behind its block's
