@@ -36,9 +36,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register files have a typical view only, so they take a 10% derate
+# The register files have a typical view only, so their delays and their setup
+# and hold checks take a 10% derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 set_max_transition 200 [current_design]
 
@@ -80,8 +83,9 @@ set_output_delay {*}$on_ring -min 0.0          $ring_outputs
 # Configuration and status cross between the clocks through a toggle
 # handshake. The held words are stable for two cycles of the receiving clock
 # before they are captured, as the testbench asserts at every copy, so one
-# clk period bounds every crossing path and hold does not apply. A core reset
-# clears the held status word without a handshake, which is an open item.
+# clk period bounds every crossing path and hold does not apply. The
+# acknowledge and the held status word take no core reset, so the handshake
+# goes on through a reset and no held word changes outside it.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Unrelated clocks have no hold relation

@@ -28,9 +28,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The payload arrays have a typical view only, so they take a 10% derate
+# The payload arrays have a typical view only, so their delays and their setup
+# and hold checks take a 10% derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 set_max_transition 200 [current_design]
 
