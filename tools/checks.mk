@@ -16,11 +16,13 @@ CHECK_TIMEOUT ?= 900
 FLAT_LEVELS   := bce_bank bce_tracker dunnart_bce
 FLAT_CORNERS  := slow fast
 SDC_SUFFIX    ?=
-FLAT_ENV       = BUILD_ROOT=$(CHECK_BUILD) SPEF_ROOT=$(SPEF_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SDC_SUFFIX=$(SDC_SUFFIX)
+BSTEP_SHARE   ?=
+FLAT_ENV       = BUILD_ROOT=$(CHECK_BUILD) SPEF_ROOT=$(SPEF_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SDC_SUFFIX=$(SDC_SUFFIX) \
+                 BSTEP_SHARE=$(BSTEP_SHARE)
 FLAT_RUN       = timeout $(CHECK_TIMEOUT) $(LAYPNR)
 
 .PHONY: flat-spef flat-timing flat-skew bstep-count flat-timing-bad flat-skew-bad bstep-count-bad \
-        checks-flat checks-flat-bad
+        bstep-count-b-bad checks-flat checks-flat-bad
 
 # ---- Parasitics -----------------------------------------------------------
 
@@ -91,3 +93,10 @@ bstep-count-bad: $(FLAT_SPEF) scripts/bstep_count.tcl $(FLAT_SCRIPTS) tests/case
 	[ $$status -ne 0 ] && grep -q '^FAIL bstep_changes_bce_bank ' $(CHECK_LOGS)/bstep_count_bad.log
 
 checks-flat-bad: flat-timing-bad flat-skew-bad bstep-count-bad
+
+# The A-stepping's layouts held to the B rules with no repair allowed: they
+# were never repaired for those rules, so some count must be above zero
+bstep-count-b-bad: $(FLAT_SPEF) scripts/bstep_count.tcl $(FLAT_SCRIPTS)
+	@rm -f $(FLAT_BAD_DIR)/b/bstep_*.tally
+	@$(call flat_run,bstep_count_b_bad,scripts/bstep_count.tcl,$(FLAT_CORNERS),$(FLAT_BAD_DIR)/b,SDC_SUFFIX=_b BSTEP_SHARE=0); \
+	[ $$status -ne 0 ] && grep -Eq '^FAIL bstep_(hold_endpoints|transition_pins)_' $(CHECK_LOGS)/bstep_count_b_bad.log
