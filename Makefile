@@ -153,7 +153,7 @@ test:
 OWN_CHECKS   := checks-flat checks-flat-bad layout-figures layout-figures-bad checks-sim checks-sim-bad \
                 equiv-dunnart_bce equiv-bad-dunnart_bce lockstep lockstep-bad lockstep-bad-fill sim-bank-ring \
                 sim-bank-ring-bad
-OWN_CHECKS_B := checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad equiv-b-bce_bank equiv-b-bce_tracker \
+OWN_CHECKS_B := checks-flat-b bstep-count-b-bad layout-figures-b scan-shift-b eco-count eco-count-bad equiv-b-bce_bank equiv-b-bce_tracker \
                 equiv-b-dunnart_bce
 
 .PHONY: own-checks own-checks-b checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad \
@@ -167,13 +167,16 @@ own-checks:
 	echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
 # The B-stepping's layouts through the same checks, with its constraints,
-# and every B netlist proved equal to the RTL. The failing cases are those
-# of the A-stepping (equiv-bad-bce_bank and equiv-bad-dunnart_bce for the
-# proofs), and the reset check reads the RTL, which both steppings share.
+# and every B netlist proved equal to the RTL. On these layouts the
+# B-stepping count allows no hold endpoint below zero and no pin above the
+# transition limit, and its failing case is the A layouts held to that. The
+# other failing cases are those of the A-stepping (equiv-bad-bce_bank and
+# equiv-bad-dunnart_bce for the proofs), and the reset check reads the RTL,
+# which both steppings share.
 B_CHECK_LOGS := build/checks/b
 
 checks-flat-b:
-	$(MAKE) --no-print-directory checks-flat CHECK_BUILD=$(B_BUILD) SDC_SUFFIX=_b CHECK_LOGS=$(B_CHECK_LOGS)
+	$(MAKE) --no-print-directory checks-flat CHECK_BUILD=$(B_BUILD) SDC_SUFFIX=_b CHECK_LOGS=$(B_CHECK_LOGS) BSTEP_SHARE=0
 
 layout-figures-b:
 	$(MAKE) --no-print-directory layout-figures FIGURES_BUILD=$(B_BUILD) FIGURES_LOG_DIR=$(B_CHECK_LOGS)

@@ -10,6 +10,11 @@ set hold_uncertainty_b 10.0
 set transition_limit   150.0
 set change_share       0.04
 
+# On the B-stepping's own layouts the repairs are done, so each count must be zero
+if {[info exists ::env(BSTEP_SHARE)] && $::env(BSTEP_SHARE) ne ""} {
+    set change_share $::env(BSTEP_SHARE)
+}
+
 if {[info exists ::env(CASE_SETTINGS)] && $::env(CASE_SETTINGS) ne ""} {
     source $::env(CASE_SETTINGS)
 }
