@@ -14,10 +14,10 @@ module bce_bank_age #(
 
     reg [ENTRIES-1:0] allocated;
 
-    // The order follows allocation one cycle late, which keeps the pair bits
-    // off the allocation path. For that cycle a new entry may rank wrongly,
-    // but every pair still has exactly one older side, so an array never
-    // gets two oldest entries.
+    // The pair bits follow allocation one cycle late, which keeps them off
+    // the allocation path. Their output applies the registered allocation
+    // ahead of them, so an entry allocated at the last edge already ranks
+    // as the youngest.
     always @(posedge clk) begin
         if (!rst_n) begin
             allocated <= {ENTRIES{1'b0}};
@@ -50,8 +50,10 @@ module bce_bank_age #(
                     end
                 end
 
-                assign older[ENTRIES*i + j] = earlier;
-                assign older[ENTRIES*j + i] = !earlier;
+                wire current = allocated[j] || (!allocated[i] && earlier);
+
+                assign older[ENTRIES*i + j] = current;
+                assign older[ENTRIES*j + i] = !current;
             end
         end
     endgenerate

@@ -103,8 +103,7 @@ module bce_bank_fill #(
             // The read of this array serves the head when the fill takes the
             // port, else whatever filling row the winning lookups name. The
             // head is the oldest entry and has waited longest, so a waited
-            // entry anywhere in the array makes the head urgent (in the cycle
-            // after an allocation the order lags and another entry may lead).
+            // entry anywhere in the array means the head has waited too.
             assign issue_by_array[ENTRIES*array +: ENTRIES] = read_fill[array] ? head_entry : (port_entry & candidate);
 
             assign fill_request[array]    = (head_entry != {ENTRIES{1'b0}});
