@@ -50,14 +50,15 @@ module bce_tracker_blocks (
 
     // A block recorded at the flush edge carries the new epoch, so it is
     // younger than the flush and survives it. A squash from slot 0 takes the
-    // named block itself.
+    // named block itself, after a record of its id by another thread at the
+    // same edge.
     always @(*) begin
         squash_named = (flush_kind == 2'd1) && !flush_slot;
 
         for (x = 0; x < 128; x = x + 1) begin
             squash_old[x] = flush_apply && ((block_valid[x] && (block_thread[2*x +: 2] == flush_thread) && younger(block_seq[8*x +: 8], flush_seq)) || (squash_named && flush_select[x]));
             block_squash[x] = !block_write[x] && squash_old[x];
-            valid_next[x] = block_write[x] || (block_valid[x] && !squash_old[x] && !retire_clear[x]);
+            valid_next[x] = (block_write[x] && !(flush_apply && squash_named && flush_select[x])) || (block_valid[x] && !squash_old[x] && !retire_clear[x]);
         end
     end
 

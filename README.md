@@ -254,10 +254,6 @@ three and swapped one in the tracker (run 18).
   ps, so those entries were removed (`runs/22_bstep_binding_and_hold.rst`).
   The own B-stepping count on the B layouts checks both rules at every
   endpoint and pin.
-- For one case, a block id recorded again at the edge of a squash from slot
-  0, the reference model ends the block invalid while the RTL keeps it valid
-  with both branches dead. The ports show the same, and the interface
-  document does not fix the block's state.
 - The probe that once saw four write-buffer drops in one bank was not
   reproduced on 48 seeds, and stays unexplained.
 
