@@ -86,16 +86,17 @@ North  M5     fe_conf_valid, fe_conf_high,         9     267.756 to 304.044
               fe_ready
 North  M5     fe_prio_order, fe_throttle           12    319.596 to 330.060
 South  M5     rn_icount                            32    315.084 to 323.340
-South  M5     be\_ ports                           70    466.572 to 473.196
+East   M4     be\_ ports                           70    4.716 to 11.340
 West   M4     ring_in, ring_clk, ring_rst_n,       43    105.612 to 115.884
               rst_n, scan_en, scan_mode, scan_in
 West   M4     ring_out, scan_out                   38    7.788 to 11.340
 =====  =====  ===================================  ====  ===================
 
-The north edge holds 156 pins, the south edge 102 and the west edge 81. The
-east edge has none. The fetch and rename pins lie over the tracker (228.528 to
-350.352 um), and the back-end pins below u_bank3. On the west edge the inputs
-lie in the north strip and the outputs in the south strip.
+The north edge holds 156 pins, the south edge 32, the east edge 70 and the
+west edge 81. The fetch and rename pins lie over the tracker (228.528 to
+350.352 um). The back-end pins lie on the east edge in the south strip, and on
+the west edge the inputs lie in the north strip and the outputs in the south
+strip.
 
 3.2 Partitions
 --------------

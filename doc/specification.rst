@@ -917,7 +917,7 @@ Ports                               Place
 ==================================  ================================================
 fe\_ ports and clk                  north edge, above the tracker
 rn\_ ports                          south edge, below the tracker
-be\_ ports                          south edge, east end
+be\_ ports                          east edge, in the south strip
 ring\_, scan\_ ports, rst_n         west edge
 ==================================  ================================================
 

@@ -46,7 +46,7 @@ set north_strip        [list [expr {$die_height - $strip_height + 0.5}] [expr {$
 set pin_groups [list \
     top    u_tracker    {fe_*} \
     bottom u_tracker    {rn_*} \
-    bottom u_bank3      {be_*} \
+    right  $south_strip {be_*} \
     left   $north_strip {ring_in* ring_clk ring_rst_n rst_n scan_en scan_mode scan_in*} \
     left   $south_strip {ring_out* scan_out*} \
 ]
