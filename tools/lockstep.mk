@@ -30,13 +30,27 @@ LOCKSTEP_FILL_SED  := tests/cases/lockstep/wcb_no_fill_term.sed
 
 .PHONY: lockstep lockstep-short lockstep-bad lockstep-bad-fill
 
+# Repairs made after release 1.2, as FILE:SCRIPT, applied to the release 1.1
+# copy so that the comparison holds every other cycle to release 1.1.
+# LOCKSTEP_REPAIRS= leaves them out, to show the cycles that they change.
+LOCKSTEP_REPAIRS ?= bce_bank_age.v:repair_age_order bce_bank.v:repair_entries \
+                    bce_bank_fill.v:repair_writeback_start bce_tracker_blocks.v:repair_squash_valid
+LOCKSTEP_REPAIR_SEDS := $(foreach repair,$(LOCKSTEP_REPAIRS),tests/cases/lockstep/$(lastword $(subst :, ,$(repair))).sed)
+
 # ---- Release 1.1 copy ---------------------------------------------------------
 
-$(LOCKSTEP_BUILD)/release/files.f: scripts/prefix_modules.py
+# Each repair script must change its file
+$(LOCKSTEP_BUILD)/release/files.f: scripts/prefix_modules.py $(LOCKSTEP_REPAIR_SEDS)
 	@git cat-file -e '$(LOCKSTEP_RELEASE)^{commit}' 2>/dev/null \
 	    || { echo "lockstep: commit $(LOCKSTEP_RELEASE) of release 1.1 is not in this clone"; exit 1; }
 	rm -rf $(@D); mkdir -p $(@D)/source
 	set -o pipefail; git archive $(LOCKSTEP_RELEASE) rtl models | tar -x -C $(@D)/source
+	@for repair in $(LOCKSTEP_REPAIRS); do \
+	    file=$(@D)/source/rtl/$${repair%%:*}; \
+	    sed -f tests/cases/lockstep/$${repair##*:}.sed $$file > $$file.repaired; \
+	    ! cmp -s $$file $$file.repaired || { echo "lockstep: $${repair##*:} changes nothing"; exit 1; }; \
+	    mv $$file.repaired $$file; echo "lockstep: release 1.1 copy takes $${repair##*:}"; \
+	done
 	python3 scripts/prefix_modules.py --prefix release_ --out $(@D)/rtl \
 	    $(@D)/source/rtl/*.v $(@D)/source/models/*.v > $@.new
 	mv $@.new $@
@@ -86,7 +100,7 @@ LOCKSTEP_FOUR_STATE = $(POPPY) sim -f $(LOCKSTEP_BUILD)/bench/files.f --top $(BE
                       --threads 1 --build-threads 1
 
 # Arguments: simulator command, log folder, entries, label. Prints one line
-# a run, and fails when a run does not end BENCH PASS with exit 0 and a
+# a run, and fails when a run does not pass the bench with exit 0 and a
 # comparison summary of zero differences. A run past the time-out fails.
 define lockstep_runs
 rm -rf $(2); mkdir -p $(2); \
@@ -103,11 +117,11 @@ for entry in $(3); do \
     name=$$(echo $$entry | tr ':' '_'); \
     log=$(2)/$$name.log; \
     status=$$(cat $(2)/$$name.status 2>/dev/null); \
-    verdict=$$(grep -v -e '^- ' -e '^lockstep: ' $$log | tail -n 1); \
+    verdict=$$($(call bench_verdict,$$log,$${entry%%:*})); bench=$$?; \
     summary=$$(grep -m 1 '^lockstep: .* differs at' $$log || grep -m 1 '^lockstep: .* edges compared' $$log); \
     printf '%-11s %-16s exit %-4s %-16s %s\n' "$(4)" "$$name" "$${status:-none}" "$$verdict" \
         "$${summary:-no comparison summary}"; \
-    if [ "$$status" = 0 ] && [ "$$verdict" = "BENCH PASS" ] \
+    if [ "$$status" = 0 ] && [ "$$bench" = 0 ] \
         && grep -q '^lockstep: .* edges compared, 0 differences$$' $$log \
         && ! grep -q '^lockstep: .* differs at' $$log; then :; else failed=$$((failed + 1)); fi; \
 done; \

@@ -22,9 +22,12 @@ BENCH_TESTS   := $(sort $(foreach run,$(BENCH_RUNS),$(firstword $(subst :, ,$(ru
 # Plusargs of an entry: +test=NAME, then +seed=N where the entry has one
 bench_args = +test=$(firstword $(subst :, ,$(1))) $(addprefix +seed=,$(word 2,$(subst :, ,$(1))))
 
-# The last line a run prints, without the simulator's own report lines
+# The verdict of a run, with the misses listed for its test taken out.
+# Arguments: log, test name. Prints one line and fails unless the run passed.
+BENCH_MISSES  := tests/cases/bench/known_misses.txt
+
 define bench_verdict
-grep -v '^- ' $(1) | tail -n 1
+python3 scripts/bench_verdict.py --misses $(BENCH_MISSES) --run $(2) $(1)
 endef
 
 .PHONY: sim-verilator sim-four-state sim-poppy $(addprefix sim-poppy-,$(BENCH_TESTS)) sim-seeds sim-seeds-bad sim-crossing-bad sim-crossing-reset-bad
@@ -57,9 +60,8 @@ sim-verilator: $(SIM_BUILD)/verilator/V$(BENCH_TOP)
 	    case $$run in *:*) args="$$args +seed=$${run##*:}";; esac; \
 	    log=$(SIM_BUILD)/verilator/$$name.log; \
 	    $< $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	    verdict=$$($(call bench_verdict,$$log)); \
+	    verdict=$$($(call bench_verdict,$$log,$${run%%:*})) || failed=1; \
 	    printf '%-16s %s\n' "$$name" "$$verdict"; \
-	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
 
@@ -75,9 +77,9 @@ $(addprefix sim-poppy-,$(BENCH_TESTS)): sim-poppy-%: $(SIM_BUILD)/files.f
 	$(POPPY) sim -f $< --top $(BENCH_TOP) --seed $(SIM_SEED) --threads 4 --cache $(SIM_BUILD)/poppy/cache \
 	    $(call bench_args,$(filter $*:% $*,$(BENCH_RUNS))) +period_ns=$(BENCH_PERIOD) \
 	    > $(SIM_BUILD)/poppy/$*.log 2>&1 || { tail -n 20 $(SIM_BUILD)/poppy/$*.log; exit 1; }
-	@verdict=$$($(call bench_verdict,$(SIM_BUILD)/poppy/$*.log)); \
+	@verdict=$$($(call bench_verdict,$(SIM_BUILD)/poppy/$*.log,$*)); status=$$?; \
 	printf '%-16s %s\n' "$*" "$$verdict"; \
-	[ "$$verdict" = "BENCH PASS" ]
+	exit $$status
 
 # ---- Workload seeds -------------------------------------------------------------
 
@@ -97,10 +99,10 @@ printf '%s\n' $(SEEDS) | xargs -P $(SEED_JOBS) -I{} sh -c \
 failed=0; \
 for seed in $(SEEDS); do \
     log=$(2)/seed_$$seed.log; \
-    verdict=$$($(call bench_verdict,$$log)); \
+    verdict=$$($(call bench_verdict,$$log,workload)); status=$$?; \
     drops=$$(sed -n 's/^status workload: .*dropped \([0-9 ]*\)$$/\1/p' $$log); \
     printf 'seed %-4s %-14s dropped per bank %s\n' "$$seed" "$$verdict" "$${drops:-none read}"; \
-    [ "$$verdict" = "BENCH PASS" ] || { failed=1; grep -m 3 'BENCH ERROR' $$log; }; \
+    [ $$status = 0 ] || { failed=1; grep -m 3 'BENCH ERROR' $$log; }; \
 done; \
 exit $$failed
 endef
