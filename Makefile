@@ -47,6 +47,9 @@ include tools/handoff.mk
 include tools/units.mk
 include tools/lockstep.mk
 include tools/bank_ring.mk
+include tools/urgent_fill.mk
+include tools/squash_record.mk
+include tools/sustained.mk
 
 ifeq ($(MAKELEVEL),0)
 $(shell $(restore_dates))
@@ -116,8 +119,9 @@ CI_BENCH  := signoff-ci-bce_bank signoff-ci-bce_tracker
 CI_TOP    := signoff-ci-dunnart_bce
 CI_EARLY  := early-bce_tracker early-dunnart_bce reset-x reset-x-bad layout-figures-bad \
              signoff-validate eco-count-bad handoff-bad sim-crossing-reset-bad lockstep-short lockstep-bad \
-             lockstep-bad-fill sim-bank-ring clock-latency-bad
-CI_SIM    := sim-verilator sim-seeds sim-seeds-bad sim-crossing-bad
+             lockstep-bad-fill sim-bank-ring clock-latency-bad sim-urgent-fill sim-urgent-fill-bad \
+             sim-squash-record sim-squash-record-bad bench-verdict-bad
+CI_SIM    := sim-verilator sim-seeds sim-seeds-bad sim-crossing-bad sim-sustained-ci sim-sustained-bad
 TESTS     := $(CI_TOP) $(CI_BENCH) $(CI_LAYOUT) $(CI_EARLY) $(CI_SIM)
 
 .PHONY: ci-layout ci-bench ci-top ci-early ci-sim
@@ -152,9 +156,18 @@ test:
 # must make it fail. Every check runs, and the target fails if any failed.
 OWN_CHECKS   := checks-flat checks-flat-bad layout-figures layout-figures-bad checks-sim checks-sim-bad \
                 equiv-dunnart_bce equiv-bad-dunnart_bce lockstep lockstep-bad lockstep-bad-fill sim-bank-ring \
-                sim-bank-ring-bad
+                sim-bank-ring-bad sim-sustained sim-sustained-bad
 OWN_CHECKS_B := checks-flat-b bstep-count-b-bad layout-figures-b scan-shift-b eco-count eco-count-bad equiv-b-bce_bank equiv-b-bce_tracker \
                 equiv-b-dunnart_bce
+
+# A conflict run whose errors include one that is not a listed miss
+.PHONY: bench-verdict-bad
+bench-verdict-bad: scripts/bench_verdict.py tests/cases/bench/unlisted_error.log
+	@mkdir -p build
+	! python3 scripts/bench_verdict.py --misses $(BENCH_MISSES) --run conflict \
+	    tests/cases/bench/unlisted_error.log > build/bench_verdict_bad.txt
+	cat build/bench_verdict_bad.txt
+	grep -q '^BENCH FAIL 5 errors, 1 not listed, 0 listed but not seen$$' build/bench_verdict_bad.txt
 
 .PHONY: own-checks own-checks-b checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad \
         clock-latency clock-latency-bad

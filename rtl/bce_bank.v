@@ -4,10 +4,9 @@
 // ---------------------------------------------------------------------------
 
 module bce_bank #(
-    // Stays at 16, the smallest size at which no tried workload seed drops a
-    // training update (Runs, run 07). A dropped update is lost training
-    // throughput, so the buffer is not cut to save cells.
-    parameter WCB_ENTRIES = 16
+    // Sized for bursts of new rows under the sustained uniform workload,
+    // where 16 entries dropped updates (Runs, run 27)
+    parameter WCB_ENTRIES = 20
 ) (
     input  wire        clk,
     input  wire        ring_clk,
