@@ -13,8 +13,9 @@ BANK_RING_COMPILE = $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module 
 
 # Case name, the test that must fail on it, and the text of its failure
 # An empty text marks a listed survivor, which must still pass its test.
-# writeback_pairs cannot place an entry at 9 to 12 of 20 without forcing
-# writebacks, so the test pin case of entry 9 survives; entry 13 stands in.
+# writeback_pairs places E at entries 4 to 12 only with more than four
+# entries in use, where a forced writeback hides the idle count, so the test
+# pin case of entry 9 survives; entry 13 stands in.
 BANK_RING_CASES          := idle_gate_open idle_gate_test_pin idle_gate_test_pin_high wb_idle_any_write \
                             capture_while_requested
 case_test_idle_gate_open          := writeback_pairs

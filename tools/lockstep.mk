@@ -33,8 +33,8 @@ LOCKSTEP_FILL_SED  := tests/cases/lockstep/wcb_no_fill_term.sed
 # Repairs made after release 1.2, as FILE:SCRIPT, applied to the release 1.1
 # copy so that the comparison holds every other cycle to release 1.1.
 # LOCKSTEP_REPAIRS= leaves them out, to show the cycles that they change.
-LOCKSTEP_REPAIRS ?= bce_bank_age.v:repair_age_order bce_bank.v:repair_entries \
-                    bce_bank_fill.v:repair_writeback_start bce_tracker_blocks.v:repair_squash_valid
+LOCKSTEP_REPAIRS ?= bce_bank_age.v:repair_age_order bce_bank_fill.v:repair_writeback_start \
+                    bce_tracker_blocks.v:repair_squash_valid
 LOCKSTEP_REPAIR_SEDS := $(foreach repair,$(LOCKSTEP_REPAIRS),tests/cases/lockstep/$(lastword $(subst :, ,$(repair))).sed)
 
 # ---- Release 1.1 copy ---------------------------------------------------------
