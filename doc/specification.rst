@@ -87,10 +87,11 @@ the source of training updates, the priority and throttle logic and its ring
 node.
 
 The sizing parameter is WCB_ENTRIES, the number of WCB entries in a bank,
-which the plan allows from 8 to 24. It is 20, sized in section 5.4 for
-bursts of new rows under the sustained uniform workload, at which 16 entries
-dropped updates (Runs, run 27). A dropped update is lost training
-throughput, so the cells that a smaller buffer would save are not taken.
+which the plan allows from 8 to 24. It is 16, which the frozen outline holds
+at the planned utilization, and the forced writeback of section 5.4 keeps
+enough of them free for bursts of new rows under the sustained uniform
+workload (Runs, run 27). A dropped update is lost training throughput, so
+the cells that a smaller buffer would save are not taken.
 
 2.1 Area
 --------
@@ -604,20 +605,20 @@ The entries follow these rules.
 * A lookup of a FILLING row reads the array itself, arbitrating as usual, and
   gets the arriving word with the updates held before its cycle applied.
 * A VALID entry is written back when it has been idle for WB_IDLE cycles (0
-  disables this), or when more than 8 entries are in use, that is fewer than
-  WCB_ENTRIES - 8 (12) are FREE. In that case each array writes back its
-  oldest VALID entry in allocation order. Each array takes one write per
-  cycle, and the write takes the single cycle in which the entry is chosen.
+  disables this), or when more than 4 entries are in use, that is fewer than
+  12 are FREE. In that case each array writes back its oldest VALID entry in
+  allocation order. Each array takes one write per cycle, and the write
+  takes the single cycle in which the entry is chosen.
 * A word in WRITEBACK stays visible to lookups until its write is done, so no
   read ever meets a write of the same row.
 
 The sustained workload must drop no update. A bank receives one update per
 cycle on average (four updates over four banks), and nearly every update
 allocates, since the 512 rows of a bank are rarely hit twice within the life
-of an entry. With WB_IDLE at its reset value of 16 an entry lives longer
-than the gap between allocations, so the forced writeback holds the number
-of entries in use near 8. That count is the same at any size, so the entries
-above 8 are the margin for a burst.
+of an entry. With WB_IDLE at its reset value of 16 an entry would stay
+longer than the gap between allocations, so under sustained traffic the
+forced writeback holds the number of entries in use near 4, and the other 12
+are the margin for a burst.
 
 The average does not size the buffer, because updates come in bursts. The
 four updates of one cycle come from two retirements of random blocks, so a
@@ -630,30 +631,34 @@ older VALID entries in those arrays too. Such a burst takes up to four
 entries a cycle and frees one or two. A drop needs a burst that takes more
 entries, net of the writebacks during it, than are FREE when it starts.
 
-The buffer therefore keeps WCB_ENTRIES - 8 entries FREE at the start of a
-burst. The table below gives the fewest FREE entries seen in any bank under
-the sustained uniform workload (``make sim-sustained``: 64 seeds of 60,000
+The table below gives the fewest FREE entries seen in any bank under the
+sustained uniform workload (``make sim-sustained``: 64 seeds of 60,000
 cycles, four lookups and four updates per cycle over uniform random pcs),
-read from an instrumented copy of the RTL (Runs, run 27). At 16 entries the
-deepest bursts emptied the buffer, and 5 of the 64 seeds dropped one update
-each. At 20 entries the deepest burst took 7 of the 12 FREE entries, leaving
-5, which is the margin of the design.
+read from an instrumented copy of the RTL, for the forced writeback of
+release 1.2 and of this design (Runs, run 27). With writeback forced below 8
+FREE entries, the deepest bursts emptied the buffer and 5 of the 64 seeds
+dropped one update each. With writeback forced below 12, the deepest burst
+took 10 entries net of its writebacks and left 2 FREE, which is the margin of
+the design. A buffer of 20 entries with writeback forced below 12 FREE left
+5, but it needs 9,691 more cells as placed in each bank, 64.5% utilization
+in the frozen outline against the plan's 54%.
 
-============  ==========  ==============  ==============  ============
-WCB_ENTRIES   Forced at   FREE at start   Fewest FREE     Runs that
-              (in use)    of a burst      seen            dropped
-============  ==========  ==============  ==============  ============
-16            above 8     8               0               5 of 64
-20            above 8     12              5               0 of 64
-============  ==========  ==============  ==============  ============
+============  =================  ==============  ============
+WCB_ENTRIES   Forced below       Fewest FREE     Seeds that
+              (FREE entries)     seen            dropped
+============  =================  ==============  ============
+16            8                  0               5 of 64
+16            12                 2               0 of 64
+20            12                 5               0 of 64
+============  =================  ==============  ============
 
 A flood of four new rows a cycle into one array for eight cycles, on an
-empty buffer, shows the limit of one write per array. The first three cycles
-take 12 entries. Forced writeback starts in the fourth cycle and frees one
-entry a cycle from then on, so the fourth cycle takes 4 entries, the fifth
-4, the sixth 2 and the last two 1 each. The flood applies 24 updates and
-drops 8 (WCB_ENTRIES plus one write in each of cycles 4 to 7), where a
-16-entry buffer applies 20 and drops 12.
+empty buffer, shows the limit of one write per array. The first two cycles
+take 8 entries. Forced writeback starts in the third cycle and frees one
+entry a cycle from then on, so the third and fourth cycles take 4 entries
+each, the fifth 2 and the last three 1 each. The flood applies 21 updates
+and drops 11, where writeback forced below 8 FREE entries applies 20 and
+drops 12.
 
 5.5 Arrays
 ----------

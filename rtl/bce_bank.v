@@ -4,9 +4,9 @@
 // ---------------------------------------------------------------------------
 
 module bce_bank #(
-    // Sized for bursts of new rows under the sustained uniform workload,
-    // where 16 entries dropped updates (Runs, run 27)
-    parameter WCB_ENTRIES = 20
+    // The frozen outline holds 16 entries at the planned utilization. The
+    // forced writeback in bce_bank_fill keeps them free for bursts.
+    parameter WCB_ENTRIES = 16
 ) (
     input  wire        clk,
     input  wire        ring_clk,

@@ -35,9 +35,9 @@ module bce_bank_fill #(
     output wire [3:0]                   writeback_array
 );
 
-    // Forced writeback starts once more than 8 entries are in use, which keeps
-    // the entries above 8 free for bursts of new rows
-    localparam [5:0] FREE_LOW = ENTRIES - 8;
+    // Forced writeback starts once more than 4 entries are in use, which keeps
+    // the other entries free for bursts of new rows
+    localparam [5:0] FREE_LOW = ENTRIES - 4;
 
     reg  [ENTRIES-1:0]         issued;
     reg  [3*ENTRIES-1:0]       wait_count;

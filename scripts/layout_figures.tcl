@@ -12,12 +12,12 @@ set platform_dir $::env(PLATFORM_DIR)
 # whole design to its total. The bank counts once for each of its copies.
 # The tolerance holds the cells that the B-stepping ECO may add (4%) and the
 # rounding of the plan to the hundred (1% of the smallest level).
-set cells_target          {bce_bank 40000 bce_tracker 33400 dunnart_bce 10000 total 203400}
+set cells_target          {bce_bank 30300 bce_tracker 33400 dunnart_bce 10000 total 164600}
 set cells_tolerance_pct   5.0
 set copies                {bce_bank 4 bce_tracker 1 dunnart_bce 1}
 
 # Utilization in percent, and its tolerance in points
-set utilization_target    {bce_bank 64.5 bce_tracker 52.0}
+set utilization_target    {bce_bank 54.0 bce_tracker 52.0}
 set utilization_tolerance 2.0
 
 set max_strip_um          12.0

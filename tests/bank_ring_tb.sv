@@ -10,7 +10,7 @@ module bank_ring_tb;
     localparam real RING_PERIOD_NS = 10.0;
     localparam real RING_PHASE_NS  = 3.3;
     localparam int  BANKS          = 4;
-    localparam int  ENTRIES        = 20;
+    localparam int  ENTRIES        = 16;
 
     // WCB idle time of the writeback runs, and the row that probes read
     localparam int  WB_IDLE        = 40;
@@ -426,9 +426,9 @@ module bank_ring_tb;
     // Other entries go to arrays 1 to 3 to place E: blockers below it, or
     // keepers above it, which updates every 20 cycles keep in use while the
     // lowest entries allocated beside them leave. At most eight entries are
-    // in use, because more than eight in use force writebacks in every
-    // array, except for entry 8, whose extra oldest entry in array 0
-    // takes the one forced writeback there.
+    // in use. Above four in use the buffer forces writebacks, so for E at 4
+    // to 12 a forced writeback, not the idle count, may free E, and the run
+    // then shows the refill either way.
     typedef struct packed {
         int        cycle;
         bit [1:0]  branches;
@@ -639,7 +639,7 @@ module bank_ring_tb;
     endtask
 
     task automatic test_writeback_pairs();
-        int    order [$];
+        int    order [ENTRIES];
         int    losses;
         string line;
 
@@ -649,11 +649,8 @@ module bank_ring_tb;
         ring_settle();
 
         // Blockers lie below E and keepers above it, so each is an entry
-        // whose own run came first. Entries 9 to ENTRIES-8 are not reached,
-        // because placing E there takes more than eight entries in use,
-        // which forces writebacks.
-        for (int e = 0; e <= 8; e++) order.push_back(e);
-        for (int e = ENTRIES - 1; e >= ENTRIES - 7; e--) order.push_back(e);
+        // whose own run came first
+        foreach (order[i]) order[i] = (i <= 8) ? i : ENTRIES + 8 - i;
         for (int b = 0; b < BANKS; b++) begin
             line = "";
             foreach (order[i]) begin
