@@ -22,7 +22,7 @@ FLAT_ENV       = BUILD_ROOT=$(CHECK_BUILD) SPEF_ROOT=$(SPEF_ROOT) PLATFORM_DIR=$
 FLAT_RUN       = timeout $(CHECK_TIMEOUT) $(LAYPNR)
 
 .PHONY: flat-spef flat-timing flat-skew bstep-count flat-timing-bad flat-skew-bad bstep-count-bad \
-        bstep-count-b-bad checks-flat checks-flat-bad
+        bstep-count-zero-bad checks-flat checks-flat-bad
 
 # ---- Parasitics -----------------------------------------------------------
 
@@ -94,9 +94,9 @@ bstep-count-bad: $(FLAT_SPEF) scripts/bstep_count.tcl $(FLAT_SCRIPTS) tests/case
 
 checks-flat-bad: flat-timing-bad flat-skew-bad bstep-count-bad
 
-# The A-stepping's layouts held to the B rules with no repair allowed: they
-# were never repaired for those rules, so some count must be above zero
-bstep-count-b-bad: $(FLAT_SPEF) scripts/bstep_count.tcl $(FLAT_SCRIPTS)
-	@rm -f $(FLAT_BAD_DIR)/b/bstep_*.tally
-	@$(call flat_run,bstep_count_b_bad,scripts/bstep_count.tcl,$(FLAT_CORNERS),$(FLAT_BAD_DIR)/b,SDC_SUFFIX=_b BSTEP_SHARE=0); \
-	[ $$status -ne 0 ] && grep -Eq '^FAIL bstep_(hold_endpoints|transition_pins)_' $(CHECK_LOGS)/bstep_count_b_bad.log
+# The count with no repair allowed, as on the B layouts, and a transition
+# limit of 60 ps, which hundreds of pins exceed, must fail on them
+bstep-count-zero-bad: $(FLAT_SPEF) scripts/bstep_count.tcl $(FLAT_SCRIPTS) tests/cases/bstep_count/low_transition.tcl
+	@rm -f $(FLAT_BAD_DIR)/zero/bstep_*.tally
+	@$(call flat_run,bstep_count_zero_bad,scripts/bstep_count.tcl,slow,$(FLAT_BAD_DIR)/zero,BSTEP_SHARE=0 CASE_SETTINGS=tests/cases/bstep_count/low_transition.tcl); \
+	[ $$status -ne 0 ] && grep -Eq '^FAIL bstep_transition_pins_bce_bank_slow [1-9][0-9]* 0$$' $(CHECK_LOGS)/bstep_count_zero_bad.log
