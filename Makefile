@@ -169,7 +169,7 @@ bench-verdict-bad: scripts/bench_verdict.py tests/cases/bench/unlisted_error.log
 	cat build/bench_verdict_bad.txt
 	grep -q '^BENCH FAIL 5 errors, 1 not listed, 0 listed but not seen$$' build/bench_verdict_bad.txt
 
-.PHONY: own-checks own-checks-b checks-flat-b layout-figures-b scan-shift-b eco-count eco-count-bad \
+.PHONY: own-checks own-checks-b checks-flat-b bstep-count-b-bad layout-figures-b scan-shift-b eco-count eco-count-bad \
         clock-latency clock-latency-bad
 
 own-checks:
@@ -182,14 +182,17 @@ own-checks:
 # The B-stepping's layouts through the same checks, with its constraints,
 # and every B netlist proved equal to the RTL. On these layouts the
 # B-stepping count allows no hold endpoint below zero and no pin above the
-# transition limit, and its failing case is the A layouts held to that. The
-# other failing cases are those of the A-stepping (equiv-bad-bce_bank and
+# transition limit, and its failing case holds them so to 60 ps. The other
+# failing cases are those of the A-stepping (equiv-bad-bce_bank and
 # equiv-bad-dunnart_bce for the proofs), and the reset check reads the RTL,
 # which both steppings share.
 B_CHECK_LOGS := build/checks/b
 
 checks-flat-b:
 	$(MAKE) --no-print-directory checks-flat CHECK_BUILD=$(B_BUILD) SDC_SUFFIX=_b CHECK_LOGS=$(B_CHECK_LOGS) BSTEP_SHARE=0
+
+bstep-count-b-bad:
+	$(MAKE) --no-print-directory bstep-count-zero-bad CHECK_BUILD=$(B_BUILD) SDC_SUFFIX=_b CHECK_LOGS=$(B_CHECK_LOGS)
 
 layout-figures-b:
 	$(MAKE) --no-print-directory layout-figures FIGURES_BUILD=$(B_BUILD) FIGURES_LOG_DIR=$(B_CHECK_LOGS)
