@@ -167,16 +167,26 @@ test or run that covers them.
 |       | and the thread stays throttled.      |          | can squash 254 branches at once, |                          |
 |       |                                      |          | so the recount stays.            |                          |
 +-------+--------------------------------------+----------+----------------------------------+--------------------------+
-| AR-03 | Four updates miss in one array at    | high     | WCB_ENTRIES, residency and the   | Locked bench (sixteen    |
-|       | one edge. One fill reads per cycle   |          | allocation, fill and writeback   | allocations, flood,      |
-|       | and a waiting fill turns urgent      |          | order stay as in release 1.1.    | urgent fill), make       |
-|       | after four cycles, so the last entry |          |                                  | lockstep                 |
-|       | is valid at U+4 at the earliest.     |          |                                  |                          |
+| AR-03 | Four updates miss in one array at    | high     | WCB_ENTRIES stays at 16, and     | Locked bench (sixteen    |
+|       | one edge. One fill reads per cycle   |          | residency and the allocation,    | allocations, urgent      |
+|       | and a waiting fill turns urgent      |          | fill and writeback order stay as | fill, and the flood,     |
+|       | after four cycles, so the last entry |          | in release 1.1 with the release  | whose two figures stand  |
+|       | is valid at U+4 at the earliest.     |          | 1.3 repairs. Release 1.3 forces  | in tb/pending), make     |
+|       |                                      |          | writeback once more than 4       | lockstep against         |
+|       |                                      |          | entries are in use (Dunnart-BCE  | release 1.1 with the     |
+|       |                                      |          | Specification, section 5.4).     | release 1.3 repairs      |
 +-------+--------------------------------------+----------+----------------------------------+--------------------------+
-| AR-04 | With WCB_ENTRIES at 14 the locked    | high     | The port behaviour stays the     | Sign-off bench at every  |
-|       | tests of sixteen allocations and of  |          | same in every cycle, so the      | level, lock check, make  |
-|       | the flood fail, and listing them     |          | locked bench applies whole and   | lockstep                 |
-|       | would park a regression beside them. |          | tb/pending stays empty.          |                          |
+| AR-04 | With WCB_ENTRIES at 14 the locked    | high     | WCB_ENTRIES stays at 16. Release | Sign-off bench at every  |
+|       | tests of sixteen allocations and of  |          | 1.3 forces writeback once more   | level, lock check, make  |
+|       | the flood fail, and listing them     |          | than 4 entries are in use        | lockstep against         |
+|       | would park a regression beside them. |          | (Dunnart-BCE Specification,      | release 1.1 with the     |
+|       |                                      |          | section 5.4), so each buffer     | release 1.3 repairs      |
+|       |                                      |          | flood applies 21 updates and     |                          |
+|       |                                      |          | drops 11 where the locked bench  |                          |
+|       |                                      |          | expects 20 and 12. These two     |                          |
+|       |                                      |          | figures stand in tb/pending, and |                          |
+|       |                                      |          | the rest of the locked bench     |                          |
+|       |                                      |          | applies.                         |                          |
 +-------+--------------------------------------+----------+----------------------------------+--------------------------+
 | AR-05 | A write lane needs a 256-to-1 read   | high     | Every change was estimated with  | Specification, sections  |
 |       | of its counter and a per-array fill  |          | the reads and selects it adds    | 12.1 and 12.2; Runs,     |
@@ -187,8 +197,9 @@ test or run that covers them.
 |       |                                      |          | repairs were added as attempts.  |                          |
 +-------+--------------------------------------+----------+----------------------------------+--------------------------+
 
-No requirement was eased. The recovery kept 16 WCB entries and their order,
-so the locked testbench applies whole.
+No requirement was eased. The recovery kept 16 WCB entries and their order.
+Release 1.3 starts forced writeback earlier, so the two buffer-flood figures
+of the locked testbench stand in tb/pending, and the rest of it applies.
 
 3 Coverage Status
 =================
@@ -197,32 +208,41 @@ The runs that cover the findings are listed below with their present state.
 The testbench, coverage and mutant runs, the reset simulation and the
 floorplan check of the placed bank are made in CI on every landing, and the
 other runs outside it. Every test keeps the name given in the findings. The
-layout figures are from the release 1.2 build (Runs, run 26).
+layout figures are from the release 1.3 build (Runs, run 27).
 
 =======================================  ===================  ====================================
 Run                                      Findings             State
 =======================================  ===================  ====================================
 Testbench runs (test=NAME)               DR-01 to DR-06,      every run passes in both simulators
-                                         DR-08 to DR-11,
-                                         DR-15 to DR-17
-Lock-step comparison with release 1.1    AR-01, AR-03, AR-04  every bench run and seeds 1 to 32,
-                                                              no difference (Runs, runs 19 and 26)
-Line and branch coverage                 testbench            passes at all three levels
-Mutants at every level                   testbench            pass (Runs, run 26)
+                                         DR-08 to DR-11,      but the conflict run, which fails
+                                         DR-15 to DR-17       only on the two buffer flood figures
+                                                              in tb/pending (Runs, run 27)
+Lock-step comparison with release 1.1    AR-01, AR-03, AR-04  release 1.1 with the release 1.3
+                                                              repairs applied, every bench run and
+                                                              seeds 1 to 32 in 54 runs, no
+                                                              difference (Runs, run 27)
+Line and branch coverage                 testbench            passed at all three levels on release
+                                                              1.2 (Runs, run 26); cannot run on
+                                                              release 1.3 while the conflict run
+                                                              fails (tb/pending)
+Mutants at every level                   testbench            passed on release 1.2 (Runs, run 26);
+                                                              cannot run on release 1.3 while the
+                                                              conflict run fails (tb/pending)
 Floorplan check of strips and channels   DR-07                passes (strips 11.88 um, channels
                                                               2.16 um)
 Global route of the top, per strip       DR-07                overflow of 0 to 3 tracks in the
                                                               north strip after the tracker's
                                                               pins were spread (Runs, run 02)
-Utilization of the routed partitions     DR-14                54.15% and 51.90% (sign-off)
-Cells as placed                          DR-14, AR-05         164,471, within 5% of the plan of
+Utilization of the routed partitions     DR-14                53.93% and 51.48% (own check)
+Cells as placed                          DR-14, AR-05         171,057, 3.9% over the plan of
                                                               164,600 derived from the design
-                                                              (own check); the estimate of
-                                                              109,000 is missed
+                                                              and within its 5% (own check). The
+                                                              estimate of 109,000 is missed
 Placed timing of rn\_ and fe\_ ports     DR-09                setup met in all routed runs of the
                                                               top
 Scan shift simulation of every chain     DR-12                22 chains of the routed top and
                                                               every partition's chains pass
+                                                              (Runs, run 27)
 Sign-off power and IR drop               DR-13                every level within its share (Runs,
                                                               run 26)
 =======================================  ===================  ====================================

@@ -238,7 +238,8 @@ Release 1.1's files gave 274.9 to 318.4 ps at SS on the top's clk. The
 tracker's spread between its min and max arcs at SS is now the widest, 38.2
 ps against 19.8 ps in release 1.1, with its 128 clock gates in the tree
 (section 5.3). The flat skew from the top's registers to the partitions'
-registers stays within 50 ps (Runs, run 26).
+registers stays within 50 ps, at most 36.9 ps over all five partitions in
+the release 1.3 build (Runs, run 27).
 
 The port budgets of section 9 count from the mean clock arrival at the block's
 own registers, not from the clk pin. The hand-off constraints give every port
@@ -320,7 +321,7 @@ at the west edge. A chain never mixes clocks. Each chain passes a plain
 register of its clock next to each of its two pins, so it is two stages longer
 at the pins than its scan flip-flops. The lengths below count the flip-flops
 that the scan stitching reported (``2_place_scan.rpt`` of each level's
-A-stepping build) plus those two registers.
+A-stepping build of release 1.3, Runs, run 27) plus those two registers.
 
 ==========  =========================  ========  ===========  ===============
 Chains      Partition                  Clock     Scan flops   Length at pins
@@ -481,28 +482,28 @@ clock tree, macros
 
 The ECO may add or move at most 4% of each partition's instances (cells,
 ties and macros). The table below gives the budgets of the Dunnart-BCE
-Specification, section 11.1, and the changes that make eco-count finds
-between the A and B DEF files of release 1.2 (Runs, run 26).
+Specification, section 11.1, and the changes that the ECO made in
+release 1.3 (Runs, run 27).
 
 ===========  ========  =======  =======  ==========  =====  ==========
 Level        Budget    Added    Resized  Vt swapped  Moved  Share of
                                                             instances
 ===========  ========  =======  =======  ==========  =====  ==========
-bce_bank     1,221     3        1        2           0      0.02%
-bce_tracker  1,342     10       6        1           0      0.05%
-dunnart_bce  400       0        0        0           0      0%
+bce_bank     1,281     0        0        0           0      0%
+bce_tracker  1,370     6        3        1           0      0.03%
+dunnart_bce  397       0        0        0           0      0%
 ===========  ========  =======  =======  ==========  =====  ==========
 
-No level has a hold endpoint below zero at 10 ps before the ECO, so every
-change mends a transition above 147 ps at SS, the limit less the ECO's
-margin of 2%. In the bank 21 pins were above 147 ps, 13 of them above 150
-ps and up to 168.3 ps, and the ECO added three buffers, resized one cell
-and swapped two. In the tracker 77 pins were above 147 ps, 65 of them above
-150 ps and up to 176.5 ps, and the ECO added ten buffers, resized six cells
-and swapped one. No cell moved. The top meets both B rules as routed, so
-its B layout differs from the A layout only in the partitions it places.
-The B top's hold slack in the sign-off command's timing is +8.1 ps
-at 10 ps uncertainty.
+No level has a hold endpoint below zero at 10 ps before the ECO, and no pin
+is above 150 ps, so every change mends a transition above 147 ps, the limit
+less the ECO's margin of 2%. In the tracker 22 pins were above 147 ps, and
+the ECO added six buffers, resized three cells and swapped one. No cell
+moved. The bank and the top have no pin above 147 ps, so the ECO leaves
+them as routed, and the B top differs from the A top only in the partitions
+that it places. After the ECO the B levels keep +10.9 ps (bank), +8.7 ps
+(tracker) and +8.5 ps (top) of hold at 10 ps uncertainty in the layout
+flow's timing (Runs, run 27). In the sign-off command's timing of release
+1.2 the B top kept +8.1 ps (Runs, run 26).
 
 Because every bank is one master, the bank's counts hold for each of its four
 instances.
@@ -511,11 +512,12 @@ instances.
 ============
 
 The register files have a typical-only timing view, which serves every corner.
-The constraints derate it by 10% (Dunnart-BCE Specification, section 10.1), so
-its clock-to-output of 218 ps is timed as 240 ps and its setup and hold of 50
-ps as 55 ps. Every figure on a path into or out of a register file rests on
-that view and is an estimate. That holds for the partitions' Liberty arcs that
-pass through an array, and for the block's timing as well.
+The constraints derate the view's delays and its setup and hold checks by 10%
+(Dunnart-BCE Specification, section 10.1), so its clock-to-output of 218 ps is
+timed as 240 ps and its setup and hold of 50 ps as 55 ps. Every figure on a
+path into or out of a register file rests on that view and is an estimate.
+That holds for the partitions' Liberty arcs that pass through an array, and
+for the block's timing as well.
 
 The power of section 4.4 and the static drop of section 4.3 rest on the same
 views and on the fixed figures added for the arrays, and are estimates. The

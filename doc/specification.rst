@@ -48,27 +48,30 @@ Level    Module       Instances           Cells        Cells        Macros per i
                                           (planned)    (synthesis)
 =======  ===========  ==================  ===========  ===========  ======================  =========  =====================
 Top      dunnart_bce  1                   10,000       3,267        none                    M7         channels up to 12 um
-Bank     bce_bank     u_bank0 to u_bank3  30,300 each  26,630 each  4 x fakeregfile_128x64  M6         54%
-Tracker  bce_tracker  u_tracker           33,400       28,552       2 x fakeregfile_64x64   M5         52%
-Total                                     164,600      138,339      18 SRAMs
+Bank     bce_bank     u_bank0 to u_bank3  30,300 each  27,059 each  4 x fakeregfile_128x64  M6         54%
+Tracker  bce_tracker  u_tracker           33,400       28,298       2 x fakeregfile_64x64   M5         52%
+Total                                     164,600      139,801      18 SRAMs
 =======  ===========  ==================  ===========  ===========  ======================  =========  =====================
 
 The top's count at synthesis leaves out the partitions, whose routed views it
-reads. Synthesized counts are standard cells without the macros. The planned
+reads. Synthesized counts are standard cells without the macros, and those
+of release 1.3 come from its release build (Runs, run 27). The planned
 counts are cells as placed, meaning standard cells without fill, decap, taps
-and ties. Each is the level's synthesized count with the growth to the routed
-layout added as measured (section 2.4), rounded to the hundred, and is held
-within the tolerance of section 2.5. Utilization is standard cells, taps and
-macros over the core area of the partition on the routed layout, with fill
-and decap left out.
+and ties. They were set from each level's synthesized count and the growth
+measured on the routed layouts of the area-recovery RTL (Runs, run 25),
+rounded to the hundred, and every build is held to them within the
+tolerance of section 2.5. Utilization is standard cells, taps and macros
+over the core area of the partition on the routed layout, with fill and
+decap left out.
 
 The requirements estimated about 109,000 cells as placed, 20,000 in each
 bank, 19,000 in the tracker and 10,000 at the top. The top meets its share.
-The banks and the tracker miss theirs, and the whole is 51% over the
-estimate after the area recovery of section 12 (67% in release 1.1). A WCB
-entry costs 1,400 to 1,800 cells, most of it in the four lookup reads of
-every entry, the per-counter merge and the age order, and the tracker keeps
-its per-block state in flip-flops behind 128-way selects.
+The banks and the tracker miss theirs. The plan is 51% over the estimate
+after the area recovery of section 12 (67% in release 1.1), and the 171,057
+cells as placed of release 1.3 are 57% over it (Runs, run 27). A WCB entry
+costs about 1,350 cells at synthesis (section 2.3), most of it in the four
+lookup reads of every entry, the per-counter merge and the age order, and
+the tracker keeps its per-block state in flip-flops behind 128-way selects.
 
 The top holds the per-thread global history, the index hash, the lookup
 fan-out and result collection, the per-thread flush epochs of the lookup side,
@@ -113,7 +116,8 @@ and repair included (release 1.1 gave 0.1536 and 0.1703 um2, on netlists
 with more and smaller cells). The partitions are
 sized from the measured figures. Taps take another 0.33% of each core, so the
 core area is the routed cell and macro area divided by the utilization target
-less that share. The next table gives the core areas.
+less that share. The next table gives the core areas from which the outlines
+were frozen.
 
 =======  ===========  ============  ============  ============  ======  ============
 Level    Cells        Routed area   Routed cells  Macros        Target  Core area
@@ -122,6 +126,12 @@ Level    Cells        Routed area   Routed cells  Macros        Target  Core are
 Bank     26,630       0.1633 um2    4,348.7 um2   1,123.6 um2   54%     10,196 um2
 Tracker  28,552       0.1841 um2    5,256.4 um2   468.2 um2     52%     11,079 um2
 =======  ===========  ============  ============  ============  ======  ============
+
+The release 1.3 layouts stay within these cores (Runs, run 27). Their routed
+cells take 4,331.0 um2 in the bank and 5,206.8 um2 in the tracker, which is
+0.1601 and 0.1840 um2 per synthesized cell. At the targets they would need
+cores of 10,163 and 10,983 um2, against the frozen 10,202 and 11,117 um2 of
+section 2.2.
 
 2.2 Partition Outlines
 ----------------------
@@ -156,21 +166,20 @@ utilization of their routed layouts.
 ===========  ==================  ==================  ===========
 Partition    Core (um)           Outline (um)        Utilization
 ===========  ==================  ==================  ===========
-bce_bank     110.808 x 92.070    111.888 x 93.150    54.0%
-bce_tracker  120.744 x 92.070    121.824 x 93.150    51.8%
+bce_bank     110.808 x 92.070    111.888 x 93.150    53.9%
+bce_tracker  120.744 x 92.070    121.824 x 93.150    51.5%
 ===========  ==================  ==================  ===========
 
-These are the outlines of the area-recovery RTL, frozen with it, and the
-top is 578.880 x 116.910 um. The utilization figures come from its layouts
-(Runs, run 25), which release 1.2's A layouts repeat with the same GDS
-hashes (Runs, run 26). Release 1.1's outlines were 112.320 and 130.464 um
-wide, and its top 589.248 um. The next paragraph tells how the release 1.0 outlines
-came about. In release 1.0, the last RTL change before the freeze
+These are the outlines of the area-recovery RTL, frozen with it, and the top
+is 578.880 x 116.910 um. The utilization figures are those of the release 1.3
+layouts (Runs, run 27). Release 1.1's outlines were 112.320 and 130.464 um
+wide, and its top 589.248 um. The next paragraph tells how the release 1.0
+outlines came about. In release 1.0, the last RTL change before the freeze
 added 1,645 cells to the tracker, and only the tracker's width followed it, so
-the top became 5.04:1. The plan's estimate, from the planned counts at
-0.195 um2 per cell, was 110.16 x 86.40 um for a bank and 95.04 x 86.40 um for
-the tracker. With the first synthesized counts a height of 86.4 um would have
-made the top 7.9:1 (Runs, run 02), so the height was derived from the ratio
+the top became 5.04:1. The plan's estimate, from the planned counts at 0.195
+um2 per cell, was 110.16 x 86.40 um for a bank and 95.04 x 86.40 um for the
+tracker. With the first synthesized counts a height of 86.4 um would have made
+the top 7.9:1 (Runs, run 02), so the height was derived from the ratio
 instead.
 
 In a bank the two SRAM columns take 2 x 8.36 = 16.7 um of the width, and the
@@ -186,28 +195,29 @@ kept where it stands, with the libraries, cell restrictions and options of
 the flat synthesis (make units, which writes build/units/LEVEL.txt). Logic is
 then never shared across a module border, so the units add up to a little
 more or less than the flat netlist, and the make rule fails when they differ
-from it by more than 10%. The bank's units are given below.
+from it by more than 10%. The units of the release 1.3 RTL are given below
+(Runs, run 27), the bank's first.
 
 =====================================  ===========================================  ======  ==========
 Unit                                   Modules                                      Cells   Flip-flops
 =====================================  ===========================================  ======  ==========
-Lookup arbiter and input registers     bce_bank_arbiter, bce_bank_input             736     160
+Lookup arbiter and input registers     bce_bank_arbiter, bce_bank_input             727     160
 WCB storage                            bce_bank_wcb, flip-flops                     1,584   1,584
-WCB entry update and writeback read    bce_bank_wcb, logic                          14,895  0
-WCB merge of the four update ports     bce_bank_merge, bce_bank_alloc               1,143   136
-WCB forward to the four lookups        bce_bank_wcb_port, 4 instances               3,846   0
+WCB entry update and writeback read    bce_bank_wcb, logic                          15,071  0
+WCB merge of the four update ports     bce_bank_merge, bce_bank_alloc               1,148   136
+WCB forward to the four lookups        bce_bank_wcb_port, 4 instances               3,794   0
 WCB register clock gates               bce_clock_gate in bce_bank_wcb               32      0
-Age order                              bce_bank_age                                 425     136
-Fill and writeback control             bce_bank_fill, bce_bank_clear                2,073   73
-Vote                                   bce_bank_vote                                1,297   112
-Ring node with status                  bce_bank_ring, bce_bank_status,              1,229   336
+Age order                              bce_bank_age                                 545     136
+Fill and writeback control             bce_bank_fill, bce_bank_clear                2,053   73
+Vote                                   bce_bank_vote                                1,302   112
+Ring node with status                  bce_bank_ring, bce_bank_status,              1,228   336
                                        bce_bank_cfg_reg, bce_cfg_xfer
 Array clock gates                      bce_sram_128x64                              12      0
-Bank level                             bce_bank                                     311     2
-Units                                                                               27,583  2,539
-Flat netlist                                                                        26,630
-Added by the layout (section 2.4)                                                   3,644
-As placed                                                                           30,274
+Bank level                             bce_bank                                     307     2
+Units                                                                               27,803  2,539
+Flat netlist                                                                        27,059
+Added by the layout (section 2.4)                                                   4,703
+As placed                                                                           31,762
 Planned                                                                             30,300
 =====================================  ===========================================  ======  ==========
 
@@ -216,7 +226,7 @@ every entry, the tag compare of the update ports, the writeback read and the
 adders that apply a forwarded update to a lookup. Its flip-flops are given as
 storage and the rest as entry update, so the forward row holds the four
 lookup reads of every entry without those adders. The WCB rows add up to
-21,500 cells, 1,344 for each of its 16 entries (22,542 and 1,409 in release
+21,629 cells, 1,352 for each of its 16 entries (22,542 and 1,409 in release
 1.1). Modules below a unit's own (bce_bank_prefix, bce_bank_oldest,
 bce_ring_node, bce_sync2 and bce_clock_gate) count with the unit that
 contains them, but for the WCB's own clock gates, which are a row of their
@@ -229,28 +239,28 @@ block is decided in bce_tracker_blocks and counts with the per-block state.
 =====================================  ===========================================  ======  ==========
 Unit                                   Modules                                      Cells   Flip-flops
 =====================================  ===========================================  ======  ==========
-Per-block state                        bce_tracker_blocks, bce_tracker_branches,    15,010  2,216
+Per-block state                        bce_tracker_blocks, bce_tracker_branches,    15,233  2,216
                                        bce_tracker_resolve
-Record and payload write               bce_tracker_record                           1,206   164
-Checkpoints                            bce_tracker_checkpoint                       6,464   2,323
-Flush and squash select                bce_tracker_flush                            1,439   151
-Retire queue and training source       bce_tracker_retire                           1,276   171
-Counts                                 bce_tracker_count                            3,758   356
-Priority and throttle                  bce_tracker_priority                         581     46
-Ring node                              bce_tracker_ring, bce_cfg_xfer               1,034   288
+Record and payload write               bce_tracker_record                           1,162   164
+Checkpoints                            bce_tracker_checkpoint                       6,467   2,323
+Flush and squash select                bce_tracker_flush                            1,394   151
+Retire queue and training source       bce_tracker_retire                           1,242   171
+Counts                                 bce_tracker_count                            3,902   356
+Priority and throttle                  bce_tracker_priority                         591     46
+Ring node                              bce_tracker_ring, bce_cfg_xfer               1,035   288
 Array clock gates                      bce_sram_64x64                               6       0
-Tracker level                          bce_tracker                                  19      3
-Units                                                                               30,793  5,718
-Flat netlist                                                                        28,552
-Added by the layout (section 2.4)                                                   4,833
-As placed                                                                           33,385
+Tracker level                          bce_tracker                                  15      3
+Units                                                                               31,047  5,718
+Flat netlist                                                                        28,298
+Added by the layout (section 2.4)                                                   5,780
+As placed                                                                           34,078
 Planned                                                                             33,400
 =====================================  ===========================================  ======  ==========
 
-The tracker's units add up to 2,241 cells (7.9%) more than its flat
-netlist. Its per-block modules pass vectors of 128 and 256 bits to each
-other, and the flat synthesis can merge the logic on both sides of those
-borders.
+The tracker's units add up to 2,749 cells (9.7%) more than its flat
+netlist, close to the 10% at which the make rule fails. Its per-block
+modules pass vectors of 128 and 256 bits to each other, and the flat
+synthesis can merge the logic on both sides of those borders.
 
 The top's units are given below. Most of the top's cells as placed are added
 by the layout, on the long wires between the partitions and the ports.
@@ -258,17 +268,17 @@ by the layout, on the long wires between the partitions and the ports.
 =====================================  ===========================================  ======  ==========
 Unit                                   Modules                                      Cells   Flip-flops
 =====================================  ===========================================  ======  ==========
-History and hash                       bce_top_hash                                 1,075   251
-Fan-out and result collection          bce_top_input, bce_top_result,               1,907   895
+History and hash                       bce_top_hash                                 1,079   251
+Fan-out and result collection          bce_top_input, bce_top_result,               1,900   895
                                        bce_top_train, bce_top_ready
 East registers                         bce_top_east                                 150     71
-Ring node                              bce_top_ring                                 179     44
+Ring node                              bce_top_ring                                 180     44
 Resets                                 bce_top_reset                                18      6
 Top level                              dunnart_bce                                  4       0
-Units                                                                               3,333   1,267
+Units                                                                               3,331   1,267
 Flat netlist                                                                        3,267
-Added by the layout (section 2.4)                                                   6,723
-As placed                                                                           9,990
+Added by the layout (section 2.4)                                                   6,664
+As placed                                                                           9,931
 Planned                                                                             10,000
 =====================================  ===========================================  ======  ==========
 
@@ -280,37 +290,37 @@ and clock gates are known by their masters, and the cells that the layout
 adds by the names that its steps give them. Every flip-flop but the four of
 the reset synchronizers is swapped for its scan twin (SDFH), which adds no
 cell. The partitions grow mostly by slew repair of the nets that reach every
-WCB entry or every tracked block, and the top by slew repair on its long
-wires. The table below gives the counts on the routed layouts of the
-area-recovery RTL (Runs, run 25).
+WCB entry or every tracked block and by setup repair, and the top by slew
+repair on its long wires. The table below gives the counts on the routed
+layouts of release 1.3 (Runs, run 27).
 
 ===================================  ========  ========  ========
 Kind                                 Bank      Tracker   Top
 ===================================  ========  ========  ========
-Synthesized standard cells           26,630    28,552    3,267
+Synthesized standard cells           27,059    28,298    3,267
 Scan flip-flops (SDFH)               2,539     5,718     1,263
 Other flip-flops                     0         0         4
 Clock gates                          45        132       0
-Other synthesized cells              23,971    22,251    1,994
-Synthesized cells removed by repair  75        451       6
+Other synthesized cells              24,169    22,206    1,996
+Synthesized cells removed by repair  306       242       4
 Scan port registers                  0         0         44
-Clock tree buffers                   205       693       115
-Port buffers                         211       377       264
-Hold buffers                         355       1,463     1,086
-Slew and length repair buffers       2,877     2,254     3,489
-Setup repair buffers                 0         0         1,729
-Remapped gates                       71        497       2
-As placed                            30,274    33,385    9,990
-Growth from synthesis                13.7%     16.9%     205.8%
+Clock tree buffers                   214       755       149
+Port buffers                         211       377       266
+Hold buffers                         444       1,680     867
+Slew and length repair buffers       2,414     2,005     3,593
+Setup repair buffers                 1,527     1,007     1,749
+Remapped gates                       199       198       0
+As placed                            31,762    34,078    9,931
+Growth from synthesis                17.4%     20.4%     204.0%
 ===================================  ========  ========  ========
 
-In release 1.1 the partitions' 4,290 and 4,783 buffers of the placer's own
-early repairs were counted as setup repair, by their names. They were slew
-repair, and the partitions no longer keep them (Runs, run 23). The tracker's
-hold buffers grew from 570 to 1,463 with its 128 clock gates: at FF the
-gated flip-flops are clocked about 28 ps before the others, because the
-tree is balanced at SS, so paths from them and the inputs timed from the
-mean arrival need more delay.
+Setup repair buffers are those that the timing repair inserts for setup
+slack. The buffers of the placer's own early repairs are slew repair and are
+counted as such (Runs, run 23). The tracker needs the most hold buffers of
+the partitions, 1,680, because of its 128 clock gates. At FF the gated
+flip-flops are clocked about 28 ps before the others, because the tree is
+balanced at SS, so paths from them and the inputs timed from the mean
+arrival need more delay.
 
 2.5 Cell Count Tolerance
 ------------------------
@@ -324,8 +334,11 @@ as the build order allowed, which the build no longer does. The B-stepping
 ECO may add up to 4% of each level's instances (section 11.1), and the
 planned counts are rounded to the hundred, which is 1% of the smallest level.
 The tolerance is the sum of the two. A growth beyond it fails the check, such
-as two more WCB entries in the bank (about 3,300 cells, 11%) or the
-tracker's repair buffers doubled (7%).
+as two more WCB entries in the bank (about 3,200 cells, 10%, at 1,352 cells
+an entry and the bank's growth of 17.4%) or the tracker's slew and setup
+repair buffers doubled (3,012 cells, 9%). The release 1.3 layouts stand at
++4.8% in the bank, +2.0% in the tracker, -0.7% at the top and +3.9% in all
+(Runs, run 27), so the bank lies 53 cells inside the bound.
 
 3 Clocks, Resets and Modes
 ==========================
@@ -929,15 +942,15 @@ partition outlines of section 2.2.
    width   = 4 x 111.888 + 121.824 + 4 x 2.16 + 2 x 0.432  = 578.880 um
    height  = 93.150 + 2 x 11.88                            = 116.910 um
 
-The frozen outline is 578.880 x 116.910 um (4.95:1). Its core is
-578.016 x 116.370 um, inset 0.432 um at the east and west ends and one row
-(0.27 um) at the north and south edges. Each strip is 11.88 um from the
-partitions to the die edge and each channel is 2.16 um, both within the limit
-of 12 um for top channels. One empty row at the die edge keeps the pins of the
-north and south edges clear of the outer rail's vias. The channels hold no
-rows and so no cells. The top's 1,205 um2 of routed cells take 8.8% of the
-strips' 13,754 um2, because the strip height is set by the horizontal tracks
-it needs, not by cell area. The plan's estimate was about 548 x 107 um, with
+The frozen outline is 578.880 x 116.910 um (4.95:1). Its core is 578.016 x
+116.370 um, inset 0.432 um at the east and west ends and one row (0.27 um) at
+the north and south edges. Each strip is 11.88 um from the partitions to the
+die edge and each channel is 2.16 um, both within the limit of 12 um for top
+channels. One empty row at the die edge keeps the pins of the north and south
+edges clear of the outer rail's vias. The channels hold no rows and so no
+cells. The top's 1,211 um2 of routed cells take 8.8% of the strips' 13,754 um2
+(Runs, run 27), because the strip height is set by the horizontal tracks it
+needs, not by cell area. The plan's estimate was about 548 x 107 um, with
 strips of 10.3 um and channels of 2 um.
 
 The tracker stands at the centre so that its payload bus is local and the
@@ -1013,17 +1026,20 @@ The clk tree of the top starts at the clk pin at the centre of the north edge
 and runs trunks along both strips. Each partition builds its own tree from a
 clk pin at the centre of its north edge. The top delivers clk to each
 partition pin early by that partition's insertion delay, so that the skew
-between top and partition registers, timed flat, stays within 50 ps.
+between top and partition registers, timed flat, stays within 50 ps. The
+release 1.3 layouts give at most 29.1 ps at any one partition and 36.9 ps
+over all five (Runs, run 27).
 
 The SRAM clock pins are taken from the register tree through the wrapper's
 clock gates. Hold into the SRAM inputs needs about 50 ps (55 ps after the
-derate of section 10.1), and about two hold buffers per SRAM input are budgeted.
+derate of section 10.1), and about two hold buffers per SRAM input are
+budgeted.
 A bank has 4 x 80 switching inputs and so needs about 640 buffers, or 47 um2 at
 0.073 um2 each, which is 1.2% of its cell area. The tracker needs about 312,
 or 0.6%. Both stay well inside the 10% share of cell area allowed for hold
-buffers. The routed layouts stay well inside it, the top included, where each
-input register needs hold against a minimum input delay of 0 (Runs,
-run 08).
+buffers. The routed layouts of release 1.3 stay well inside it, with 0.92%
+in the bank, 2.64% in the tracker and 5.99% at the top, where each input
+register needs hold against a minimum input delay of 0 (Runs, run 27).
 
 The ring_clk tree is small and runs from the west edge.
 
@@ -1070,11 +1086,12 @@ views and are estimates.
 
 Setup is timed at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and hold
 at SS and FF. Uncertainty is 30 ps for setup and 5 ps for hold. The SRAM
-timing comes from a typical-only view, which is derated by 10%, so the
-figures on SRAM paths are estimates. The view's clock-to-output of 218 ps
-becomes 240 ps, and its setup and hold of 50 ps become 55 ps. The SRAM read
-cycle (n+3 to n+4) therefore keeps about 1071.4 - 30 - 240 = 801 ps for the
-counter select, the WCB forward, the compares and the vote.
+timing comes from a typical-only view, so the figures on SRAM paths are
+estimates. The constraints derate the view's delays and its setup and hold
+checks by 10%. Its clock-to-output of 218 ps is timed as 240 ps, and its
+setup and hold of 50 ps as 55 ps. The SRAM read cycle (n+3 to n+4) therefore
+keeps about 1071.4 - 30 - 240 = 801 ps for the counter select, the WCB
+forward, the compares and the vote.
 
 10.2 Port Budgets
 -----------------
@@ -1161,36 +1178,44 @@ adds.
 
 The A-stepping database is closed with the margin that the ECO needs to stay
 within 4% of each partition's instances. That margin is sized from the
-B-stepping violations counted on the routed database (make bstep-count, run
-18), as the next table gives.
+B-stepping violations counted on the routed database (make bstep-count), as
+the next table gives for the A layouts of release 1.3 (Runs, run 27).
 
 ===========  =========  ================  ===================  ===========
 Level        Budget     Hold below 0 at   Pins above 150 ps    Worst hold
              (4%)       10 ps, SS and FF  (SS, FF)             at 5 ps, FF
 ===========  =========  ================  ===================  ===========
-bce_bank     1,340      0                 7, 0                 15.3 ps
-bce_tracker  1,563      0                 13, 0                14.2 ps
-dunnart_bce  379        0                 0, 0                 6.0 ps
+bce_bank     1,281      0                 0, 0                 15.9 ps
+bce_tracker  1,370      0                 0, 0                 13.7 ps
+dunnart_bce  397        0                 0, 0                 13.1 ps
 ===========  =========  ================  ===================  ===========
 
 Raising the hold uncertainty from 5 to 10 ps lowered every worst hold slack
 by exactly 5 ps, so a level whose worst hold slack at 5 ps uncertainty is at
 least 5 ps needs no hold buffer at B-stepping. The A-stepping closure keeps
 that margin of 5 ps at every corner. The flow repairs hold with a margin of
-15 ps in the partitions and 10 ps at the top, which covers it. The
-transition fixes then need at most 13 changes in the tracker, about 1% of
-its budget.
+15 ps in the partitions and 10 ps at the top, which covers it. No pin is
+above 150 ps, so the ECO needs only the few changes of its 2% transition
+margin, below.
 
 The ECO stage (make eco-LEVEL) repairs only the rules that a level misses,
 with no hold margin, so that a level that meets a rule is left as it
 stands. It counts and repairs transitions against the limit less 2%
 (147 ps), because the sign-off command's extraction read 150.1 ps on a bank
 pin that the flow's own extraction had at 149.7 ps (Runs, run 26); the
-check at the end of the stage holds the limit itself. In release 1.2 it
-added three buffers, resized one cell and swapped two in the bank, added
-ten buffers, resized six cells and swapped one in the tracker, and changed
-nothing in the top (Runs, run 26). The top meets the B hold rule by 8.1
-ps in the sign-off command's timing.
+check at the end of the stage holds the limit itself. In release 1.3 it
+found no hold endpoint below zero at any level and 22 pins above 147 ps in
+the tracker, none in the bank or the top. It added six buffers, resized
+three cells and swapped one in the tracker, 10 of its 34,260 instances
+(0.7% of its budget), and changed nothing in the bank and the top (Runs,
+run 27). After the ECO the bank, the tracker and the top keep 10.9, 8.7 and
+8.5 ps of hold at 10 ps uncertainty in the flow's own timing, and 10.5,
+4.9 and 9.1 ps in the sign-off command's (Runs, run 27).
+
+On the B layouts the B-stepping count passes only when no hold endpoint is
+below zero at 10 ps and no pin is above 150 ps, because the ECO has already
+been applied there. Its failing case (make bstep-count-b-bad) holds the B
+layouts to a transition limit of 60 ps with no repair allowed.
 
 12 Area Recovery
 ================

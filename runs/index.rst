@@ -65,14 +65,22 @@ eco-4      25      dunnart_bce  ECO         +145.2    0         +9.9   n/a      
 eco-5      26      bce_bank     ECO         +11.9     0         +8.4   n/a       0    4,353.6    30,277
 eco-5      26      bce_tracker  ECO         +23.1     0         +7.6   n/a       0    5,254.0    33,395
 eco-5      26      dunnart_bce  ECO         +145.2    0         +9.9   n/a       0    1,205.2    9,990
+wcb-20     27      bce_bank     GDS         +34.9     0         +14.7  8,762     0    5,414.3    39,965
+make-9     27      bce_bank     GDS         +31.9     0         +15.9  3,407     0    4,331.0    31,762
+make-9     27      bce_tracker  GDS         +31.4     0         +13.7  4,052     0    5,206.8    34,078
+make-9     27      dunnart_bce  GDS         +124.3    0         +13.5  162       0    1,210.8    9,931
+eco-6      27      bce_bank     ECO         +31.9     0         +10.9  n/a       0    4,331.0    31,762
+eco-6      27      bce_tracker  ECO         +31.5     0         +8.7   n/a       0    5,207.2    34,084
+eco-6      27      dunnart_bce  ECO         +124.3    0         +8.5   n/a       0    1,210.8    9,931
 =========  ======  ===========  ==========  ========  ========  =====  ========  ===  =========  =======
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
-bank. Cells are counted without fill, decap, taps and ties.
+bank. wcb-20 is the trial bank with 20 write-buffer entries that run 27
+set aside. Cells are counted without fill, decap, taps and ties.
 
 From make-5 on, overflow is the total of the router's final congestion
-report. The ECO rows (eco-1 with a hold margin of 5 ps, eco-2 to eco-5 with none, eco-5
-with a transition margin of 2%) are
+report. The ECO rows (eco-1 with a hold margin of 5 ps, eco-2 to eco-6 with none, eco-5
+and eco-6 with a transition margin of 2%) are
 timed with the B constraints, at 10 ps hold uncertainty, and a level that
 the ECO left unrouted has no overflow figure. The whole runs of the sign-off command are in signoff.csv (written
 by its --record option) and in run 09 and run 11.

@@ -209,28 +209,30 @@ from its constraints without ``set_driving_cell``.
 =========
 
 The figures below come from the routed and extracted layout of each level of
-the area-recovery RTL (Runs, run 25). Setup is the worst over SS and FF,
-hold the worst over both, both from the layout flow's own timing at 5 ps of
-hold uncertainty. Paths into and out of the SRAMs rest on their typical-only
-views and are estimates. Release 1.1's figures are given beside them.
+release 1.3 (Runs, run 27). Setup is the worst over SS and FF, hold the
+worst over both, both from the layout flow's own timing at 5 ps of hold
+uncertainty. Paths into and out of the SRAMs rest on their typical-only
+views and are estimates. Release 1.2's figures are given beside them.
 
 ===================  ==================  =====================  =================
-Figure               Bank (release 1.1)  Tracker (release 1.1)  Top (release 1.1)
+Figure               Bank (release 1.2)  Tracker (release 1.2)  Top (release 1.2)
 ===================  ==================  =====================  =================
-Cells                30,274 (33,239)     33,385 (38,898)        9,990 (9,476)
-Cell area (um2)      4,353.3 (4,377.4)   5,253.5 (5,588.8)      1,205.2 (1,181.3)
-Utilization          54.0% (54.1%)       51.8% (51.2%)          partitions
-Setup WNS (ps)       +11.8 (+42.7)       +23.1 (+36.6)          +145.2 (+128.7)
+Cells                31,762 (30,274)     34,078 (33,385)        9,931 (9,990)
+Cell area (um2)      4,331.0 (4,353.3)   5,206.8 (5,253.5)      1,210.8 (1,205.2)
+Utilization          53.8% (54.0%)       51.4% (51.8%)          partitions
+Setup WNS (ps)       +31.9 (+11.8)       +31.4 (+23.1)          +124.3 (+145.2)
 Setup TNS (ps)       0 (0)               0 (0)                  0 (0)
-Worst hold (ps)      +13.4 (+14.8)       +12.6 (+5.3)           +14.9 (+12.1)
-Hold buffer area     0.77% (0.65%)       2.32% (0.87%)          7.82% (6.46%)
-SLVT share of cells  0.45% (0.35%)       0.30% (0.28%)          0.0% (0.0%)
+Worst hold (ps)      +15.9 (+13.4)       +13.7 (+12.6)          +13.5 (+14.9)
+Hold buffer area     0.92% (0.77%)       2.64% (2.32%)          5.99% (7.82%)
+SLVT share of cells  0.50% (0.45%)       0.36% (0.30%)          0.0% (0.0%)
 Router violations    0 (0)               0 (0)                  0 (0)
 ===================  ==================  =====================  =================
 
-The bank's worst setup path runs from a gated WCB tag, whose clock comes
-through its gate, to the fill control. The tracker's hold buffers rose with
-its 128 clock gates, whose flip-flops are clocked about 28 ps early at FF
-(Dunnart-BCE Specification, section 2.4). The clock latency of each level at
-its clock pins is given in the Dunnart-BCE Integration Datasheet, section
-5.2, and sign-off's figures for the same layouts are in run 25.
+The register files' setup and hold checks take the 10% derate of their
+typical-only views, and the partitions' repair adds 1,527 setup buffers in
+the bank and 1,007 in the tracker, where release 1.2's added none (Runs,
+run 27). The tracker's hold buffers rose
+with its 128 clock gates, whose flip-flops are clocked about 28 ps early at
+FF (Dunnart-BCE Specification, section 2.4). The clock latency of each
+level at its clock pins is given in the Dunnart-BCE Integration Datasheet,
+section 5.2, and sign-off's figures for the same layouts are in run 27.
