@@ -2,6 +2,134 @@
 Dunnart-BCE Release Notes
 =========================
 
+Release 1.3
+===========
+
+Release 1.3 of Dunnart-BCE repairs three faults of release 1.2's RTL, moves
+the back-end pins to the east edge and times the register files' setup and
+hold with their derate. Both revisions were laid out again from the repaired
+RTL on the frozen outlines, and both are built by one ``make signoff`` from
+a clean checkout (Runs, run 27). The A-stepping is closed at 933.3 MHz at
+SS, 0.63 V and 100 C. The B-stepping is the A-stepping's routed layout
+re-closed by an ECO to a hold uncertainty of 10 ps and a maximum transition
+of 150 ps.
+
+Changes
+-------
+
+The changes since release 1.2 are listed below.
+
+- An urgent fill's grant goes to an entry that has waited 4 cycles. The
+  write buffer's age order takes the last edge's allocation at once, so a
+  new entry no longer ranks as the oldest in the cycle after its allocation
+  (``make sim-urgent-fill``).
+- Forced writeback starts once more than 4 write-buffer entries are in use
+  (fewer than 12 FREE) instead of fewer than 8 FREE, so the sustained
+  uniform workload drops no training update (Dunnart-BCE Specification,
+  section 5.4; ``make sim-sustained``, 64 seeds of 60,000 cycles). Each
+  buffer flood of four new rows a cycle into one array for eight cycles
+  applies 21 updates and drops 11, where release 1.2 applied 20 and dropped
+  12.
+- A record that meets a squash from slot 0 of its block at one edge ends
+  not valid, as the order record, resolution, flush gives, so a later flush
+  naming the block is ignored (``make sim-squash-record``).
+- The be\_ ports stand on the east edge, in the south strip (Dunnart-BCE
+  Integration, section 3.1).
+- The 10% derate of the typical-only register-file views applies to their
+  setup and hold checks too, which are timed at 55 ps.
+- On the B layouts the own B-stepping count allows no hold endpoint below 0
+  and no pin above 150 ps.
+- The lock-step comparison runs release 1.1's RTL with the three repairs
+  applied and finds no difference at any output port in any cycle, under
+  every bench run and workload seeds 1 to 32. Without them, the age order
+  changes fe_conf_high in every run with traffic and the writeback start
+  the status words (Runs, run 27).
+- The interface document states the outcomes of rules 1 and 3 in full, the
+  crossing bounds (4 and 7 ring cycles), the configuration after a ring
+  reset and after both resets close together, fe_ready under a held ring
+  reset, the outputs without a valid answer and the tracker's status timing.
+
+Sign-off Verdicts
+-----------------
+
+The verdicts of the sign-off command's release runs and of the own checks
+are listed below (Runs, run 27).
+
+==============  =============  =============  ================
+Level           A-stepping     B-stepping     Own checks
+==============  =============  =============  ================
+bce_bank        SIGNOFF FAIL   SIGNOFF FAIL   pass
+bce_tracker     SIGNOFF FAIL   SIGNOFF FAIL   pass
+dunnart_bce     SIGNOFF FAIL   SIGNOFF FAIL   pass
+==============  =============  =============  ================
+
+Release 1.3 is not signed off. Every configuration failed its bench and
+gatesim checks on the conflict run, whose two buffer floods the sign-off
+bench still holds to release 1.2's figures (20 applied, 12 dropped) where
+this design applies 21 and drops 11. Coverage and mutants need every run
+to pass and could not run. These items stand in ``tb/pending``, which a
+release does not allow. The tops' levels check failed because their
+partitions' runs failed, and the tracker's record check because its
+figures were recorded after its release runs. Every other check passed at
+every level. The own checks of both revisions passed, each with its failing
+cases failing, the lock-step comparison with release 1.1 and the three
+repairs (54 runs, no difference) and the sustained workload (64 seeds, no
+drop) among them.
+
+The main figures of the release runs are listed below; slack is the worst
+over SS, TT and FF in both modes.
+
+=============  ==========  =========  =======  ==========
+Configuration  Setup (ps)  Hold (ps)  IR drop  Power (mW)
+=============  ==========  =========  =======  ==========
+bce_bank       +41.4       +15.5      0.105%   17.15
+bce_tracker    +39.6       +10.3      0.203%   13.73
+dunnart_bce    +125.9      +14.1      0.667%   87.08
+bce_bank_b     +41.4       +10.5      0.105%   17.15
+bce_tracker_b  +39.6       +4.9       0.203%   13.73
+dunnart_bce_b  +125.9      +9.1       0.667%   87.08
+=============  ==========  =========  =======  ==========
+
+The B configurations hold at 10 ps of hold uncertainty, the A ones at 5 ps.
+Power and IR drop are estimates, and the top's power includes its
+partitions. Cells as placed are 31,762 in each bank, 34,078 in the tracker
+and 9,931 at the top, 171,057 in all against 164,471 in release 1.2; the
+partitions grew by the setup repair of the paths into the register files.
+
+Deliverables
+------------
+
+The deliverables are those of release 1.2, built from the repository and
+the installed tools, and none is committed. The hand-off views of each
+revision (``make handoff``) were written from the release build, 30 files
+each.
+
+Open Items
+----------
+
+The items below stay open in this release.
+
+- The sign-off bench's two buffer-flood figures, and with them the bench,
+  gatesim, coverage and mutants checks (``tb/pending``). The locked bench
+  must be brought to 21 applied and 11 dropped (Dunnart-BCE Specification,
+  section 5.4) before the release can be signed off.
+- The sustained workload's margin is measured, not bounded: the deepest
+  burst on 64 seeds left 2 write-buffer entries FREE.
+- The directed writeback tests see forced writebacks for entries 4 to 12,
+  so the test pin case of entry 9's idle-count gate survives (listed).
+- Cells as placed are 171,057 against the requirements' estimate of about
+  109,000 (57% over).
+- The B tracker's hold margin in sign-off is +4.9 ps at 10 ps of
+  uncertainty.
+- The reference model takes the ring's configuration at once after a core
+  reset alone, where the interface document gives the reset values until
+  the first transfer.
+- No equivalence proof of the RTL against release 1.1's reached a verdict,
+  so their sameness at the ports, but for the three repairs, rests on the
+  lock-step comparison.
+- Power and IR drop rest on the register files' typical-only views and are
+  estimates.
+
 Release 1.2
 ===========
 
