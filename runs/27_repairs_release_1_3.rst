@@ -275,9 +275,23 @@ setup repair buffers on the paths into the register files, whose setup is
 now timed at 55 ps. The B tracker's hold fell from +8.8 to +4.9 ps at
 10 ps of uncertainty.
 
+After the release the four partitions were run again on the same layouts
+without ``--release`` (``signoff run signoff/CONFIG.toml -j 3``, from 03:08
+to 04:19, at commit b541682 with the recorded figures), each into its own
+folder. All four ended SIGNOFF OPEN, with bench, coverage, mutants and
+gatesim open on the rows of ``tb/pending`` and every other check passing,
+the record check included::
+
+    SIGNOFF OPEN bce_tracker (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The tops were not run again this way.
+
 The test command (``.ci/run`` from a clean clone of commit cd3677d, with an
 empty HOME and the environment holding only PATH) passed 32 of 32 checks in
 17 min 44 s, while the tops' release runs ran beside it::
 
     32 passed, 0 failed
     ci exit 0 after 1064 s
+
+It passed again at commit b541682, on a machine otherwise idle, in 13 min
+50 s (32 of 32).

@@ -43,6 +43,10 @@ could not run. A release allows no open item, so the locked bench must be
 brought to the new figures before release 1.3 can be signed off. Every
 other check passed at every level, and both sets of own checks passed.
 
+Run again without `--release` on the same layouts, the four partitions end
+SIGNOFF OPEN, with only the `tb/pending` items open and their record checks
+passing; the tops were not run again (run 27).
+
 Release 1.2 (commit cdc2b47) remains the last signed-off release (run 26).
 
 | Level | Estimate | Release 1.2 | Release 1.3 | Change |
