@@ -12,7 +12,7 @@ SQUASH_RECORD_TIMEOUT ?= 300
 
 # Poppy's Verilator interface, as in lockstep.mk. SQUASH_RECORD_COMPILE set
 # to a verilator command line builds the same bench in Verilator.
-SQUASH_RECORD_COMPILE ?= $(POPPY) verilate --binary --timing -j 4 -Wno-fatal --top-module $(SQUASH_RECORD_TOP)
+SQUASH_RECORD_COMPILE ?= $(POPPY) verilate --binary --timing -j 4 -Wno-fatal --top-module $(SQUASH_RECORD_TOP) -Itests
 
 # Release 1.2 must fail every test with its own text
 squash_record_text_given     := fe_throttle\[1\] in cycle 46: seen 0, expected 1
@@ -40,7 +40,8 @@ $(SQUASH_RECORD_BUILD)/release/rtl/.copied:
 
 # Arguments: build folder
 define squash_record_bench
-$(1)/V$(SQUASH_RECORD_TOP): $(1)/rtl/.copied models $(wildcard models/*.v) tests/squash_record_tb.sv $(ICG_MODEL)
+$(1)/V$(SQUASH_RECORD_TOP): $(1)/rtl/.copied models $(wildcard models/*.v) tests/squash_record_tb.sv \
+                             tests/bce_top_harness.svh $(ICG_MODEL)
 	printf '%s\n' $(1)/rtl/*.v $(wildcard models/*.v) $(ICG_MODEL) tests/squash_record_tb.sv > $(1)/files.f
 	$(SQUASH_RECORD_COMPILE) -Mdir $(1) -f $(1)/files.f > $(1)/build.log 2>&1 || { tail -n 40 $(1)/build.log; exit 1; }
 endef

@@ -12,7 +12,7 @@ URGENT_FILL_TIMEOUT ?= 300
 # Poppy's Verilator interface builds the bench in seconds, as for the
 # lock-step runs. URGENT_FILL_COMPILE='$(VERILATOR) --binary --timing ...'
 # builds the same bench in Verilator.
-URGENT_FILL_COMPILE = $(POPPY) verilate --binary --timing -j 4 -Wno-fatal --top-module $(URGENT_FILL_TOP)
+URGENT_FILL_COMPILE = $(POPPY) verilate --binary --timing -j 4 -Wno-fatal --top-module $(URGENT_FILL_TOP) -Itests
 
 # Release 1.2 grants the urgent fill of cycle 5 to R1, allocated in cycle 4
 URGENT_FILL_BAD_TEXT := R1 won in cycle 5, allocated in cycle 4
@@ -30,7 +30,8 @@ $(1)/files.f: urgent-fill-list $(3)
 	printf '%s\n' $(2)/*.v $(wildcard models/*.v) $(ICG_MODEL) tests/urgent_fill_tb.sv > $$@.new
 	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-$(1)/V$(URGENT_FILL_TOP): $(1)/files.f $(3) $(wildcard models/*.v) tests/urgent_fill_tb.sv $(ICG_MODEL)
+$(1)/V$(URGENT_FILL_TOP): $(1)/files.f $(3) $(wildcard models/*.v) tests/urgent_fill_tb.sv tests/bce_top_harness.svh \
+                          $(ICG_MODEL)
 	$(URGENT_FILL_COMPILE) -Mdir $(1) -f $(1)/files.f > $(1)/build.log 2>&1 || { tail -n 40 $(1)/build.log; exit 1; }
 endef
 
