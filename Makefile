@@ -162,9 +162,9 @@ OWN_CHECKS_B := checks-flat-b bstep-count-b-bad layout-figures-b scan-shift-b ec
 
 # A conflict run whose errors include one that is not a listed miss
 .PHONY: bench-verdict-bad
-bench-verdict-bad: scripts/bench_verdict.py tests/cases/bench/unlisted_error.log
+bench-verdict-bad: scripts/bench_verdict.py tests/cases/bench/unlisted_error.log tests/cases/bench/case_misses.txt
 	@mkdir -p build
-	! python3 scripts/bench_verdict.py --misses $(BENCH_MISSES) --run conflict \
+	! python3 scripts/bench_verdict.py --misses tests/cases/bench/case_misses.txt --run conflict \
 	    tests/cases/bench/unlisted_error.log > build/bench_verdict_bad.txt
 	cat build/bench_verdict_bad.txt
 	grep -q '^BENCH FAIL 5 errors, 1 not listed, 0 listed but not seen$$' build/bench_verdict_bad.txt

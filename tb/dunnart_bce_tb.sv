@@ -3015,10 +3015,11 @@ module dunnart_bce_tb;
   endfunction
 
   // Four resets a cycle into new rows of array 0 of bank 0 for eight cycles,
-  // on counters that are zero. From an empty buffer the first four cycles
-  // take all sixteen entries. From then on one fill and one forced writeback
-  // a cycle free one entry, so each later cycle applies one update and drops
-  // three.
+  // on counters that are zero. From an empty buffer the first two cycles
+  // take eight entries. Forced writeback, which needs more than four entries
+  // in use, starts in the third cycle, and from then on one fill and one
+  // writeback a cycle free one entry, so the third and fourth cycles apply
+  // four updates each, the fifth two and the last three one each.
   task automatic flood_array_zero(string where);
     bit [14:0]      indices [$];
     int             ids [$];
@@ -3037,7 +3038,7 @@ module dunnart_bce_tb;
     bank_counts(start);
     retire_and_look_up(ids, none, retire_edge);
     bank_counts(finish);
-    expect_counts(where, start, finish, 0, 0, 20, 12);
+    expect_counts(where, start, finish, 0, 0, 21, 11);
     expected_updates_dropped[0] += int'(16'(finish[3] - start[3]));
   endtask
 
@@ -3124,10 +3125,10 @@ module dunnart_bce_tb;
     drain();
 
     // flood after eight allocations. Eight rows of arrays 1 and 2 in two cycles
-    // take entries 0 to 3 and 12 to 15 with eight left free, so they leave only
-    // by their idle time. An entry held longer leaves the flood one entry short
-    // at first, and the first forced writeback then frees it a cycle early, so
-    // the flood drops one update less.
+    // take entries 0 to 3 and 12 to 15. Forced writeback frees four of them and
+    // the other four leave by their idle time. An entry held longer starts the
+    // flood's forced writeback a cycle early, which frees it too, so the flood
+    // drops one update less.
     indices.delete();
     for (int a = 1; a <= 2; a++) begin
       for (int j = 0; j < 4; j++) indices.push_back(make_index(0, a, 112 + j, 5));
@@ -3179,8 +3180,8 @@ module dunnart_bce_tb;
     bank_counts(finish);
     expect_counts("buffer: after the fills", start, finish, 0, 0, 0, 0);
 
-    // The probes' retirements take four entries, so the buffer empties again
-    // without falling below eight free entries.
+    // The probes' retirements take four entries, too few for forced
+    // writeback, so the buffer empties again by their idle time.
     drain();
 
     // flood after sixteen allocations
@@ -3371,9 +3372,9 @@ module dunnart_bce_tb;
     cycles(idle + 14);
   endtask
 
-  // Eight new rows in two cycles leave eight entries free. An entry that
-  // never left makes it seven, and the writeback for room that follows
-  // empties it, being the oldest of its array. Without this a stuck entry
+  // Eight new rows in two cycles put more than four entries in use, and the
+  // forced writeback that follows empties an entry that never left first,
+  // being the oldest of its array. Without this a stuck entry
   // would hold a row of the last run and move the next target elsewhere.
   // Two sets of rows take turns, so that no row of this step finds a stuck
   // entry left by the step before.
