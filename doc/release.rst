@@ -24,7 +24,7 @@ The changes since release 1.2 are listed below.
   new entry no longer ranks as the oldest in the cycle after its allocation
   (``make sim-urgent-fill``).
 - Forced writeback starts once more than 4 write-buffer entries are in use
-  (fewer than 12 FREE) instead of fewer than 8 FREE, so the sustained
+  (fewer than WCB_ENTRIES - 4 FREE) instead of more than 8, so the sustained
   uniform workload drops no training update (Dunnart-BCE Specification,
   section 5.4; ``make sim-sustained``, 64 seeds of 60,000 cycles). Each
   buffer flood of four new rows a cycle into one array for eight cycles

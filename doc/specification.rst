@@ -618,8 +618,8 @@ The entries follow these rules.
 * A lookup of a FILLING row reads the array itself, arbitrating as usual, and
   gets the arriving word with the updates held before its cycle applied.
 * A VALID entry is written back when it has been idle for WB_IDLE cycles (0
-  disables this), or when more than 4 entries are in use, that is fewer than
-  12 are FREE. In that case each array writes back its oldest VALID entry in
+  disables this), or when more than 4 entries are in use (fewer than
+  WCB_ENTRIES - 4 FREE). In that case each array writes back its oldest VALID entry in
   allocation order. Each array takes one write per cycle, and the write
   takes the single cycle in which the entry is chosen.
 * A word in WRITEBACK stays visible to lookups until its write is done, so no
@@ -647,31 +647,30 @@ entries, net of the writebacks during it, than are FREE when it starts.
 The table below gives the fewest FREE entries seen in any bank under the
 sustained uniform workload (``make sim-sustained``: 64 seeds of 60,000
 cycles, four lookups and four updates per cycle over uniform random pcs),
-read from an instrumented copy of the RTL, for the forced writeback of
-release 1.2 and of this design (Runs, run 27). With writeback forced below 8
-FREE entries, the deepest bursts emptied the buffer and 5 of the 64 seeds
-dropped one update each. With writeback forced below 12, the deepest burst
-took 10 entries net of its writebacks and left 2 FREE, which is the margin of
-the design. A buffer of 20 entries with writeback forced below 12 FREE left
-5, but it needs 9,691 more cells as placed in each bank, 64.5% utilization
-in the frozen outline against the plan's 54%.
+read from an instrumented copy of the RTL, for three sizes and rules of
+forced writeback (Runs, run 27). The second row is this design. Forced once
+more than 8 of 16 entries were in use, the deepest bursts emptied the buffer
+and 5 of the 64 seeds dropped one update each. Forced once more than 4 were
+in use, the deepest burst took 10 entries net of its writebacks and left 2
+FREE, which is the margin of the design. A buffer of 20 entries forced once
+more than 8 were in use left 5, but it needs 9,691 more cells as placed in
+each bank, 64.5% utilization in the frozen outline against the plan's 54%.
 
-============  =================  ==============  ============
-WCB_ENTRIES   Forced below       Fewest FREE     Seeds that
-              (FREE entries)     seen            dropped
-============  =================  ==============  ============
-16            8                  0               5 of 64
-16            12                 2               0 of 64
-20            12                 5               0 of 64
-============  =================  ==============  ============
+============  ==============================  ==============  ============
+WCB_ENTRIES   Forced writeback rule run       Fewest FREE     Seeds that
+                                              seen            dropped
+============  ==============================  ==============  ============
+16            more than 8 entries in use      0               5 of 64
+16            more than 4 entries in use      2               0 of 64
+20            more than 8 entries in use      5               0 of 64
+============  ==============================  ==============  ============
 
 A flood of four new rows a cycle into one array for eight cycles, on an
 empty buffer, shows the limit of one write per array. The first two cycles
 take 8 entries. Forced writeback starts in the third cycle and frees one
 entry a cycle from then on, so the third and fourth cycles take 4 entries
 each, the fifth 2 and the last three 1 each. The flood applies 21 updates
-and drops 11, where writeback forced below 8 FREE entries applies 20 and
-drops 12.
+and drops 11.
 
 5.5 Arrays
 ----------
