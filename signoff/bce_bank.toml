@@ -25,4 +25,5 @@ top       = "bank_ring_tb"
 files     = ["rtl/dunnart_bce.v", "rtl/bce_top_*.v", "rtl/bce_reset_sync.v", "rtl/bce_tracker*.v",
              "rtl/bce_sram_64x64.v", "tests/bank_ring_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=registers", "+test=status_age", "+test=writeback_pairs"]
+plusargs  = ["+test=registers", "+test=status_age", "+test=writeback_pairs", "+test=lookup_ports",
+             "+test=idle_restart"]

@@ -30,4 +30,5 @@ sdc  = ["constraints/dunnart_bce_shift.sdc"]
 top       = "bank_ring_tb"
 files     = ["tests/bank_ring_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=registers", "+test=status_age", "+test=writeback_pairs"]
+plusargs  = ["+test=registers", "+test=status_age", "+test=writeback_pairs", "+test=lookup_ports",
+             "+test=idle_restart"]

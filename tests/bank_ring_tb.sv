@@ -538,30 +538,17 @@ module bank_ring_tb;
         return final_cycle + 6;
     endfunction
 
-    task automatic writeback_run(int bank, int entry, output int losses);
-        bit [14:0]    target;
-        int           restart;
-        int           check;
-        int           lead;
-        int           length;
-        int           start;
-        int           probe_first;
-        int           ids [$];
-        int           even;
-        int           odd;
-        int           probe_ids [$];
-        core_inputs_t plan [int];
+    // One lookup cycle a retirement cycle, two blocks where the retirement
+    // has two, then the retirements in the same order from the returned lead
+    function automatic void plan_schedule(ref core_inputs_t plan [int], output int lead);
+        int ids [$];
+        int even;
+        int odd;
+        int i;
+        int n;
 
-        for (int a = 0; a < 4; a++) row_next[a] = (entry * 7 + bank * 3) % 64;
-        restart = plan_pair(bank, entry, target);
-        check   = restart + WB_IDLE + 30;
-        plan_block(check, 2'b01, target, 15'd0);
-
-        // One lookup cycle a retirement cycle, two blocks where the
-        // retirement has two, in retirement order
         even = 0;
         odd  = 1;
-        plan.delete();
         lead = 0;
         for (int i = 0; i < schedule.size(); i++) begin
             core_inputs_t c;
@@ -586,53 +573,79 @@ module bank_ring_tb;
         end
         lead += 14;
 
-        // retirements, in the same order
-        begin
-            int i;
-            int n;
-            i = 0;
-            n = 0;
-            while (i < schedule.size()) begin
-                core_inputs_t c;
-                bit           pair;
-                pair = (i + 1 < schedule.size()) && (schedule[i + 1].cycle == schedule[i].cycle);
-                c = plan.exists(lead + schedule[i].cycle) ? plan[lead + schedule[i].cycle] : '0;
-                add_retire(c, 0, ids[n]);
-                if (pair) add_retire(c, 1, ids[n + 1]);
-                plan[lead + schedule[i].cycle] = c;
-                n += pair ? 2 : 1;
-                i += pair ? 2 : 1;
-            end
+        i = 0;
+        n = 0;
+        while (i < schedule.size()) begin
+            core_inputs_t c;
+            bit           pair;
+            pair = (i + 1 < schedule.size()) && (schedule[i + 1].cycle == schedule[i].cycle);
+            c = plan.exists(lead + schedule[i].cycle) ? plan[lead + schedule[i].cycle] : '0;
+            add_retire(c, 0, ids[n]);
+            if (pair) add_retire(c, 1, ids[n + 1]);
+            plan[lead + schedule[i].cycle] = c;
+            n += pair ? 2 : 1;
+            i += pair ? 2 : 1;
         end
+    endfunction
+
+    // Probes of array 0 on thread 1, one block a cycle with ids from first_id.
+    // A probe in plan cycle k meets in the bank the update retired in plan
+    // cycle k - 3.
+    function automatic void plan_probes(ref core_inputs_t plan [int], input int bank, int first, int count,
+                                        int first_id);
+        for (int k = 0; k < count; k++) begin
+            core_inputs_t c;
+            c = plan.exists(first + k) ? plan[first + k] : '0;
+            set_block(c, 0, first_id + k, 1);
+            aim(c, 0, make_index(bank, 0, PROBE_ROW, 4), 1'b1);
+            plan[first + k] = c;
+        end
+    endfunction
+
+    // Probes answered low, from the first probe's edge
+    function automatic int probe_losses(int first_edge, int count, string what);
+        int losses;
+        losses = 0;
+        for (int k = 0; k < count; k++) begin
+            bit [7:0] word;
+            int       sample;
+            sample = first_edge + k + 1;
+            word = answers.exists(sample + 6) ? answers[sample + 6] : 8'd0;
+            checks++;
+            if (!word[4]) fail($sformatf("%s, probe %0d not answered", what, k));
+            else if (!word[0]) losses++;
+        end
+        return losses;
+    endfunction
+
+    task automatic writeback_run(int bank, int entry, output int losses);
+        bit [14:0]    target;
+        int           restart;
+        int           check;
+        int           lead;
+        int           length;
+        int           start;
+        int           probe_first;
+        core_inputs_t plan [int];
+
+        for (int a = 0; a < 4; a++) row_next[a] = (entry * 7 + bank * 3) % 64;
+        restart = plan_pair(bank, entry, target);
+        check   = restart + WB_IDLE + 30;
+        plan_block(check, 2'b01, target, 15'd0);
+
+        plan.delete();
+        plan_schedule(plan, lead);
 
         // probes on thread 1 from two cycles before the check's retirement
         probe_first = lead + check - 2;
-        for (int k = 0; k < 21; k++) begin
-            core_inputs_t c;
-            int           id;
-            id = 64 + k;
-            probe_ids.push_back(id);
-            c = plan.exists(probe_first + k) ? plan[probe_first + k] : '0;
-            set_block(c, 0, id, 1);
-            aim(c, 0, make_index(bank, 0, PROBE_ROW, 4), 1'b1);
-            plan[probe_first + k] = c;
-        end
-        plan[probe_first + 21 + 2] = squash(1, probe_ids[0]);
+        plan_probes(plan, bank, probe_first, 21, 64);
+        plan[probe_first + 21 + 2] = squash(1, 64);
         length = probe_first + 21 + 3;
 
         play(plan, length, start);
         idle(12);
 
-        losses = 0;
-        for (int k = 0; k < 21; k++) begin
-            bit [7:0] word;
-            int       sample;
-            sample = start + probe_first + k + 1;
-            word = answers.exists(sample + 6) ? answers[sample + 6] : 8'd0;
-            checks++;
-            if (!word[4]) fail($sformatf("writeback pairs: bank %0d entry %0d, probe %0d not answered", bank, entry, k));
-            else if (!word[0]) losses++;
-        end
+        losses = probe_losses(start + probe_first, 21, $sformatf("writeback pairs: bank %0d entry %0d", bank, entry));
 
         // every entry of the run has been written back by then
         idle(2 * WB_IDLE + 60);
@@ -663,6 +676,278 @@ module bank_ring_tb;
         end
     endtask
 
+    // ---- lookup_ports: every lookup port against rows held in the WCB -------
+
+    // With WB_IDLE at 0 and four entries in use, nothing is written back, so
+    // each held row keeps a counter of 1 over an array word of 0. The vote
+    // then answers the counter bit alone at a threshold of 1. A lookup of the
+    // held counter answers high, and one whose row, array or counter differs
+    // from it in a single bit answers low. The held rows of a round come in
+    // complementary pairs, one row in each array, so every compared bit is
+    // seen at 0 and at 1. Each cycle has one lookup in every bank, and the
+    // slots rotate over the banks.
+    localparam int LOOKUP_ROUNDS = 4;
+    localparam int LOOKUP_KINDS  = 14;
+    localparam int LOOKUP_BATCH  = 32;
+
+    typedef struct {
+        int        cycle;
+        int        slot;
+        int        bank;
+        bit [14:0] index;
+        bit [8:0]  held;
+        bit        high;
+    } lookup_check_t;
+
+    task automatic lookup_round(int round, inout int wrong);
+        bit [8:0]      tags [4][4];
+        int            counters [4];
+        bit [8:0]      held [4];
+        int            counter;
+        int            cycle;
+        int            start;
+        lookup_check_t expected [$];
+        core_inputs_t  plan [int];
+
+        tags     = '{'{9'h055, 9'h1AA, 9'h133, 9'h0CC}, '{9'h0F0, 9'h10F, 9'h069, 9'h196},
+                     '{9'h03A, 9'h1C5, 9'h1E4, 9'h01B}, '{9'h14D, 9'h0B2, 9'h0A7, 9'h158}};
+        counters = '{5, 10, 3, 12};
+        counter  = counters[round];
+
+        // The leaders of a bank take entries 0, 15, 1 and 14 in port order,
+        // which the rotation moves between the rows
+        foreach (held[h]) held[h] = tags[round][(h + round) % 4];
+
+        // training: the four rows of bank b in cycle b, retired 18 cycles later
+        plan.delete();
+        for (int b = 0; b < BANKS; b++) begin
+            core_inputs_t c;
+            c = '0;
+            for (int position = 0; position < 2; position++) begin
+                set_block(c, position, 2 * b + position, 0);
+                for (int branch = 0; branch < 2; branch++) begin
+                    bit [8:0] tag;
+                    tag = held[2 * position + branch];
+                    aim(c, 2 * position + branch, make_index(b, tag[1:0], tag[8:2], counter), 1'b0);
+                end
+            end
+            plan[b] = c;
+            c = '0;
+            add_retire(c, 0, 2 * b);
+            add_retire(c, 1, 2 * b + 1);
+            plan[18 + b] = c;
+        end
+
+        // checks in batches on thread 1, each squashed once recorded
+        cycle = 44;
+        for (int q = 0; q < 4 * 4 * LOOKUP_KINDS; q++) begin
+            core_inputs_t c;
+            int           rotation;
+            int           h;
+            int           kind;
+            int           batch_cycle;
+            rotation    = q / (4 * LOOKUP_KINDS);
+            h           = (q / LOOKUP_KINDS) % 4;
+            kind        = q % LOOKUP_KINDS;
+            batch_cycle = q % LOOKUP_BATCH;
+            c = '0;
+            set_block(c, 0, 32 + 2 * batch_cycle, 1);
+            set_block(c, 1, 33 + 2 * batch_cycle, 1);
+            for (int slot = 0; slot < 4; slot++) begin
+                lookup_check_t e;
+                bit [8:0]      tag;
+                bit [3:0]      nibble;
+                tag    = held[h];
+                nibble = 4'(counter);
+                if (kind >= 1 && kind <= 9) tag[kind - 1] = ~tag[kind - 1];
+                if (kind >= 10) nibble[kind - 10] = ~nibble[kind - 10];
+                e.cycle = cycle;
+                e.slot  = slot;
+                e.bank  = (slot + rotation) % BANKS;
+                e.index = make_index(e.bank, tag[1:0], tag[8:2], nibble);
+                e.held  = held[h];
+                e.high  = (kind == 0);
+                aim(c, slot, e.index, 1'b0);
+                expected.push_back(e);
+            end
+            plan[cycle] = c;
+            cycle++;
+            if (batch_cycle == LOOKUP_BATCH - 1 || q == 4 * 4 * LOOKUP_KINDS - 1) begin
+                cycle += 14;
+                plan[cycle] = squash(1, 32);
+                cycle += 4;
+            end
+        end
+
+        play(plan, cycle, start);
+        idle(12);
+
+        foreach (expected[i]) begin
+            bit [7:0] word;
+            int       sample;
+            int       slot;
+            string    seen;
+            string    wanted;
+            sample = start + expected[i].cycle + 1;
+            slot   = expected[i].slot;
+            word   = answers.exists(sample + 6) ? answers[sample + 6] : 8'd0;
+            seen   = !word[4 + slot] ? "no answer" : (word[slot] ? "high" : "low");
+            wanted = expected[i].high ? "high" : "low";
+            checks++;
+            if (!word[4 + slot] || word[slot] != expected[i].high) begin
+                wrong++;
+                fail($sformatf("lookup ports: bank %0d port %0d, array %0d row %0h counter %0d against held array %0d row %0h: %s, expected %s",
+                               expected[i].bank, slot, expected[i].index[3:2], expected[i].index[10:4],
+                               expected[i].index[14:11], expected[i].held[1:0], expected[i].held[8:2], seen, wanted));
+            end
+        end
+    endtask
+
+    task automatic test_lookup_ports();
+        int wrong;
+        wrong = 0;
+        for (int b = 0; b < BANKS; b++) begin
+            ring_write(bank_node(b), 8'h00, 16'h00AA);
+            ring_write(bank_node(b), 8'h01, 16'h0001);
+        end
+
+        // WB_IDLE at 1 between rounds writes every held row back
+        for (int round = 0; round < LOOKUP_ROUNDS; round++) begin
+            for (int b = 0; b < BANKS; b++) ring_write(bank_node(b), 8'h04, 16'h0000);
+            ring_settle();
+            lookup_round(round, wrong);
+            for (int b = 0; b < BANKS; b++) ring_write(bank_node(b), 8'h04, 16'h0001);
+            ring_settle();
+            idle(20);
+        end
+        $display("lookup ports: %0d rounds of %0d lookups, %0d answered wrongly", LOOKUP_ROUNDS,
+                 BANKS * 4 * 4 * LOOKUP_KINDS, wrong);
+    endtask
+
+    // ---- idle_restart: an entry's idle time starts when its fill ends --------
+
+    // E is allocated in array 0 while probes hold that array's read port, so
+    // its fill turns urgent after 4 cycles of waiting and ends 6 cycles after
+    // the allocation, 5 after the write of its update. An update of E's row
+    // WB_IDLE + 5 cycles after the allocation must then still find E, and no
+    // probe around it loses. An idle time counted from the write alone frees
+    // E two cycles before that update, whose refill takes one probe.
+    //
+    // E takes the lowest free entry, or from entry 10 on the highest. Below
+    // entry 4 at most four entries are in use. From entry 4 on, the oldest
+    // entry of each array is a shield, updated every other cycle, so that
+    // the forced writeback keeps choosing the shields and leaves the younger
+    // blockers and E in place. The shields of arrays 1 to 3 stop before E's
+    // allocation, which drains those arrays, and the shield of array 0
+    // carries on for 13 cycles after it, until fewer than five are in use.
+    function automatic void plan_shields(int cycle, bit [14:0] shields [4]);
+        plan_block(cycle, 2'b11, shields[0], shields[1]);
+        plan_block(cycle, 2'b11, shields[2], shields[3]);
+    endfunction
+
+    // Returns the cycle of E's allocation
+    function automatic int plan_restart(int bank, int entry, output bit [14:0] target);
+        bit [14:0] shields [4];
+        int        cycle;
+        int        allocation;
+        int        blocker;
+
+        schedule.delete();
+        target  = new_row(bank, 0);
+        blocker = 0;
+        if (entry < 4) begin
+            for (cycle = 0; cycle < entry; cycle++) plan_block(cycle, 2'b01, new_row(bank, 1 + cycle % 3), 15'd0);
+            plan_block(entry, 2'b01, target, 15'd0);
+            return entry;
+        end
+
+        foreach (shields[a]) begin
+            shields[a] = new_row(bank, a);
+            plan_block(a, 2'b01, shields[a], 15'd0);
+        end
+        cycle = 6;
+        if (entry < 10) begin
+            for (int e = 4; e < entry; e++) begin
+                plan_shields(cycle, shields);
+                plan_block(cycle + 1, 2'b01, new_row(bank, 1 + blocker % 3), 15'd0);
+                blocker++;
+                cycle += 2;
+            end
+            plan_shields(cycle, shields);
+            plan_block(cycle + 1, 2'b01, target, 15'd0);
+        end else begin
+            for (int e = ENTRIES - 1; e > entry; e--) begin
+                plan_shields(cycle, shields);
+                plan_block(cycle + 1, 2'b11, new_row(bank, 1 + blocker % 3), new_row(bank, 1 + (blocker + 1) % 3));
+                blocker += 2;
+                cycle += 2;
+            end
+            plan_shields(cycle, shields);
+            plan_block(cycle + 1, 2'b11, new_row(bank, 1 + blocker % 3), target);
+        end
+        allocation = cycle + 1;
+
+        for (cycle = allocation + 1; cycle <= allocation + 13; cycle += 2) plan_block(cycle, 2'b01, shields[0], 15'd0);
+        return allocation;
+    endfunction
+
+    task automatic restart_run(int bank, int entry, output int fill_losses, output int update_losses);
+        bit [14:0]    target;
+        int           allocation;
+        int           update;
+        int           lead;
+        int           fill_first;
+        int           update_first;
+        int           start;
+        core_inputs_t plan [int];
+
+        for (int a = 0; a < 4; a++) row_next[a] = (entry * 5 + bank * 11) % 64;
+        allocation = plan_restart(bank, entry, target);
+        update     = allocation + WB_IDLE + 5;
+        plan_block(update, 2'b01, target, 15'd0);
+
+        plan.delete();
+        plan_schedule(plan, lead);
+
+        // probes from two cycles before E's allocation and before the update
+        fill_first   = lead + allocation + 1;
+        update_first = lead + update + 1;
+        plan_probes(plan, bank, fill_first, 11, 64);
+        plan_probes(plan, bank, update_first, 21, 80);
+        plan[update_first + 21 + 2] = squash(1, 64);
+
+        play(plan, update_first + 21 + 3, start);
+        idle(12);
+
+        fill_losses   = probe_losses(start + fill_first, 11, $sformatf("idle restart: bank %0d entry %0d", bank, entry));
+        update_losses = probe_losses(start + update_first, 21, $sformatf("idle restart: bank %0d entry %0d", bank, entry));
+
+        // every entry of the run has been written back by then
+        idle(2 * WB_IDLE + 60);
+    endtask
+
+    task automatic test_idle_restart();
+        int    fill_losses;
+        int    update_losses;
+        string line;
+
+        for (int b = 0; b < BANKS; b++) ring_write(bank_node(b), 8'h04, 16'(WB_IDLE));
+        ring_settle();
+
+        for (int b = 0; b < BANKS; b++) begin
+            line = "";
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                restart_run(b, entry, fill_losses, update_losses);
+                line = {line, $sformatf(" %0d:%0d/%0d", entry, fill_losses, update_losses)};
+                expect_equal($sformatf("idle restart: bank %0d entry %0d, probes lost to the urgent fill", b, entry),
+                             fill_losses, 1);
+                expect_equal($sformatf("idle restart: bank %0d entry %0d, probes lost at the update WB_IDLE + 5 cycles after the allocation",
+                                       b, entry), update_losses, 0);
+            end
+            $display("idle restart: bank %0d, probes lost per entry at its fill and at the update:%s", b, line);
+        end
+    endtask
+
     // ---- Main -------------------------------------------------------------------
 
     initial begin
@@ -684,6 +969,8 @@ module bank_ring_tb;
             "registers":       test_registers();
             "status_age":      for (int b = 0; b < BANKS; b++) status_age(b);
             "writeback_pairs": test_writeback_pairs();
+            "lookup_ports":    test_lookup_ports();
+            "idle_restart":    test_idle_restart();
             default:           fail($sformatf("unknown test %s", test_name));
         endcase
 
