@@ -5,7 +5,7 @@
 
 BANK_RING_BUILD := $(SIM_BUILD)/bank_ring
 BANK_RING_TOP   := bank_ring_tb
-BANK_RING_TESTS := registers status_age writeback_pairs
+BANK_RING_TESTS := registers status_age writeback_pairs lookup_ports idle_restart
 
 # The same Verilator settings as the sign-off bench build, on another top
 BANK_RING_COMPILE = $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module $(BANK_RING_TOP) \
@@ -17,7 +17,7 @@ BANK_RING_COMPILE = $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module 
 # entries in use, where a forced writeback hides the idle count, so the test
 # pin case of entry 9 survives; entry 13 stands in.
 BANK_RING_CASES          := idle_gate_open idle_gate_test_pin idle_gate_test_pin_high wb_idle_any_write \
-                            capture_while_requested
+                            capture_while_requested hit_port3_index6_high idle_no_fill_restart
 case_test_idle_gate_open          := writeback_pairs
 case_text_idle_gate_open          := bank 0 entry 1, probes lost
 case_test_idle_gate_test_pin      := writeback_pairs
@@ -28,6 +28,10 @@ case_test_wb_idle_any_write       := registers
 case_text_wb_idle_any_write       := bank 0 register 4
 case_test_capture_while_requested := status_age
 case_text_capture_while_requested := bank 1 trial
+case_test_hit_port3_index6_high   := lookup_ports
+case_text_hit_port3_index6_high   := lookup ports: bank 0 port 3,
+case_test_idle_no_fill_restart    := idle_restart
+case_text_idle_no_fill_restart    := idle restart: bank 0 entry 8, probes lost at the update
 
 .PHONY: sim-bank-ring sim-bank-ring-bad $(addprefix sim-bank-ring-bad-,$(BANK_RING_CASES))
 
