@@ -9,7 +9,8 @@ Release 1.3 of Dunnart-BCE repairs three faults of release 1.2's RTL, moves
 the back-end pins to the east edge and times the register files' setup and
 hold with their derate. Both revisions were laid out again from the repaired
 RTL on the frozen outlines, and both are built by one ``make signoff`` from
-a clean checkout (Runs, run 27). The A-stepping is closed at 933.3 MHz at
+a clean checkout. Release 1.3 is signed off at commit 777a60f (Runs, run
+28), on layouts identical to run 27's. The A-stepping is closed at 933.3 MHz at
 SS, 0.63 V and 100 C. The B-stepping is the A-stepping's routed layout
 re-closed by an ECO to a hold uncertainty of 10 ps and a maximum transition
 of 150 ps.
@@ -53,30 +54,42 @@ Sign-off Verdicts
 -----------------
 
 The verdicts of the sign-off command's release runs and of the own checks
-are listed below (Runs, run 27).
+are listed below (Runs, run 28).
 
 ==============  =============  =============  ================
 Level           A-stepping     B-stepping     Own checks
 ==============  =============  =============  ================
-bce_bank        SIGNOFF FAIL   SIGNOFF FAIL   pass
-bce_tracker     SIGNOFF FAIL   SIGNOFF FAIL   pass
-dunnart_bce     SIGNOFF FAIL   SIGNOFF FAIL   pass
+bce_bank        SIGNOFF PASS   SIGNOFF PASS   pass
+bce_tracker     SIGNOFF PASS   SIGNOFF PASS   pass
+dunnart_bce     SIGNOFF PASS   SIGNOFF PASS   pass
 ==============  =============  =============  ================
 
-Release 1.3 is not signed off. Every configuration failed its bench and
-gatesim checks on the conflict run, whose two buffer floods the sign-off
-bench still holds to release 1.2's figures (20 applied, 12 dropped) where
-this design applies 21 and drops 11. Coverage and mutants need every run
-to pass and could not run. These items stand in ``tb/pending``, which a
-release does not allow. The tops' levels check failed because their
-partitions' runs failed, and the tracker's record check because its
-figures were recorded after its release runs. Every other check passed at
-every level. The own checks of both revisions passed, each with its failing
-cases failing, the lock-step comparison with release 1.1 and the three
-repairs (54 runs, no difference) and the sustained workload (64 seeds, no
-drop) among them.
+Release 1.3 is signed off. Every configuration gave SIGNOFF PASS as a
+release, with the lock check comparing the project with the lock, and the
+levels and record checks passing. The own checks of both revisions passed,
+each with its failing cases failing, the lock-step comparison with release
+1.1 and the three repairs (54 runs, no difference) and the sustained
+workload (64 seeds, no drop) among them.
 
-The main figures of the release runs are listed below; slack is the worst
+Coverage and mutants were measured on the locked bench alone, as given
+below.
+
+=============  ==============  ==================  ================
+Configuration  Lines/branches  Mutants killed      Control mutants
+=============  ==============  ==================  ================
+bce_bank       100% / 100%     29 of 30            17 of 20
+bce_tracker    100% / 100%     30 of 30            20 of 20
+dunnart_bce    100% / 100%     27 of 30            16 of 20
+=============  ==============  ==================  ================
+
+The B configurations gave the same counts. Two of the bank's survivors (the
+hit compare of lookup port 3 and an idle count not restarted at a fill) are
+now caught by the directed bank tests ``lookup_ports`` and
+``idle_restart``. The bank's cfg_xfer survivor and the top's survivor in
+the bank's oldest-entry select and write-buffer saturation remain.
+
+The main figures of the release runs are listed below, the same as run
+27's; slack is the worst
 over SS, TT and FF in both modes.
 
 =============  ==========  =========  =======  ==========
@@ -109,14 +122,15 @@ Open Items
 
 The items below stay open in this release.
 
-- The sign-off bench's two buffer-flood figures, and with them the bench,
-  gatesim, coverage and mutants checks (``tb/pending``). The locked bench
-  must be brought to 21 applied and 11 dropped (Dunnart-BCE Specification,
-  section 5.4) before the release can be signed off.
+- Two survivors of the top's mutants lie in the bank and have no test: the
+  saturation of nibble 1 at write-buffer entry 8 with sum[0] held at 1,
+  and the oldest-entry select of entry 12 with its blocking term from entry
+  3 held at 0.
 - The sustained workload's margin is measured, not bounded: the deepest
   burst on 64 seeds left 2 write-buffer entries FREE.
-- The directed writeback tests see forced writebacks for entries 4 to 12,
-  so the test pin case of entry 9's idle-count gate survives (listed).
+- The directed writeback tests place the entry under test at entries 0 to
+  2, whatever its label, so the test pin case of entry 9's idle-count gate
+  survives (listed).
 - Cells as placed are 171,057 against the requirements' estimate of about
   109,000 (57% over).
 - The B tracker's hold margin in sign-off is +4.9 ps at 10 ps of
@@ -194,7 +208,8 @@ B-stepping: 0 failed``), each with its failing cases failing, and they
 cover all three levels together. The lock-step comparison with release
 1.1's RTL ran among them: 54 runs in two and four states, no difference at
 any output port. ``tb/pending`` does not exist and ``signoff/pending`` is
-empty. The main figures of the release runs are listed below; slack is the
+empty. The main figures of the release runs are listed below, the same as run
+27's; slack is the
 worst over SS, TT and FF in both modes.
 
 =============  ==========  =========  =======  ==========  ================

@@ -76,7 +76,8 @@ eco-6      27      dunnart_bce  ECO         +124.3    0         +8.5   n/a      
 
 The synthesis figure of syn-1 is the synthesis tool's own estimate on the
 bank. wcb-20 is the trial bank with 20 write-buffer entries that run 27
-set aside. Cells are counted without fill, decap, taps and ties.
+set aside. Cells are counted without fill, decap, taps and ties. Run 28
+built make-9 and eco-6 again with the same GDS hashes and figures.
 
 From make-5 on, overflow is the total of the router's final congestion
 report. The ECO rows (eco-1 with a hold margin of 5 ps, eco-2 to eco-6 with none, eco-5

@@ -21,33 +21,19 @@ from the layout inputs of commit af9c1c4).
 
 ## Status
 
-Release 1.3 (commit af9c1c4 for the layouts, `doc/release.rst`) repairs
-three faults of release 1.2's RTL (an urgent fill's grant, dropped training
-updates under sustained uniform traffic, and a record at the edge of a
-squash from slot 0), moves the back-end pins to the east edge and times the
-register files' setup and hold with their 10% derate. One `make -j3
-signoff` from a clean checkout with `build/` empty built both revisions to
-GDS and ran the sign-off command on all six configurations as a release
-(run 27, `runs/27_repairs_release_1_3.rst`).
+Release 1.3 (`doc/release.rst`) repairs three faults of release 1.2's RTL
+(an urgent fill's grant, dropped training updates under sustained uniform
+traffic, and a record at the edge of a squash from slot 0), moves the
+back-end pins to the east edge and times the register files' setup and hold
+with their 10% derate. Its layouts were built from commit af9c1c4 (run 27).
 
-Release 1.3 is not signed off. Every configuration ends SIGNOFF FAIL in its
-release run, on the items of `tb/pending`, on the tops' levels check, which
-needs the partitions' runs to pass, and on the record check of the tracker,
-whose figures were recorded while its release runs ran. The
-sign-off bench's two buffer floods hold the figures of release 1.2's
-writeback start (20 updates applied and 12 dropped), where the repaired
-buffer applies 21 and drops 11 (Dunnart-BCE Specification, section 5.4).
-That fails the conflict run of the bench and of the netlist simulations,
-and the coverage and mutants checks, which need every run to pass first,
-could not run. A release allows no open item, so the locked bench must be
-brought to the new figures before release 1.3 can be signed off. Every
-other check passed at every level, and both sets of own checks passed.
-
-Run again without `--release` on the same layouts, the four partitions end
-SIGNOFF OPEN, with only the `tb/pending` items open and their record checks
-passing; the tops were not run again (run 27).
-
-Release 1.2 (commit cdc2b47) remains the last signed-off release (run 26).
+Release 1.3 is signed off at commit 777a60f (run 28,
+`runs/28_release_1_3_signoff.rst`). One `make -j3 layouts` and one `make -j3
+signoff` from a clean clone with `build/` empty gave SIGNOFF PASS as a
+release at all six configurations, with the lock check comparing the
+project with the lock. The own checks of both revisions passed, and the
+hand-off views of both revisions were written. The rebuilt layouts have run
+27's GDS hashes, so run 27's figures and `runs/signoff.csv` stand.
 
 | Level | Estimate | Release 1.2 | Release 1.3 | Change |
 |---|---|---|---|---|
@@ -60,14 +46,14 @@ The bank's synthesized netlist grew by 429 cells (26,630 to 27,059) with
 the repairs, 120 of them in the age order, and the partitions' layouts add
 1,527 and 1,007 setup repair buffers on the paths into the register files,
 whose checks now take the derate. Release 1.3 keeps the outlines frozen at
-commit 32786c9.
-The open items are listed below the tables and in `tb/pending`.
+commit 32786c9. The open items are listed below the tables.
 
 ## Results
 
-The tables hold the requirements' targets against release 1.3 (run 27,
-`make -j3 signoff` at commit af9c1c4 from a clean clone into an empty build
-folder, every configuration run as a release). The sign-off figures are the
+The tables hold the requirements' targets against release 1.3. The layout
+figures are run 27's (`make -j3 signoff` at commit af9c1c4 from a clean
+clone into an empty build folder), which run 28 at commit 777a60f rebuilt
+bit for bit; the bench, coverage, mutants and verdicts are run 28's. The sign-off figures are the
 release runs'; the own checks' figures come from the same build, the A
 own checks' from their second run after the bank scan case was mended
 (commit 5e56460). Figures on paths through the register files, and the
@@ -103,9 +89,10 @@ A-stepping, at 5 ps hold uncertainty and 200 ps maximum transition:
 | Scan shift simulation (own check) | every chain shifts | 4 chains | 4 chains | 22 chains, flat | met |
 | Four-state reset simulation (own check) | no control output unknown | | | 7 outputs known after reset | met |
 | Lock-step with release 1.1's RTL and the three repairs (own check) | no difference at any output port | | | 54 runs in two and four states, 0 differences | met |
-| Sign-off bench | every run passes | conflict run fails its two flood figures (`tb/pending`) | same | same | open |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 control | could not run (`tb/pending`) | could not run | could not run | open |
-| Sign-off verdict (`--release`) | SIGNOFF PASS | FAIL | FAIL | FAIL | not signed off |
+| Sign-off bench | every run passes | passed, gatesim passed | passed, gatesim passed | passed, gatesim passed | met |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | met |
+| Mutants killed | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 30 of 30, 20 of 20 | 27 of 30, 16 of 20 | met |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | PASS | signed off (run 28) |
 
 B-stepping, at 10 ps hold uncertainty and 150 ps maximum transition, on the
 A layouts after the ECO; every other limit is the A-stepping's:
@@ -121,7 +108,7 @@ A layouts after the ECO; every other limit is the A-stepping's:
 | Frozen against the A layout | clock tree, placement, pins, pin order, outline, logic | passed | passed | passed | met |
 | Equivalence with the RTL | sign-off equiv, and a proof of each B netlist by the equivalence checker | equiv passed, proved | equiv passed, proved | equiv passed, proved | met |
 | Static IR drop, power (estimates) | as A | 0.105%, 17.15 mW | 0.203%, 13.73 mW | 0.667%, 87.08 mW | met |
-| Sign-off verdict (`--release`) | SIGNOFF PASS | FAIL | FAIL | FAIL | not signed off |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | PASS | PASS | PASS | signed off (run 28) |
 
 ## B-Stepping ECO
 
@@ -150,28 +137,24 @@ run judges with the B bank's views.
 
 ## Open Items
 
-- Release 1.3 is not signed off, because the sign-off bench's two buffer
-  floods hold release 1.2's figures (20 applied, 12 dropped) where the
-  repaired writeback start gives 21 and 11. The conflict run fails on those
-  four figures in the bench and in every netlist simulation, and coverage
-  and mutants could not run, at every level (`tb/pending`). Mutants and
-  coverage were last measured on release 1.2's RTL (run 26). The project's
-  own bench runs accept exactly those four errors
-  (`tests/cases/bench/known_misses.txt`).
-- The tracker's record check failed in both revisions: its figures were
-  recorded by runs of their own that ended after its release runs, and its
-  wire length moved 2.7% from release 1.2's record (269,199 against
-  276,730 um). `runs/signoff.csv` now holds release 1.3's figures.
+- Two mutants of the top's release run survive without a test: the
+  saturation of nibble 1 at write-buffer entry 8 with sum[0] held at 1, and
+  the oldest-entry select of entry 12 with its blocking term from entry 3
+  held at 0 (run 28). Both lie inside the bank. The bank's own release run
+  kills all but one cfg_xfer mutant, and the limits are met.
 - The sustained uniform workload dropped no update on 64 seeds of 60,000
   cycles, and the deepest burst left 2 of 16 write-buffer entries FREE
   (Dunnart-BCE Specification, section 5.4). The margin is measured on those
   seeds, not bounded: a longer or more skewed burst can still drop.
-- The directed writeback tests (`make sim-bank-ring`) see forced writebacks
-  when an entry needs more than four entries in use to be placed (entries 4
-  to 12), so the case that inverts the test pin of entry 9's idle-count
-  gate survives and is listed; the same case at entry 13 fails. The
-  urgent-fill bench checks its cases at one bank, not the form of the fault
-  under random traffic at the top.
+- The directed writeback tests (`make sim-bank-ring`) place the entry under
+  test at entries 0 to 2, not at the entry its label names, because a
+  forced writeback follows once more than four entries are in use. The
+  case that inverts the test pin of entry 9's idle-count gate therefore
+  survives and is listed; the same case at entry 13 fails. The
+  `idle_restart` run checks only that no writeback starts too early after
+  a fill, and `lookup_ports` holds rows only in entries 0, 1, 14 and 15.
+  The urgent-fill bench checks its cases at one bank, not the form of the
+  fault under random traffic at the top.
 - Cells as placed are 171,057 against the requirements' estimate of about
   109,000 (57% over). The top meets its 10,000 with 9,931. The bank misses
   its 20,000 with 31,762 and the tracker its 19,000 with 34,078, after
@@ -203,9 +186,6 @@ run judges with the B bank's views.
   (`runs/22_bstep_binding_and_hold.rst`). The own B-stepping count on the B
   layouts checks both rules at every endpoint and pin, and passes only at
   zero.
-- The release runs were made in a clone outside the workspace, where the
-  sign-off command finds no locked copy, so their lock check reads N/A;
-  `signoff lock` in the workspace passes.
 - The four write-buffer drops once seen in one bank fit the burst limit of
   release 1.2's writeback start that the sustained workload shows (run
   27), but that probe was not run again.
@@ -232,10 +212,9 @@ the crossing check (a configuration word captured too early, and a status
 word cleared by a core reset), the lock-step comparison (one gate changed,
 and the counter update without its fill word), the ECO count, the hand-off
 file list, the bench verdict (an error that is not a listed miss) and the
-three new tests (release 1.2's RTL). The testbench's conflict run passes
-only with exactly its four listed misses (`tests/cases/bench/known_misses.txt`),
-and the sign-off command's checks report them as open (`tb/pending`). The
-last line counts the checks that passed and failed.
+three new tests (release 1.2's RTL). Every bench run must pass with no
+error, and `tests/cases/bench/known_misses.txt` lists none. The last line
+counts the checks that passed and failed.
 
 The release is built by
 
@@ -255,6 +234,7 @@ cores with 47 GB of memory are given below.
 | 3 | in use | 3 h 05 min | 96 min | clean checkout of commit 942c036 (release 1.1) |
 | 4 (default) | 40 GB swap file, 7 GB in use when sampled during the tops' runs | 2 h 57 min | 81 min | run 26, commit cdc2b47 (release 1.2), with record runs at three threads beside it for about 55 minutes |
 | 4 (default) | 40 GB swap file, up to 19 GB in use with record runs beside it | 1 h 39 min | could not run | run 27, commit af9c1c4 (release 1.3), with record runs at three threads beside it |
+| 4 (default) | 40 GB swap file | 1 h 36 min, after `make -j3 layouts` (6 min) | 46 min (A), 44 min (B) | run 28, commit 777a60f (release 1.3) |
 
 The lock-step comparison with release 1.1 runs among the own checks. A
 release compares its figures with `runs/signoff.csv`, which a run with
@@ -279,6 +259,7 @@ Other targets:
 | `make sim-seeds` | the workload on seeds 1 to 16 |
 | `make sim-sustained` | the sustained uniform workload on seeds 1 to 64, 60,000 cycles each, which must drop no update (`sim-sustained-ci`: seeds 49 to 64) |
 | `make sim-urgent-fill`, `make sim-squash-record` | the directed tests of the urgent fill's grant and of a record at the edge of a squash from slot 0 |
+| `make sim-bank-ring`, `make sim-bank-ring-bad` | the directed bank tests (registers, status age, writeback pairs, lookup ports, idle restart) and their mutant cases, each of which must fail its test with the listed text |
 | `make lockstep` | release 1.1's RTL (commit 67790aa) with the repairs of `tests/cases/lockstep` and the working RTL side by side, compared at every output port under every bench run and seeds 1 to 32 |
 | `make clock-latency` | the clock latency at the ports of every level, read from the hand-off Liberty (`build/handoff/clock_latency.txt`) |
 
@@ -310,7 +291,7 @@ tools stands in `tools/`.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `models/` | behavioural models of the register-file macros |
-| `tb/` | the self-checking testbench, its reference model and traffic generator, and the pending list |
+| `tb/` | the self-checking testbench, its reference model and traffic generator |
 | `constraints/` | SDC by level and mode, for each revision |
 | `flow/` | the layout stages, the ECO, the hand-off session and their settings |
 | `signoff/` | sign-off configurations of both revisions and the locked limits |
@@ -318,5 +299,5 @@ tools stands in `tools/`.
 | `scripts/` | the own checks: floorplan and scan, flat timing and skew, B-stepping count, ECO count, layout figures, scan chains, cell growth, pins |
 | `doc/` | specification, interface, integration datasheet, design review, release note and layout pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | the project's own testbenches (scan shift, reset, bank ring, lock-step, urgent fill, squash at a record, sustained workload), and in `tests/cases/` the inputs that the own checks are seen to fail on and the bench's listed misses |
+| `tests/` | the project's own testbenches (scan shift, reset, bank ring, lock-step, urgent fill, squash at a record, sustained workload), and in `tests/cases/` the inputs that the own checks are seen to fail on |
 | `tools/` | tool-specific make rules, scripts and notes |
