@@ -58,6 +58,15 @@ release 1.2's RTL) and the B netlists' equivalence proofs among them. The
 hand-off wrote 30 files for each revision. The timing, IR drop, power and
 cell figures equal run 27's.
 
+The release was made again from a clone of commit cb63402, which adds the
+two directed bank runs of section 3, into an empty build folder on a newly
+started machine. ``make -j3 layouts`` gave the same six GDS hashes, and
+``make -j3 signoff`` (1 h 24 min) gave SIGNOFF PASS as a release at all six
+configurations, the lock check passing (3 of 3 items), with both
+revisions' own checks reporting 0 failed and 30 hand-off files a revision.
+The top's mutants check took 2,412 s there. No record runs were made
+beside it.
+
 3 Coverage and Mutants
 ======================
 

@@ -33,7 +33,9 @@ signoff` from a clean clone with `build/` empty gave SIGNOFF PASS as a
 release at all six configurations, with the lock check comparing the
 project with the lock. The own checks of both revisions passed, and the
 hand-off views of both revisions were written. The rebuilt layouts have run
-27's GDS hashes, so run 27's figures and `runs/signoff.csv` stand.
+27's GDS hashes, so run 27's figures and `runs/signoff.csv` stand. The
+release made again at commit cb63402, with the two new directed bank runs,
+also gave SIGNOFF PASS at all six configurations (run 28).
 
 | Level | Estimate | Release 1.2 | Release 1.3 | Change |
 |---|---|---|---|---|
