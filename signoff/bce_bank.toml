@@ -26,4 +26,4 @@ files     = ["rtl/dunnart_bce.v", "rtl/bce_top_*.v", "rtl/bce_reset_sync.v", "rt
              "rtl/bce_sram_64x64.v", "tests/bank_ring_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=registers", "+test=status_age", "+test=writeback_pairs", "+test=lookup_ports",
-             "+test=idle_restart"]
+             "+test=idle_restart", "+test=counter_saturation", "+test=writeback_order"]

@@ -31,4 +31,4 @@ top       = "bank_ring_tb"
 files     = ["tests/bank_ring_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=registers", "+test=status_age", "+test=writeback_pairs", "+test=lookup_ports",
-             "+test=idle_restart"]
+             "+test=idle_restart", "+test=counter_saturation", "+test=writeback_order"]

@@ -948,6 +948,258 @@ module bank_ring_tb;
         end
     endtask
 
+    // ---- Held rows read back through the counter threshold ------------------
+
+    // With the vote on the counter bit alone, a lookup answers high exactly
+    // when the counter has reached CTR_THRESHOLD. Each threshold of the list
+    // is written to every bank, and then all 16 counters of every listed row
+    // are looked up, four of one row a cycle, so that the slots share the
+    // read. The lookups go in batches on thread 1, squashed once recorded.
+    typedef struct packed {
+        int             bank;
+        int             entry;
+        bit [6:0]       row;
+        bit [15:0][7:0] increments;
+    } trained_row_t;
+
+    typedef struct {
+        int cycle;
+        int slot;
+        int listed;
+        int counter;
+    } count_check_t;
+
+    trained_row_t trained [$];
+
+    task automatic check_counts(string what, int thresholds [$], inout int wrong);
+        foreach (thresholds[t]) begin
+            int            threshold;
+            int            cycle;
+            int            batch_cycle;
+            int            start;
+            count_check_t  expected [$];
+            core_inputs_t  plan [int];
+
+            threshold = thresholds[t];
+            for (int b = 0; b < BANKS; b++) ring_write(bank_node(b), 8'h01, 16'(threshold));
+            ring_settle();
+
+            cycle       = 0;
+            batch_cycle = 0;
+            foreach (trained[i]) begin
+                for (int quarter = 0; quarter < 4; quarter++) begin
+                    core_inputs_t c;
+                    c = '0;
+                    set_block(c, 0, 32 + 2 * batch_cycle, 1);
+                    set_block(c, 1, 33 + 2 * batch_cycle, 1);
+                    for (int slot = 0; slot < 4; slot++) begin
+                        count_check_t e;
+                        e.cycle   = cycle;
+                        e.slot    = slot;
+                        e.listed  = i;
+                        e.counter = 4 * quarter + slot;
+                        aim(c, slot, make_index(trained[i].bank, 0, trained[i].row, e.counter), 1'b0);
+                        expected.push_back(e);
+                    end
+                    plan[cycle] = c;
+                    cycle++;
+                    batch_cycle++;
+                    if (batch_cycle == LOOKUP_BATCH) begin
+                        cycle += 14;
+                        plan[cycle] = squash(1, 32);
+                        cycle += 4;
+                        batch_cycle = 0;
+                    end
+                end
+            end
+            if (batch_cycle != 0) begin
+                cycle += 14;
+                plan[cycle] = squash(1, 32);
+                cycle += 4;
+            end
+
+            play(plan, cycle, start);
+            idle(12);
+
+            foreach (expected[k]) begin
+                trained_row_t held;
+                bit [7:0]     word;
+                int           count;
+                bit           high;
+                string        seen;
+                string        wanted;
+                held   = trained[expected[k].listed];
+                count  = held.increments[expected[k].counter];
+                high   = ((count > 15) ? 15 : count) >= threshold;
+                word   = answers.exists(start + expected[k].cycle + 7) ? answers[start + expected[k].cycle + 7] : 8'd0;
+                seen   = !word[4 + expected[k].slot] ? "no answer" : (word[expected[k].slot] ? "high" : "low");
+                wanted = high ? "high" : "low";
+                checks++;
+                if (!word[4 + expected[k].slot] || word[expected[k].slot] != high) begin
+                    wrong++;
+                    fail($sformatf("%s bank %0d entry %0d row %0h counter %0d, increments %0d: %s at CTR_THRESHOLD %0d, expected %s",
+                                   what, held.bank, held.entry, held.row, expected[k].counter, count, seen, threshold,
+                                   wanted));
+                end
+            end
+        end
+    endtask
+
+    // ---- Groups of four rows in array 0 -------------------------------------
+
+    // Four new rows of one cycle take the lowest, highest, second lowest and
+    // second highest free entries in port order, so group g, allocated after
+    // g cycles of four holders, lands at entries 2g, 15 - 2g, 2g + 1 and
+    // 14 - 2g. Holders go to arrays 1 to 3, every other cycle. Above four
+    // entries in use the forced writeback takes only the oldest VALID entry
+    // of each array, so the first holders of arrays 1 to 3 are updated in the
+    // cycles between, which keeps them and everything younger in place. The
+    // group's rows are then updated in consecutive cycles, one update each a
+    // cycle, from the list of each.
+    localparam int GROUP_IDLE = 16;
+
+    bit [3:0] group_updates [4][$];
+
+    function automatic int group_entry(int group, int position);
+        case (position)
+            0:       return 2 * group;
+            1:       return ENTRIES - 1 - 2 * group;
+            2:       return 2 * group + 1;
+            default: return ENTRIES - 2 - 2 * group;
+        endcase
+    endfunction
+
+    function automatic bit [6:0] group_row(int group, int position);
+        return 7'(16 * group + (1 << position));
+    endfunction
+
+    function automatic bit [14:0] holder(int bank, int group, int cycle, int position);
+        int array;
+        array = (position == 3) ? 1 : position + 1;
+        return make_index(bank, array, 16 * group + 4 * cycle + position, 0);
+    endfunction
+
+    // Returns the cycle of the group's allocation
+    function automatic int plan_group(int bank, int group);
+        int allocation;
+
+        schedule.delete();
+        for (int k = 0; k < group; k++) begin
+            plan_block(2 * k, 2'b11, holder(bank, group, k, 0), holder(bank, group, k, 1));
+            plan_block(2 * k, 2'b11, holder(bank, group, k, 2), holder(bank, group, k, 3));
+            plan_block(2 * k + 1, 2'b11, holder(bank, group, 0, 0), holder(bank, group, 0, 1));
+            plan_block(2 * k + 1, 2'b01, holder(bank, group, 0, 2), 15'd0);
+        end
+
+        allocation = 2 * group;
+        foreach (group_updates[0][t]) begin
+            bit [14:0] index [4];
+            foreach (index[p]) index[p] = make_index(bank, 0, group_row(group, p), group_updates[p][t]);
+            plan_block(allocation + t, 2'b11, index[0], index[1]);
+            plan_block(allocation + t, 2'b11, index[2], index[3]);
+        end
+        return allocation;
+    endfunction
+
+    // Trains one group and lists its rows, then waits until every entry of
+    // the run has been written back
+    task automatic group_run(int bank, int group);
+        int           allocation;
+        int           lead;
+        int           start;
+        core_inputs_t plan [int];
+
+        allocation = plan_group(bank, group);
+        plan.delete();
+        plan_schedule(plan, lead);
+        play(plan, lead + allocation + group_updates[0].size() + 1, start);
+
+        for (int p = 0; p < 4; p++) begin
+            trained_row_t held;
+            held.bank       = bank;
+            held.entry      = group_entry(group, p);
+            held.row        = group_row(group, p);
+            held.increments = '0;
+            foreach (group_updates[p][t]) held.increments[group_updates[p][t]]++;
+            trained.push_back(held);
+        end
+        idle(GROUP_IDLE + 40);
+    endtask
+
+    task automatic set_vote_on_counter();
+        for (int b = 0; b < BANKS; b++) begin
+            ring_write(bank_node(b), 8'h00, 16'h00AA);
+            ring_write(bank_node(b), 8'h04, 16'(GROUP_IDLE));
+        end
+        ring_settle();
+    endtask
+
+    // ---- counter_saturation: counters count up to 15 in every entry --------
+
+    // Each row gets the increments of steps rotated by its entry and bank, so
+    // every counter position sees 0 to 3, exactly 15, and 17, which would
+    // wrap to 1 in four bits. The list for a row takes one increment of
+    // every counter still short of its count in turn.
+    task automatic test_counter_saturation();
+        int steps [16];
+        int thresholds [$];
+        int wrong;
+
+        steps      = '{17, 15, 0, 1, 2, 3, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+        thresholds = '{1, 2, 3, 4, 15};
+        wrong      = 0;
+        set_vote_on_counter();
+
+        for (int b = 0; b < BANKS; b++) begin
+            for (int group = 0; group < 4; group++) begin
+                for (int p = 0; p < 4; p++) begin
+                    int counts [16];
+                    int rotation;
+                    rotation = group_entry(group, p) + b;
+                    foreach (counts[n]) counts[n] = steps[(n + rotation) % 16];
+                    group_updates[p].delete();
+                    for (int round = 0; round < 17; round++) begin
+                        foreach (counts[n]) begin
+                            if (counts[n] > round) group_updates[p].push_back(4'(n));
+                        end
+                    end
+                end
+                group_run(b, group);
+            end
+        end
+
+        check_counts("counter saturation:", thresholds, wrong);
+        $display("counter saturation: %0d rows at every entry of %0d banks, %0d lookups answered wrongly",
+                 trained.size(), BANKS, wrong);
+    endtask
+
+    // ---- writeback_order: entries that expire together leave in age order ---
+
+    // The four entries of a group are allocated in one cycle and last updated
+    // in one cycle, so they become eligible for writeback at the same edge.
+    // Array 0 takes one of them a cycle, oldest first, which is the lower
+    // entry among those of one cycle. Every row must then read back the
+    // counts of its own updates. Two entries written in one cycle would put
+    // one merged word at a merged row and lose both rows' counts. Each group
+    // row has its own single low row bit, so a merged row is never listed.
+    task automatic test_writeback_order();
+        int thresholds [$];
+        int wrong;
+
+        thresholds = '{1, 2, 3};
+        wrong      = 0;
+        set_vote_on_counter();
+
+        for (int p = 0; p < 4; p++) group_updates[p] = '{4'(p), 4'(p), 4'(p + 4), 4'(p + 8)};
+        for (int b = 0; b < BANKS; b++) begin
+            for (int group = 0; group < 4; group++) group_run(b, group);
+        end
+
+        check_counts("writeback order:", thresholds, wrong);
+        $display("writeback order: %0d rows at every entry of %0d banks, %0d lookups answered wrongly",
+                 trained.size(), BANKS, wrong);
+    endtask
+
     // ---- Main -------------------------------------------------------------------
 
     initial begin
@@ -966,12 +1218,14 @@ module bank_ring_tb;
 
         start_up();
         case (test_name)
-            "registers":       test_registers();
-            "status_age":      for (int b = 0; b < BANKS; b++) status_age(b);
-            "writeback_pairs": test_writeback_pairs();
-            "lookup_ports":    test_lookup_ports();
-            "idle_restart":    test_idle_restart();
-            default:           fail($sformatf("unknown test %s", test_name));
+            "registers":          test_registers();
+            "status_age":         for (int b = 0; b < BANKS; b++) status_age(b);
+            "writeback_pairs":    test_writeback_pairs();
+            "lookup_ports":       test_lookup_ports();
+            "idle_restart":       test_idle_restart();
+            "counter_saturation": test_counter_saturation();
+            "writeback_order":    test_writeback_order();
+            default:              fail($sformatf("unknown test %s", test_name));
         endcase
 
         $display("checks %0d, cycles %0d", checks, clk_edges);
