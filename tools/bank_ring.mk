@@ -5,7 +5,8 @@
 
 BANK_RING_BUILD := $(SIM_BUILD)/bank_ring
 BANK_RING_TOP   := bank_ring_tb
-BANK_RING_TESTS := registers status_age writeback_pairs lookup_ports idle_restart
+BANK_RING_TESTS := registers status_age writeback_pairs lookup_ports idle_restart counter_saturation \
+                   writeback_order
 
 # The same Verilator settings as the sign-off bench build, on another top
 BANK_RING_COMPILE = $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module $(BANK_RING_TOP) \
@@ -17,21 +18,26 @@ BANK_RING_COMPILE = $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module 
 # entries in use, where a forced writeback hides the idle count, so the test
 # pin case of entry 9 survives; entry 13 stands in.
 BANK_RING_CASES          := idle_gate_open idle_gate_test_pin idle_gate_test_pin_high wb_idle_any_write \
-                            capture_while_requested hit_port3_index6_high idle_no_fill_restart
-case_test_idle_gate_open          := writeback_pairs
-case_text_idle_gate_open          := bank 0 entry 1, probes lost
-case_test_idle_gate_test_pin      := writeback_pairs
-case_text_idle_gate_test_pin      :=
-case_test_idle_gate_test_pin_high := writeback_pairs
-case_text_idle_gate_test_pin_high := bank 3 entry 13, probes lost
-case_test_wb_idle_any_write       := registers
-case_text_wb_idle_any_write       := bank 0 register 4
-case_test_capture_while_requested := status_age
-case_text_capture_while_requested := bank 1 trial
-case_test_hit_port3_index6_high   := lookup_ports
-case_text_hit_port3_index6_high   := lookup ports: bank 0 port 3,
-case_test_idle_no_fill_restart    := idle_restart
-case_text_idle_no_fill_restart    := idle restart: bank 0 entry 8, probes lost at the update
+                            capture_while_requested hit_port3_index6_high idle_no_fill_restart \
+                            saturate_entry8_nibble1_odd oldest_entry12_ignores_entry3
+case_test_idle_gate_open                 := writeback_pairs
+case_text_idle_gate_open                 := bank 0 entry 1, probes lost
+case_test_idle_gate_test_pin             := writeback_pairs
+case_text_idle_gate_test_pin             :=
+case_test_idle_gate_test_pin_high        := writeback_pairs
+case_text_idle_gate_test_pin_high        := bank 3 entry 13, probes lost
+case_test_wb_idle_any_write              := registers
+case_text_wb_idle_any_write              := bank 0 register 4
+case_test_capture_while_requested        := status_age
+case_text_capture_while_requested        := bank 1 trial
+case_test_hit_port3_index6_high          := lookup_ports
+case_text_hit_port3_index6_high          := lookup ports: bank 0 port 3,
+case_test_idle_no_fill_restart           := idle_restart
+case_text_idle_no_fill_restart           := idle restart: bank 0 entry 8, probes lost at the update
+case_test_saturate_entry8_nibble1_odd    := counter_saturation
+case_text_saturate_entry8_nibble1_odd    := counter saturation: bank 0 entry 8 row 38 counter 1,
+case_test_oldest_entry12_ignores_entry3  := writeback_order
+case_text_oldest_entry12_ignores_entry3  := writeback order: bank 2 entry 3 row 14
 
 .PHONY: sim-bank-ring sim-bank-ring-bad $(addprefix sim-bank-ring-bad-,$(BANK_RING_CASES))
 
@@ -73,7 +79,7 @@ sim-bank-ring: $(BANK_RING_BUILD)/good/V$(BANK_RING_TOP)
 	    log=$(BANK_RING_BUILD)/good/$$test.log; \
 	    $< +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    verdict=$$($(call bank_ring_verdict,$$log)); \
-	    printf '%-16s %s\n' "$$test" "$$verdict"; \
+	    printf '%-20s %s\n' "$$test" "$$verdict"; \
 	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
@@ -86,7 +92,7 @@ $(addprefix sim-bank-ring-bad-,$(BANK_RING_CASES)): sim-bank-ring-bad-%: $(BANK_
 	@log=$(BANK_RING_BUILD)/$*/$(case_test_$*).log; \
 	$< +test=$(case_test_$*) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	verdict=$$($(call bank_ring_verdict,$$log)); \
-	printf '%-24s %-16s %s\n' "$*" "$(case_test_$*)" "$$verdict"; \
+	printf '%-32s %-20s %s\n' "$*" "$(case_test_$*)" "$$verdict"; \
 	grep -m 3 'BENCH ERROR' $$log; \
 	$(if $(case_text_$*),[ "$$verdict" != "BENCH PASS" ] && grep -q 'BENCH ERROR .*$(case_text_$*)' $$log, \
 	    echo "$*: listed survivor"; [ "$$verdict" = "BENCH PASS" ])
