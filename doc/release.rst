@@ -85,8 +85,10 @@ dunnart_bce    100% / 100%     27 of 30            16 of 20
 The B configurations gave the same counts. Two of the bank's survivors (the
 hit compare of lookup port 3 and an idle count not restarted at a fill) are
 now caught by the directed bank tests ``lookup_ports`` and
-``idle_restart``. The bank's cfg_xfer survivor and the top's survivor in
-the bank's oldest-entry select and write-buffer saturation remain.
+``idle_restart``. The top's two survivors in the bank's write-buffer
+saturation and oldest-entry select are caught by the directed bank tests
+``counter_saturation`` and ``writeback_order``, which no release has run
+yet. The bank's cfg_xfer survivor remains.
 
 The main figures of the release runs are listed below, the same as run
 27's; slack is the worst
@@ -122,10 +124,8 @@ Open Items
 
 The items below stay open in this release.
 
-- Two survivors of the top's mutants lie in the bank and have no test: the
-  saturation of nibble 1 at write-buffer entry 8 with sum[0] held at 1,
-  and the oldest-entry select of entry 12 with its blocking term from entry
-  3 held at 0.
+- The directed bank tests that catch the top's two survivors in the bank
+  have not been run in a release.
 - The sustained workload's margin is measured, not bounded: the deepest
   burst on 64 seeds left 2 write-buffer entries FREE.
 - The directed writeback tests place the entry under test at entries 0 to

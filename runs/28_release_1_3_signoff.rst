@@ -93,8 +93,12 @@ At the top, mutants 31, 97, 99 and 105 are caught by the directed bank runs
 of run 24 and mutant 107 is not visible at the ports. Mutant 0 (the
 saturation of nibble 1 at write-buffer entry 8 with sum[0] held at 1) and
 mutant 1 (the oldest-entry select of entry 12 with its blocking term from
-entry 3 held at 0) have no test and are listed as open. No sign-off
-mutants run was made with the new directed runs in the extra bench.
+entry 3 held at 0) are caught by two later directed bank runs (commits
+2881381 and 6de10fe): ``counter_saturation`` (5,120 checks in 6,582
+cycles, 3.5 s) fails on mutant 0 at a CTR_THRESHOLD of 1, and
+``writeback_order`` (3,072 checks in 4,091 cycles, 2.1 s) on mutant 1 in
+the merged writeback. No sign-off mutants run was made with any of the new
+directed runs in the extra bench, whose seven runs now take about 38 s.
 
 4 Not Checked
 =============

@@ -139,11 +139,14 @@ run judges with the B bank's views.
 
 ## Open Items
 
-- Two mutants of the top's release run survive without a test: the
-  saturation of nibble 1 at write-buffer entry 8 with sum[0] held at 1, and
-  the oldest-entry select of entry 12 with its blocking term from entry 3
-  held at 0 (run 28). Both lie inside the bank. The bank's own release run
-  kills all but one cfg_xfer mutant, and the limits are met.
+- Two mutants of the top's release run (run 28) lie inside the bank and
+  are now caught only by directed bank runs outside the release:
+  `counter_saturation` fails on the saturation of nibble 1 at write-buffer
+  entry 8 with sum[0] held at 1, and `writeback_order` on the oldest-entry
+  select of entry 12 without its blocking term from entry 3. No release
+  has run with these two runs in the extra bench. `counter_saturation`
+  reads no count from 5 to 14, and `writeback_order` covers only entries
+  allocated in one cycle in array 0.
 - The sustained uniform workload dropped no update on 64 seeds of 60,000
   cycles, and the deepest burst left 2 of 16 write-buffer entries FREE
   (Dunnart-BCE Specification, section 5.4). The margin is measured on those
@@ -261,7 +264,7 @@ Other targets:
 | `make sim-seeds` | the workload on seeds 1 to 16 |
 | `make sim-sustained` | the sustained uniform workload on seeds 1 to 64, 60,000 cycles each, which must drop no update (`sim-sustained-ci`: seeds 49 to 64) |
 | `make sim-urgent-fill`, `make sim-squash-record` | the directed tests of the urgent fill's grant and of a record at the edge of a squash from slot 0 |
-| `make sim-bank-ring`, `make sim-bank-ring-bad` | the directed bank tests (registers, status age, writeback pairs, lookup ports, idle restart) and their mutant cases, each of which must fail its test with the listed text |
+| `make sim-bank-ring`, `make sim-bank-ring-bad` | the directed bank tests (registers, status age, writeback pairs, lookup ports, idle restart, counter saturation, writeback order) and their mutant cases, each of which must fail its test with the listed text |
 | `make lockstep` | release 1.1's RTL (commit 67790aa) with the repairs of `tests/cases/lockstep` and the working RTL side by side, compared at every output port under every bench run and seeds 1 to 32 |
 | `make clock-latency` | the clock latency at the ports of every level, read from the hand-off Liberty (`build/handoff/clock_latency.txt`) |
 
