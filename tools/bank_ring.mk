@@ -14,9 +14,9 @@ BANK_RING_COMPILE = $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module 
 
 # Case name, the test that must fail on it, and the text of its failure
 # An empty text marks a listed survivor, which must still pass its test.
-# writeback_pairs places E at entries 4 to 12 only with more than four
-# entries in use, where a forced writeback hides the idle count, so the test
-# pin case of entry 9 survives; entry 13 stands in.
+# writeback_pairs reaches entry 9 only with more than four entries in use,
+# where a forced writeback hides the idle count, so the test pin case of
+# entry 9 survives and entry 13 stands in.
 BANK_RING_CASES          := idle_gate_open idle_gate_test_pin idle_gate_test_pin_high wb_idle_any_write \
                             capture_while_requested hit_port3_index6_high idle_no_fill_restart \
                             saturate_entry8_nibble1_odd oldest_entry12_ignores_entry3
