@@ -21,14 +21,15 @@ sdc  = ["constraints/dunnart_bce.sdc"]
 name = "shift"
 sdc  = ["constraints/dunnart_bce_shift.sdc"]
 
-# ---- Directed bank tests ---------------------------------------------------
+# ---- Directed bank and retire queue tests ---------------------------------
 
-# Register write decode, status snapshot age and paired writeback in every
-# bank, which the main bench leaves open. They count for mutants, not at a
+# Register write decode, status snapshot age, writeback and counting in every
+# bank, and the tracker's retire queue serving two waiting retirements in one
+# cycle, which the main bench leaves open. They count for mutants, not at a
 # release.
 [[extra_bench]]
 top       = "bank_ring_tb"
 files     = ["tests/bank_ring_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=registers", "+test=status_age", "+test=writeback_pairs", "+test=lookup_ports",
-             "+test=idle_restart", "+test=counter_saturation", "+test=writeback_order"]
+             "+test=idle_restart", "+test=counter_saturation", "+test=writeback_order", "+test=retire_queue"]

@@ -1,6 +1,7 @@
 // ---------------------------------------------------------------------------
 // bank_ring_tb.sv
-// Bank registers, status age and paired writeback
+// Directed tests at the top's ports: bank registers, status age, writeback
+// and counting, and the tracker's retire queue
 // ---------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -957,7 +958,7 @@ module bank_ring_tb;
     // read. The lookups go in batches on thread 1, squashed once recorded.
     typedef struct packed {
         int             bank;
-        int             entry;
+        int             entry;         // -1 where the entry is not placed
         bit [6:0]       row;
         bit [15:0][7:0] increments;
     } trained_row_t;
@@ -1037,9 +1038,9 @@ module bank_ring_tb;
                 checks++;
                 if (!word[4 + expected[k].slot] || word[expected[k].slot] != high) begin
                     wrong++;
-                    fail($sformatf("%s bank %0d entry %0d row %0h counter %0d, increments %0d: %s at CTR_THRESHOLD %0d, expected %s",
-                                   what, held.bank, held.entry, held.row, expected[k].counter, count, seen, threshold,
-                                   wanted));
+                    fail($sformatf("%s bank %0d%s row %0h counter %0d, increments %0d: %s at CTR_THRESHOLD %0d, expected %s",
+                                   what, held.bank, (held.entry < 0) ? "" : $sformatf(" entry %0d", held.entry),
+                                   held.row, expected[k].counter, count, seen, threshold, wanted));
                 end
             end
         end
@@ -1200,6 +1201,285 @@ module bank_ring_tb;
                  trained.size(), BANKS, wrong);
     endtask
 
+    // ---- retire_queue: retirements that wait in the retire queue train -----
+
+    // Two retirements of one cycle that name one payload array break rule 2,
+    // and the second waits in the retire queue (interface document, section
+    // 5.5). Each round looks its blocks up on thread 0 in retirement order
+    // and then retires them by a pattern of cycles, one character a
+    // position: E an even block, O an odd block, - none. A model of the
+    // queue, from section 5.5, gives each retirement's outcome: served,
+    // possibly after waiting, or dropped. Every branch trains a counter of
+    // its own in array 0 of a bank, so a served retirement leaves both its
+    // counters at 1 and a dropped one leaves them at 0, which the counts read
+    // back at CTR_THRESHOLD 1. A round's lookups find their counters at 0
+    // and must answer low, so a block left valid would still count its
+    // branches in LOWCONF_T0, which must be 0 after each round, when every
+    // block is freed, whether served or dropped. RETIRES_QUEUED and RETIRES_DROPPED, and each bank's
+    // UPDATES_APPLIED and UPDATES_DROPPED, must move by the model's counts. The rounds must serve two waiting retirements of different
+    // arrays in one cycle at least RQ_WAITING_PAIRS times, and fill the
+    // queue until a retirement is dropped at least RQ_DROPS times.
+    localparam int RQ_RANDOM_ROUNDS = 4;
+    localparam int RQ_RANDOM_BLOCKS = 24;
+    localparam int RQ_WAITING_PAIRS = 12;
+    localparam int RQ_DROPS         = 2;
+
+    typedef struct packed {
+        int serial;
+        int array;
+    } rq_entry_t;
+
+    int rq_round  = 0;
+    int rq_serial = 0;
+    int rq_trained [int];
+    int rq_queued  = 0;
+    int rq_dropped = 0;
+    int rq_pairs   = 0;
+    int rq_updates [BANKS];
+
+    // Branch k of the retirement with the given serial
+    function automatic bit [14:0] rq_index(int serial, int k);
+        int t;
+        t = serial / BANKS;
+        return make_index(serial % BANKS, 0, t / 8, 2 * (t % 8) + k);
+    endfunction
+
+    // A pattern of random cycles, biased to pairs on one array, with at most
+    // RQ_RANDOM_BLOCKS blocks of each array and empty cycles to drain
+    function automatic void rq_random_pattern(inout int unsigned seed, ref string pattern [$]);
+        int    count [2];
+        string cycle;
+        count   = '{0, 0};
+        pattern.delete();
+        while (count[0] < RQ_RANDOM_BLOCKS && count[1] < RQ_RANDOM_BLOCKS) begin
+            int pick;
+            seed = seed * 1103515245 + 12345;
+            pick = int'((seed >> 16) % 20);
+            if (pick < 4)       cycle = "EE";
+            else if (pick < 8)  cycle = "OO";
+            else if (pick < 11) cycle = "EO";
+            else if (pick < 14) cycle = "OE";
+            else if (pick < 15) cycle = "E-";
+            else if (pick < 16) cycle = "-O";
+            else if (pick < 17) cycle = "O-";
+            else if (pick < 18) cycle = "-E";
+            else                cycle = "--";
+            for (int p = 0; p < 2; p++) begin
+                if (cycle[p] == "E") count[0]++;
+                if (cycle[p] == "O") count[1]++;
+            end
+            pattern.push_back(cycle);
+        end
+        repeat (6) pattern.push_back("--");
+    endfunction
+
+    task automatic retire_queue_round(string pattern [$]);
+        int           ev_cycle [$];
+        int           ev_position [$];
+        int           ev_id [$];
+        int           ev_serial [$];
+        int           next_id [2];
+        int           lookups;
+        int           lead;
+        int           start;
+        int           i;
+        bit [15:0]    lowconf;
+        bit [3:0]     slots_used [$];
+        rq_entry_t    waiting [$];
+        core_inputs_t plan [int];
+
+        // blocks in retirement order
+        next_id = '{0, 1};
+        foreach (pattern[c]) begin
+            for (int p = 0; p < 2; p++) begin
+                int array;
+                if (pattern[c][p] == "-") continue;
+                array = (pattern[c][p] == "O") ? 1 : 0;
+                ev_cycle.push_back(c);
+                ev_position.push_back(p);
+                ev_id.push_back(next_id[array]);
+                ev_serial.push_back(rq_serial);
+                next_id[array] += 2;
+                rq_serial++;
+            end
+        end
+
+        // lookups in the same order, two blocks a cycle where the arrays differ
+        lookups = 0;
+        i = 0;
+        while (i < ev_id.size()) begin
+            core_inputs_t c;
+            int           blocks;
+            blocks = (i + 1 < ev_id.size() && ev_id[i][0] != ev_id[i + 1][0]) ? 2 : 1;
+            c = '0;
+            for (int position = 0; position < blocks; position++) begin
+                set_block(c, position, ev_id[i + position], 0);
+                aim(c, 2 * position, rq_index(ev_serial[i + position], 0), 1'b0);
+                aim(c, 2 * position + 1, rq_index(ev_serial[i + position], 1), 1'b0);
+            end
+            plan[lookups] = c;
+            slots_used.push_back(c.fe_valid);
+            lookups++;
+            i += blocks;
+        end
+        lead = lookups + 14;
+        foreach (ev_id[e]) begin
+            core_inputs_t c;
+            c = plan.exists(lead + ev_cycle[e]) ? plan[lead + ev_cycle[e]] : '0;
+            add_retire(c, ev_position[e], ev_id[e]);
+            plan[lead + ev_cycle[e]] = c;
+        end
+
+        // the queue as section 5.5 serves it
+        i = 0;
+        for (int c = 0; c < pattern.size() || waiting.size() > 0; c++) begin
+            rq_entry_t candidates [$];
+            int        held;
+            int        served;
+            candidates = waiting;
+            held       = waiting.size();
+            waiting.delete();
+            while (i < ev_id.size() && ev_cycle[i] == c) begin
+                rq_entry_t entry;
+                entry.serial = ev_serial[i];
+                entry.array  = ev_id[i] % 2;
+                candidates.push_back(entry);
+                i++;
+            end
+            served = 0;
+            if (candidates.size() > 0) served = 1;
+            if (candidates.size() > 1 && candidates[1].array != candidates[0].array) served = 2;
+            if (served == 2 && held >= 2) rq_pairs++;
+            for (int k = 0; k < candidates.size(); k++) begin
+                if (k < served) begin
+                    for (int b = 0; b < 2; b++) rq_trained[rq_index(candidates[k].serial, b)] = 1;
+                    rq_updates[candidates[k].serial % BANKS] += 2;
+                end else if (k < held) begin
+                    waiting.push_back(candidates[k]);
+                end else if (waiting.size() < 4) begin
+                    waiting.push_back(candidates[k]);
+                    rq_queued++;
+                end else begin
+                    rq_dropped++;
+                end
+            end
+        end
+
+        play(plan, lead + pattern.size() + 1, start);
+
+        // the counters are still 0 at the lookups, which answer low
+        foreach (slots_used[k]) begin
+            bit [7:0] word;
+            word = answers.exists(start + k + 7) ? answers[start + k + 7] : 8'd0;
+            expect_equal($sformatf("retire queue: round %0d, lookup cycle %0d answered", rq_round, k), word[7:4],
+                         slots_used[k]);
+            expect_equal($sformatf("retire queue: round %0d, lookup cycle %0d answered high", rq_round, k), word[3:0], 0);
+        end
+
+        // every block of the round is freed, served or dropped, so none of
+        // its low branches still counts
+        idle(100);
+        ring_read(3, 8'h20, lowconf);
+        expect_equal($sformatf("retire queue: round %0d, LOWCONF_T0 after the round", rq_round), lowconf, 0);
+        rq_round++;
+    endtask
+
+    task automatic test_retire_queue();
+        string       pattern [$];
+        int unsigned seed;
+        int          thresholds [$];
+        int          wrong;
+        int          rows [int];
+        int          tags [$];
+        bit [15:0]   start_count [2 + 2 * BANKS];
+        bit [15:0]   end_count [2 + 2 * BANKS];
+        bit [15:0]   expected [2 + 2 * BANKS];
+        string       names [2 + 2 * BANKS];
+
+        set_vote_on_counter();
+        foreach (rq_updates[b]) rq_updates[b] = 0;
+        names[0] = "RETIRES_QUEUED";
+        names[1] = "RETIRES_DROPPED";
+        for (int b = 0; b < BANKS; b++) begin
+            names[2 + 2 * b]     = $sformatf("bank %0d UPDATES_APPLIED", b);
+            names[2 + 2 * b + 1] = $sformatf("bank %0d UPDATES_DROPPED", b);
+        end
+        idle(20);
+        tags.delete();
+        tags.push_back(ring_read_start(3, 8'h10));
+        tags.push_back(ring_read_start(3, 8'h11));
+        for (int b = 0; b < BANKS; b++) begin
+            tags.push_back(ring_read_start(bank_node(b), 8'h12));
+            tags.push_back(ring_read_start(bank_node(b), 8'h13));
+        end
+        foreach (tags[k]) ring_read_wait(tags[k], start_count[k]);
+
+        // two waiting retirements of arrays 0 and 1, then of arrays 1 and 0
+        retire_queue_round('{"EE", "EO", "--", "--"});
+        retire_queue_round('{"OO", "OE", "--", "--"});
+        // a waiting retirement beside a new one on either position
+        retire_queue_round('{"OO", "-E", "--", "EE", "O-", "--", "EE", "OE", "--", "--"});
+        // the queue filled until retirements are dropped, then drained in pairs
+        retire_queue_round('{"EE", "EO", "EE", "EO", "OE", "EO", "OO", "EE", "EE", "EE", "OO", "--", "--", "--",
+                              "--", "--", "--"});
+        seed = 32'd2026;
+        for (int r = 0; r < RQ_RANDOM_ROUNDS; r++) begin
+            rq_random_pattern(seed, pattern);
+            retire_queue_round(pattern);
+        end
+        idle(100);
+
+        tags.delete();
+        tags.push_back(ring_read_start(3, 8'h10));
+        tags.push_back(ring_read_start(3, 8'h11));
+        for (int b = 0; b < BANKS; b++) begin
+            tags.push_back(ring_read_start(bank_node(b), 8'h12));
+            tags.push_back(ring_read_start(bank_node(b), 8'h13));
+        end
+        foreach (tags[k]) ring_read_wait(tags[k], end_count[k]);
+        expected[0] = 16'(rq_queued);
+        expected[1] = 16'(rq_dropped);
+        for (int b = 0; b < BANKS; b++) begin
+            expected[2 + 2 * b]     = 16'(rq_updates[b]);
+            expected[2 + 2 * b + 1] = 16'd0;
+        end
+        foreach (names[k]) begin
+            expect_equal({"retire queue: ", names[k], " moved by"}, 16'(end_count[k] - start_count[k]), expected[k]);
+        end
+
+        checks++;
+        if (rq_pairs < RQ_WAITING_PAIRS) begin
+            fail($sformatf("retire queue: the rounds served two waiting retirements of different arrays in %0d cycles, fewer than %0d",
+                           rq_pairs, RQ_WAITING_PAIRS));
+        end
+        checks++;
+        if (rq_dropped < RQ_DROPS) begin
+            fail($sformatf("retire queue: the rounds dropped %0d retirements, fewer than %0d", rq_dropped, RQ_DROPS));
+        end
+
+        // every row that a branch trained, with its counts
+        for (int s = 0; s < rq_serial; s++) rows[(s % BANKS) * 128 + s / BANKS / 8] = 1;
+        foreach (rows[key]) begin
+            trained_row_t held;
+            held.bank       = key / 128;
+            held.entry      = -1;
+            held.row        = 7'(key % 128);
+            held.increments = '0;
+            for (int n = 0; n < 16; n++) begin
+                bit [14:0] index;
+                index = make_index(held.bank, 0, held.row, n);
+                if (rq_trained.exists(index)) held.increments[n] = 8'(rq_trained[index]);
+            end
+            trained.push_back(held);
+        end
+
+        thresholds = '{1};
+        wrong      = 0;
+        check_counts("retire queue:", thresholds, wrong);
+        $display("retire queue: %0d retirements, %0d queued, %0d dropped, %0d cycles serving two waiting retirements, %0d rows, %0d lookups answered wrongly",
+                 rq_serial, rq_queued, rq_dropped, rq_pairs, trained.size(), wrong);
+    endtask
+
     // ---- Main -------------------------------------------------------------------
 
     initial begin
@@ -1225,6 +1505,7 @@ module bank_ring_tb;
             "idle_restart":       test_idle_restart();
             "counter_saturation": test_counter_saturation();
             "writeback_order":    test_writeback_order();
+            "retire_queue":       test_retire_queue();
             default:              fail($sformatf("unknown test %s", test_name));
         endcase
 
