@@ -1,12 +1,12 @@
 # ---------------------------------------------------------------------------
 # bank_ring.mk
-# Directed bank tests and their mutant cases
+# Directed bank and retire queue tests and their mutant cases
 # ---------------------------------------------------------------------------
 
 BANK_RING_BUILD := $(SIM_BUILD)/bank_ring
 BANK_RING_TOP   := bank_ring_tb
 BANK_RING_TESTS := registers status_age writeback_pairs lookup_ports idle_restart counter_saturation \
-                   writeback_order
+                   writeback_order retire_queue
 
 # The same Verilator settings as the sign-off bench build, on another top
 BANK_RING_COMPILE = $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module $(BANK_RING_TOP) \
@@ -19,7 +19,8 @@ BANK_RING_COMPILE = $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module 
 # entry 9 survives and entry 13 stands in.
 BANK_RING_CASES          := idle_gate_open idle_gate_test_pin idle_gate_test_pin_high wb_idle_any_write \
                             capture_while_requested hit_port3_index6_high idle_no_fill_restart \
-                            saturate_entry8_nibble1_odd oldest_entry12_ignores_entry3
+                            saturate_entry8_nibble1_odd oldest_entry12_ignores_entry3 waiting_second_port0 \
+                            dropped_block_kept
 case_test_idle_gate_open                 := writeback_pairs
 case_text_idle_gate_open                 := bank 0 entry 1, probes lost
 case_test_idle_gate_test_pin             := writeback_pairs
@@ -38,6 +39,10 @@ case_test_saturate_entry8_nibble1_odd    := counter_saturation
 case_text_saturate_entry8_nibble1_odd    := counter saturation: bank 0 entry 8 row 38 counter 1,
 case_test_oldest_entry12_ignores_entry3  := writeback_order
 case_text_oldest_entry12_ignores_entry3  := writeback order: bank 2 entry 3 row 14
+case_test_waiting_second_port0           := retire_queue
+case_text_waiting_second_port0           := retire queue: bank 0 UPDATES_APPLIED moved by
+case_test_dropped_block_kept             := retire_queue
+case_text_dropped_block_kept             := retire queue: round 3, LOWCONF_T0 after the round
 
 .PHONY: sim-bank-ring sim-bank-ring-bad $(addprefix sim-bank-ring-bad-,$(BANK_RING_CASES))
 
