@@ -16,11 +16,14 @@ BANK_RING_COMPILE = $(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module 
 # An empty text marks a listed survivor, which must still pass its test.
 # writeback_pairs reaches entry 9 only with more than four entries in use,
 # where a forced writeback hides the idle count, so the test pin case of
-# entry 9 survives and entry 13 stands in.
+# entry 9 survives and entry 13 stands in. retire_queue drives no
+# resolution, so no update resets a counter and the pair that a
+# retirement's updates take does not show: the case that moves a lone
+# retirement on position 1 to pair 0 survives.
 BANK_RING_CASES          := idle_gate_open idle_gate_test_pin idle_gate_test_pin_high wb_idle_any_write \
                             capture_while_requested hit_port3_index6_high idle_no_fill_restart \
                             saturate_entry8_nibble1_odd oldest_entry12_ignores_entry3 waiting_second_port0 \
-                            dropped_block_kept
+                            dropped_block_kept lone_second_pair0
 case_test_idle_gate_open                 := writeback_pairs
 case_text_idle_gate_open                 := bank 0 entry 1, probes lost
 case_test_idle_gate_test_pin             := writeback_pairs
@@ -43,6 +46,8 @@ case_test_waiting_second_port0           := retire_queue
 case_text_waiting_second_port0           := retire queue: bank 0 UPDATES_APPLIED moved by
 case_test_dropped_block_kept             := retire_queue
 case_text_dropped_block_kept             := retire queue: round 3, LOWCONF_T0 after the round
+case_test_lone_second_pair0              := retire_queue
+case_text_lone_second_pair0              :=
 
 .PHONY: sim-bank-ring sim-bank-ring-bad $(addprefix sim-bank-ring-bad-,$(BANK_RING_CASES))
 
