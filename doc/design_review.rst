@@ -44,9 +44,9 @@ that covers them. A test named test=NAME is a run of the top-level testbench.
 | DR-05 | Two retirements per cycle use both   | high     | Checkpoints in flip-flops, so a  | test=retire,             |
 |       | payload read ports. A flush that     |          | flush reads no array. The two    | test=workload (two       |
 |       | reads its checkpoint, or two         |          | retirements of a cycle must      | retirements per cycle    |
-|       | retirements on one array, then make  |          | differ in id bit 0, with a       | with flushes)            |
-|       | the retire queue grow without bound. |          | retire queue and a stated        |                          |
-|       | A per-thread parity rule could not   |          | outcome when they do not.        |                          |
+|       | retirements on one array, then make  |          | differ in id bit 0, with a       | with flushes), and the   |
+|       | the retire queue grow without bound. |          | retire queue and a stated        | directed retire_queue    |
+|       | A per-thread parity rule could not   |          | outcome when they do not.        | (make sim-bank-ring)     |
 |       | be kept by fetch.                    |          |                                  |                          |
 +-------+--------------------------------------+----------+----------------------------------+--------------------------+
 | DR-06 | The top ring node leaves reset at    | high     | The same reset pipeline depth to | test=core_reset,         |

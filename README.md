@@ -147,6 +147,30 @@ run judges with the B bank's views.
   has run with these two runs in the extra bench. `counter_saturation`
   reads no count from 5 to 14, and `writeback_order` covers only entries
   allocated in one cycle in array 0.
+- The retire queue run (`retire_queue` in `make sim-bank-ring`, commit
+  2bd3939) breaks rule 2 so that two waiting retirements of different
+  arrays are served in one cycle (33 such cycles) and a full queue drops
+  retirements (9 of 204). It reads the outcome back through the trained
+  counters at CTR_THRESHOLD 1, LOWCONF_T0 after each round, and
+  RETIRES_QUEUED, RETIRES_DROPPED, UPDATES_APPLIED and UPDATES_DROPPED
+  (Dunnart-BCE Interface, section 5.5). It fails on a second waiting
+  retirement that takes update pair 0 and on a dropped retirement that
+  leaves its block valid, each a case in `tests/cases/mutants/`. Its
+  bench drives no resolution, so no update resets a counter, and the pair
+  that a retirement's updates take is not seen: a lone retirement on
+  position 1 given pair 0 passes it (listed case). Nor does it check the cycle from
+  which a lookup sees a waiting retirement's updates (section 5.2). No
+  release has run with it. The extra bench's eight runs take about 50 s on
+  this machine, over the 40 s that the sign-off command asks of all runs
+  together.
+- Where a waiting retirement is served in the same cycle as a new one that
+  arrived on position 0, the RTL sends the new one's updates on pair 0 and
+  the waiting one's on pair 1, and the reference model the other way
+  round. Dunnart-BCE Interface, section 5.3, numbers the pairs by a
+  retirement's position in its cycle, which a waiting retirement no longer
+  has. The two differ at the ports only when both update one counter in
+  that cycle and one of them resets it. No test drives that case on
+  purpose.
 - The sustained uniform workload dropped no update on 64 seeds of 60,000
   cycles, and the deepest burst left 2 of 16 write-buffer entries FREE
   (Dunnart-BCE Specification, section 5.4). The margin is measured on those
@@ -264,7 +288,7 @@ Other targets:
 | `make sim-seeds` | the workload on seeds 1 to 16 |
 | `make sim-sustained` | the sustained uniform workload on seeds 1 to 64, 60,000 cycles each, which must drop no update (`sim-sustained-ci`: seeds 49 to 64) |
 | `make sim-urgent-fill`, `make sim-squash-record` | the directed tests of the urgent fill's grant and of a record at the edge of a squash from slot 0 |
-| `make sim-bank-ring`, `make sim-bank-ring-bad` | the directed bank tests (registers, status age, writeback pairs, lookup ports, idle restart, counter saturation, writeback order) and their mutant cases, each of which must fail its test with the listed text |
+| `make sim-bank-ring`, `make sim-bank-ring-bad` | the directed tests at the top's ports, of the banks (registers, status age, writeback pairs, lookup ports, idle restart, counter saturation, writeback order) and of the tracker's retire queue, and their mutant cases, each of which must fail its test with the listed text |
 | `make lockstep` | release 1.1's RTL (commit 67790aa) with the repairs of `tests/cases/lockstep` and the working RTL side by side, compared at every output port under every bench run and seeds 1 to 32 |
 | `make clock-latency` | the clock latency at the ports of every level, read from the hand-off Liberty (`build/handoff/clock_latency.txt`) |
 
