@@ -98,7 +98,7 @@ entry 3 held at 0) are caught by two later directed bank runs (commits
 cycles, 3.5 s) fails on mutant 0 at a CTR_THRESHOLD of 1, and
 ``writeback_order`` (3,072 checks in 4,091 cycles, 2.1 s) on mutant 1 in
 the merged writeback. No sign-off mutants run was made with any of the new
-directed runs in the extra bench, whose seven runs now take about 38 s.
+directed runs in the extra bench, whose seven runs took about 38 s then.
 
 4 Not Checked
 =============
