@@ -159,8 +159,10 @@ run judges with the B bank's views.
   bench drives no resolution, so no update resets a counter, and the pair
   that a retirement's updates take is not seen: a lone retirement on
   position 1 given pair 0 passes it (listed case). Nor does it check the cycle from
-  which a lookup sees a waiting retirement's updates (section 5.2). No
-  release has run with it. The extra bench's eight runs take about 50 s on
+  which a lookup sees a waiting retirement's updates (section 5.2). Its
+  checks that the rounds reach at least 12 such cycles and 2 drops, and
+  that the lookups answer low, have not been seen to fail. No release has
+  run with it. The extra bench's eight runs take about 50 s on
   this machine, over the 40 s that the sign-off command asks of all runs
   together.
 - Where a waiting retirement is served in the same cycle as a new one that
