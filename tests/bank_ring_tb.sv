@@ -1384,13 +1384,25 @@ module bank_ring_tb;
         rq_round++;
     endtask
 
+    // RETIRES_QUEUED and RETIRES_DROPPED, then each bank's UPDATES_APPLIED
+    // and UPDATES_DROPPED
+    task automatic rq_read_status(ref bit [15:0] counts [2 + 2 * BANKS]);
+        int tags [$];
+        tags.push_back(ring_read_start(3, 8'h10));
+        tags.push_back(ring_read_start(3, 8'h11));
+        for (int b = 0; b < BANKS; b++) begin
+            tags.push_back(ring_read_start(bank_node(b), 8'h12));
+            tags.push_back(ring_read_start(bank_node(b), 8'h13));
+        end
+        foreach (tags[k]) ring_read_wait(tags[k], counts[k]);
+    endtask
+
     task automatic test_retire_queue();
         string       pattern [$];
         int unsigned seed;
         int          thresholds [$];
         int          wrong;
         int          rows [int];
-        int          tags [$];
         bit [15:0]   start_count [2 + 2 * BANKS];
         bit [15:0]   end_count [2 + 2 * BANKS];
         bit [15:0]   expected [2 + 2 * BANKS];
@@ -1405,14 +1417,7 @@ module bank_ring_tb;
             names[2 + 2 * b + 1] = $sformatf("bank %0d UPDATES_DROPPED", b);
         end
         idle(20);
-        tags.delete();
-        tags.push_back(ring_read_start(3, 8'h10));
-        tags.push_back(ring_read_start(3, 8'h11));
-        for (int b = 0; b < BANKS; b++) begin
-            tags.push_back(ring_read_start(bank_node(b), 8'h12));
-            tags.push_back(ring_read_start(bank_node(b), 8'h13));
-        end
-        foreach (tags[k]) ring_read_wait(tags[k], start_count[k]);
+        rq_read_status(start_count);
 
         // two waiting retirements of arrays 0 and 1, then of arrays 1 and 0
         retire_queue_round('{"EE", "EO", "--", "--"});
@@ -1429,14 +1434,7 @@ module bank_ring_tb;
         end
         idle(100);
 
-        tags.delete();
-        tags.push_back(ring_read_start(3, 8'h10));
-        tags.push_back(ring_read_start(3, 8'h11));
-        for (int b = 0; b < BANKS; b++) begin
-            tags.push_back(ring_read_start(bank_node(b), 8'h12));
-            tags.push_back(ring_read_start(bank_node(b), 8'h13));
-        end
-        foreach (tags[k]) ring_read_wait(tags[k], end_count[k]);
+        rq_read_status(end_count);
         expected[0] = 16'(rq_queued);
         expected[1] = 16'(rq_dropped);
         for (int b = 0; b < BANKS; b++) begin
@@ -1458,7 +1456,11 @@ module bank_ring_tb;
         end
 
         // every row that a branch trained, with its counts
-        for (int s = 0; s < rq_serial; s++) rows[(s % BANKS) * 128 + s / BANKS / 8] = 1;
+        for (int s = 0; s < rq_serial; s++) begin
+            bit [14:0] index;
+            index = rq_index(s, 0);
+            rows[int'(index[1:0]) * 128 + int'(index[10:4])] = 1;
+        end
         foreach (rows[key]) begin
             trained_row_t held;
             held.bank       = key / 128;
