@@ -1206,19 +1206,20 @@ module bank_ring_tb;
     // Two retirements of one cycle that name one payload array break rule 2,
     // and the second waits in the retire queue (interface document, section
     // 5.5). Each round looks its blocks up on thread 0 in retirement order
-    // and then retires them by a pattern of cycles, one character a
-    // position: E an even block, O an odd block, - none. A model of the
-    // queue, from section 5.5, gives each retirement's outcome: served,
-    // possibly after waiting, or dropped. Every branch trains a counter of
-    // its own in array 0 of a bank, so a served retirement leaves both its
-    // counters at 1 and a dropped one leaves them at 0, which the counts read
-    // back at CTR_THRESHOLD 1. A round's lookups find their counters at 0
-    // and must answer low, so a block left valid would still count its
-    // branches in LOWCONF_T0, which must be 0 after each round, when every
-    // block is freed, whether served or dropped. RETIRES_QUEUED and RETIRES_DROPPED, and each bank's
-    // UPDATES_APPLIED and UPDATES_DROPPED, must move by the model's counts. The rounds must serve two waiting retirements of different
-    // arrays in one cycle at least RQ_WAITING_PAIRS times, and fill the
-    // queue until a retirement is dropped at least RQ_DROPS times.
+    // and then retires them by a pattern of cycles, one character a position:
+    // E an even block, O an odd block, - none. A model of the queue, from
+    // section 5.5, gives each retirement's outcome: served, possibly after
+    // waiting, or dropped. Every branch trains a counter of its own in array
+    // 0 of a bank, so a served retirement leaves both its counters at 1 and a
+    // dropped one leaves them at 0, which the counts read back at
+    // CTR_THRESHOLD 1. A round's lookups find their counters at 0 and must
+    // answer low, so a block left valid would still count its branches in
+    // LOWCONF_T0, which must be 0 after each round, when every block is
+    // freed, whether served or dropped. RETIRES_QUEUED and RETIRES_DROPPED,
+    // and each bank's UPDATES_APPLIED and UPDATES_DROPPED, must move by the
+    // model's counts. The rounds must serve two waiting retirements of
+    // different arrays in one cycle at least RQ_WAITING_PAIRS times, and fill
+    // the queue until a retirement is dropped at least RQ_DROPS times.
     localparam int RQ_RANDOM_ROUNDS = 4;
     localparam int RQ_RANDOM_BLOCKS = 24;
     localparam int RQ_WAITING_PAIRS = 12;
@@ -1244,8 +1245,8 @@ module bank_ring_tb;
         return make_index(serial % BANKS, 0, t / 8, 2 * (t % 8) + k);
     endfunction
 
-    // A pattern of random cycles, biased to pairs on one array, with at most
-    // RQ_RANDOM_BLOCKS blocks of each array and empty cycles to drain
+    // A pattern of random cycles, biased to pairs on one array, until either
+    // array has RQ_RANDOM_BLOCKS blocks or more, then empty cycles to drain
     function automatic void rq_random_pattern(inout int unsigned seed, ref string pattern [$]);
         int    count [2];
         string cycle;
