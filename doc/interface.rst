@@ -308,9 +308,12 @@ the array, or in a fill or writeback at the time.
 ------------------------------
 
 Updates of one counter in one cycle are applied in port order, 0 to 3, where
-the port of branch k of the retirement in position i is 2i+k. A reset
-followed by an increment leaves 1, and an increment followed by a reset
-leaves 0. Updates in different cycles are applied in cycle order.
+the port of branch k of the retirement in position i is 2i+k. A retirement
+served from the retire queue takes the i that no new retirement served in its
+cycle holds, 0 when both are free, so a new retirement on position 0 goes
+before a waiting one. A reset followed by an increment leaves 1, and an
+increment followed by a reset leaves 0. Updates in different cycles are applied
+in cycle order.
 
 5.4 Full WCB
 ------------

@@ -68,6 +68,8 @@ package bce_ref_model_pkg;
 
   typedef struct packed {
     bit       valid;
+    bit       arrived;   // a new retirement of its cycle, not one from the queue
+    bit       position;  // the port position of a new retirement
     bit [6:0] id;
   } retire_t;
 
@@ -420,6 +422,8 @@ package bce_ref_model_pkg;
       bit [1:0]       flush_actual;
       core_inputs_t   be_now;
       bit             be_now_valid;
+      bit [1:0]       pair_held;
+      int             pair [2];
 
       edge_count++;
       recorded_ids.delete();
@@ -462,6 +466,18 @@ package bce_ref_model_pkg;
 
       // retirement flags snapshot and training registers
       foreach (new_updates[s]) new_updates[s] = '0;
+      // update pairs (interface 5.3): a new retirement takes the pair of its
+      // position, one from the queue the pair that no new one holds, pair 0 first
+      pair_held = '0;
+      foreach (served[i]) if (served[i].arrived) pair_held[served[i].position] = 1;
+      foreach (served[i]) begin
+        if (served[i].arrived) begin
+          pair[i] = served[i].position;
+        end else begin
+          pair[i] = pair_held[0] ? 1 : 0;
+          pair_held[pair[i]] = 1;
+        end
+      end
       foreach (served[i]) begin
         int       id;
         payload_t word;
@@ -471,9 +487,9 @@ package bce_ref_model_pkg;
           if (!word.known) unknown_payload_retired++;
           for (int k = 0; k < 2; k++) begin
             if (word.valid[k] && live[id][k]) begin
-              new_updates[2*i + k].valid = 1;
-              new_updates[2*i + k].index = word.index[15*k +: 15];
-              new_updates[2*i + k].reset = mispredicted[id][k];
+              new_updates[2*pair[i] + k].valid = 1;
+              new_updates[2*pair[i] + k].index = word.index[15*k +: 15];
+              new_updates[2*pair[i] + k].reset = mispredicted[id][k];
             end
             if (live[id][k] && low[id][k] && !resolved[id][k]) unresolved_low_retired++;
             live[id][k] = 0;
@@ -499,8 +515,10 @@ package bce_ref_model_pkg;
           for (int r = 0; r < 2; r++) begin
             if (be_now.be_ret_valid[r]) begin
               retire_t entry;
-              entry.valid = 1;
-              entry.id    = be_now.be_ret_block[7*r +: 7];
+              entry.valid    = 1;
+              entry.arrived  = 1;
+              entry.position = r[0];
+              entry.id       = be_now.be_ret_block[7*r +: 7];
               candidates.push_back(entry);
             end
           end
@@ -515,7 +533,8 @@ package bce_ref_model_pkg;
             served.push_back(entry);
             served_payload.push_back(payload[entry.id]);
           end else begin
-            blocked = 1;
+            blocked       = 1;
+            entry.arrived = 0;
             if (i < waiting) begin
               retire_queue.push_back(entry);
             end else if (retire_queue.size() < 4) begin
