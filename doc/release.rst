@@ -132,12 +132,6 @@ The items below stay open in this release.
   that a retirement's updates take is not seen, nor is the cycle from
   which a lookup sees a waiting retirement's updates. It has not been run
   in a release.
-- Where a waiting retirement is served beside a new one that arrived on
-  position 0, the RTL and the reference model give their updates opposite
-  pairs. The interface document, section 5.3, numbers the pairs by
-  position, which a waiting retirement no longer has. The two differ at
-  the ports only when both update one counter in that cycle and one
-  resets it, which no test drives on purpose.
 - The sustained workload's margin is measured, not bounded: the deepest
   burst on 64 seeds left 2 write-buffer entries FREE.
 - The directed writeback tests place the entry under test at entries 0 to

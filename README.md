@@ -165,14 +165,6 @@ run judges with the B bank's views.
   run with it. The extra bench's eight runs take about 50 s on
   this machine, over the 40 s that the sign-off command asks of all runs
   together.
-- Where a waiting retirement is served in the same cycle as a new one that
-  arrived on position 0, the RTL sends the new one's updates on pair 0 and
-  the waiting one's on pair 1, and the reference model the other way
-  round. Dunnart-BCE Interface, section 5.3, numbers the pairs by a
-  retirement's position in its cycle, which a waiting retirement no longer
-  has. The two differ at the ports only when both update one counter in
-  that cycle and one of them resets it. No test drives that case on
-  purpose.
 - The sustained uniform workload dropped no update on 64 seeds of 60,000
   cycles, and the deepest burst left 2 of 16 write-buffer entries FREE
   (Dunnart-BCE Specification, section 5.4). The margin is measured on those
