@@ -165,6 +165,13 @@ run judges with the B bank's views.
   run with it. The extra bench's eight runs take about 50 s on
   this machine, over the 40 s that the sign-off command asks of all runs
   together.
+- No test drives two updates of one counter, one of them a reset, from a
+  waiting retirement and a new one served in the same cycle, so the pair
+  that a retirement from the retire queue takes (Dunnart-BCE Interface,
+  section 5.3) is not checked. With `port0` and `port1` in
+  `rtl/bce_tracker_retire.v` changed to give the waiting retirement pair 0,
+  every bench run and seeds 1 to 16 still passed (`make sim-verilator
+  sim-seeds`, run by hand at commit 3414537, not kept as a case).
 - The sustained uniform workload dropped no update on 64 seeds of 60,000
   cycles, and the deepest burst left 2 of 16 write-buffer entries FREE
   (Dunnart-BCE Specification, section 5.4). The margin is measured on those
