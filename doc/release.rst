@@ -130,11 +130,11 @@ The items below stay open in this release.
   release, serves two waiting retirements in one cycle and drops
   retirements from a full queue. It drives no resolution, so the pair
   that a retirement's updates take is not seen, nor is the cycle from
-  which a lookup sees a waiting retirement's updates. It has not been run
-  in a release.
-- No test checks the pair that a retirement from the retire queue takes
-  (Dunnart-BCE Interface, section 5.3). An RTL that gives it pair 0 beside
-  a new retirement on position 0 passed every bench run and seeds 1 to 16.
+  which a lookup sees a waiting retirement's updates. No other test
+  checks the pair that a retirement from the retire queue takes
+  (Dunnart-BCE Interface, section 5.3) either. An RTL that gives it pair 0
+  beside a new retirement on position 0 passed every bench run and seeds 1
+  to 16. The retire queue test has not been run in a release.
 - The sustained workload's margin is measured, not bounded: the deepest
   burst on 64 seeds left 2 write-buffer entries FREE.
 - The directed writeback tests place the entry under test at entries 0 to

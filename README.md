@@ -148,30 +148,28 @@ run judges with the B bank's views.
   reads no count from 5 to 14, and `writeback_order` covers only entries
   allocated in one cycle in array 0.
 - The retire queue run (`retire_queue` in `make sim-bank-ring`, commit
-  2bd3939) breaks rule 2 so that two waiting retirements of different
-  arrays are served in one cycle (33 such cycles) and a full queue drops
+  2bd3939) breaks rule 2 so that two waiting retirements of different arrays
+  are served in one cycle (33 such cycles) and a full queue drops
   retirements (9 of 204). It reads the outcome back through the trained
   counters at CTR_THRESHOLD 1, LOWCONF_T0 after each round, and
   RETIRES_QUEUED, RETIRES_DROPPED, UPDATES_APPLIED and UPDATES_DROPPED
   (Dunnart-BCE Interface, section 5.5). It fails on a second waiting
   retirement that takes update pair 0 and on a dropped retirement that
-  leaves its block valid, each a case in `tests/cases/mutants/`. Its
-  bench drives no resolution, so no update resets a counter, and the pair
-  that a retirement's updates take is not seen: a lone retirement on
-  position 1 given pair 0 passes it (listed case). Nor does it check the cycle from
-  which a lookup sees a waiting retirement's updates (section 5.2). Its
-  checks that the rounds reach at least 12 such cycles and 2 drops, and
-  that the lookups answer low, have not been seen to fail. No release has
-  run with it. The extra bench's eight runs take about 50 s on
-  this machine, over the 40 s that the sign-off command asks of all runs
-  together.
-- No test drives two updates of one counter, one of them a reset, from a
-  waiting retirement and a new one served in the same cycle, so the pair
-  that a retirement from the retire queue takes (Dunnart-BCE Interface,
-  section 5.3) is not checked. With `port0` and `port1` in
-  `rtl/bce_tracker_retire.v` changed to give the waiting retirement pair 0,
-  every bench run and seeds 1 to 16 still passed (`make sim-verilator
-  sim-seeds`, run by hand at commit 3414537, not kept as a case).
+  leaves its block valid, each a case in `tests/cases/mutants/`. Its bench
+  drives no resolution, so no update resets a counter, and the pair that a
+  retirement's updates take is not seen: a lone retirement on position 1
+  given pair 0 passes it (listed case). Nor does it check the cycle from
+  which a lookup sees a waiting retirement's updates (section 5.2). No other
+  test checks the pair that a retirement from the retire queue takes
+  (section 5.3): with `port0` and `port1` in `rtl/bce_tracker_retire.v`
+  changed to give it pair 0 beside a new retirement on position 0, every
+  bench run and seeds 1 to 16 still passed (`make sim-verilator sim-seeds`,
+  run by hand at commit 3414537, not kept as a case). The retire queue run's
+  checks that the rounds reach at least 12 cycles serving two waiting
+  retirements and 2 drops, and that the lookups answer low, have not been
+  seen to fail. No release has run with it. The extra bench's eight runs
+  take about 50 s on this machine, over the 40 s that the sign-off command
+  asks of all runs together.
 - The sustained uniform workload dropped no update on 64 seeds of 60,000
   cycles, and the deepest burst left 2 of 16 write-buffer entries FREE
   (Dunnart-BCE Specification, section 5.4). The margin is measured on those
