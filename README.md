@@ -50,6 +50,13 @@ the repairs, 120 of them in the age order, and the partitions' layouts add
 whose checks now take the derate. Release 1.3 keeps the outlines frozen at
 commit 32786c9. The open items are listed below the tables.
 
+Since release 1.3 the RTL, constraints and flow are unchanged. The directed
+retire queue run was added, Dunnart-BCE Interface, section 5.3, now gives
+the update pair of a retirement served from the retire queue, and the
+testbench's reference model, as locked, follows it. The eleven bench runs
+pass with it on the unchanged RTL (`make sim-verilator` at commit 218210a).
+No release has run with either change.
+
 ## Results
 
 The tables hold the requirements' targets against release 1.3. The layout
